@@ -1,0 +1,363 @@
+// Receive side of the link: four lane FIFOs into clk_core, lane alignment and message decode.
+// Each lane writes every word it captures into its own FIFO, and the core reads a lane only
+// after its clock has been seen running. While hunting, every lane drops words until it shows
+// its part of the alignment word, and the lanes lock once all four do. After that the lanes
+// are read together, packed into link words and decoded into messages for the splitter.
+module link_rx
+  import psa_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         test_enable,
+
+  input  logic [3:0]   rx_fclk,
+  input  logic [3:0]   lane_reset,
+  input  logic [63:0]  rx_data,
+  input  logic [3:0]   rx_frame,
+
+  input  logic         hunt,
+  output logic         lost,
+
+  output logic         msg_cpl,
+  output logic         msg_write,
+  output logic         msg_read,
+  output logic         msg_data,
+  output logic         msg_last,
+  output logic         msg_abort,
+  output logic [63:0]  msg_word,
+  output logic [10:0]  msg_length,
+  output logic [3:0]   msg_first_be,
+  output logic [3:0]   msg_last_be,
+
+  output logic         align_req_seen,
+  output logic         align_word_seen,
+  output logic         posted_credit_add,
+  output logic         posted_credit_set,
+  output logic [7:0]   posted_credit_count,
+
+  output logic         lane_drop_inc
+);
+
+  // Lane 3 pops a stopped lane may wait for, and core cycles lane 3 may wait at its mark
+  localparam logic [1:0] LANE_WAIT = 2'd3;
+  localparam logic [2:0] MARK_WAIT = 3'd7;
+
+  logic [3:0]  avail;
+  logic [3:0]  pop;
+  logic [3:0]  flush;
+  logic [3:0]  running_q;
+  logic [3:0]  alive_edge;
+  logic [3:0]  overflow;
+  logic [16:0] head [4];
+
+  // Lanes
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic [16:0] capture_q;
+    logic        space;
+    logic        alive_q;
+    logic        drop_toggle_q;
+    logic        valid;
+    logic        alive_sync;
+    logic        alive_prev_q;
+    logic        drop_sync;
+    logic        drop_prev_q;
+
+    // Capture register, nothing in front of it
+    always_ff @(posedge rx_fclk[lane]) begin
+      capture_q <= {rx_frame[lane], rx_data[16*lane +: 16]};
+    end
+
+    always_ff @(posedge rx_fclk[lane]) begin
+      if (lane_reset[lane]) begin
+        alive_q <= 1'b0;
+        drop_toggle_q <= 1'b0;
+      end else begin
+        alive_q <= ~alive_q;
+        drop_toggle_q <= drop_toggle_q ^ ~space;
+      end
+    end
+
+    async_fifo #(
+      .WIDTH (17)
+    ) u_fifo (
+      .test_enable (test_enable),
+      .wr_clk      (rx_fclk[lane]),
+      .wr_reset    (lane_reset[lane]),
+      .wr_valid    (1'b1),
+      .wr_ready    (space),
+      .wr_data     (capture_q),
+      .rd_clk      (clk),
+      .rd_reset    (reset),
+      .rd_flush    (flush[lane]),
+      .rd_valid    (valid),
+      .rd_ready    (pop[lane]),
+      .rd_data     (head[lane])
+    );
+
+    sync_cell u_sync_alive (
+      .clk   (clk),
+      .reset (reset),
+      .d     (alive_q),
+      .q     (alive_sync)
+    );
+
+    sync_cell u_sync_drop (
+      .clk   (clk),
+      .reset (reset),
+      .d     (drop_toggle_q),
+      .q     (drop_sync)
+    );
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        alive_prev_q <= 1'b0;
+        drop_prev_q <= 1'b0;
+        running_q[lane] <= 1'b0;
+      end else begin
+        alive_prev_q <= alive_sync;
+        drop_prev_q <= drop_sync;
+        if (alive_edge[lane]) begin
+          running_q[lane] <= 1'b1;
+        end
+      end
+    end
+
+    assign alive_edge[lane] = alive_sync ^ alive_prev_q;
+    assign overflow[lane] = drop_sync ^ drop_prev_q;
+
+    // A lane's pointers are trusted only from the first sign of its clock
+    assign flush[lane] = alive_edge[lane] & ~running_q[lane];
+    assign avail[lane] = valid & running_q[lane];
+  end
+
+  // Lane alignment
+  logic       hunting_q;
+  logic [1:0] wait_q [3];
+  logic [2:0] mark_wait_q;
+  logic [3:0] candidate;
+  logic [2:0] release_lane;
+  logic       lock;
+  logic       all_avail;
+  logic       misaligned;
+  logic       mark_timeout;
+  logic       enter_hunt;
+  logic       word_taken;
+  logic [3:0] nonidle;
+
+  assign candidate[3] = avail[3] & head[3][16] & (head[3][15:0] == ALIGN_MARK[31:16]);
+  assign candidate[2] = avail[2] & head[2][16] & (head[2][15:0] == ALIGN_MARK[15:0]);
+  assign candidate[1] = avail[1] & head[1][16];
+  assign candidate[0] = avail[0] & head[0][16];
+
+  assign all_avail = &avail;
+  assign lock = hunting_q & (&candidate);
+  assign misaligned = ~hunting_q & all_avail & candidate[3] & ~(&candidate);
+  assign mark_timeout = hunting_q & candidate[3] & ~lock & (mark_wait_q == MARK_WAIT);
+  assign enter_hunt = hunt | misaligned | (|overflow);
+  assign word_taken = hunting_q ? lock : (all_avail & ~misaligned);
+
+  for (genvar lane = 0; lane < 3; lane++) begin : g_release
+    assign release_lane[lane] = candidate[lane] & (wait_q[lane] == LANE_WAIT);
+  end
+
+  always_comb begin
+    if (hunting_q) begin
+      pop[3] = lock | (avail[3] & (~candidate[3] | mark_timeout));
+      for (int lane = 0; lane < 3; lane++) begin
+        pop[lane] = lock | (avail[lane] & (~candidate[lane] | release_lane[lane]));
+      end
+    end else begin
+      pop = {4{word_taken}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hunting_q <= 1'b1;
+      mark_wait_q <= '0;
+      for (int lane = 0; lane < 3; lane++) begin
+        wait_q[lane] <= '0;
+      end
+    end else begin
+      if (enter_hunt) begin
+        hunting_q <= 1'b1;
+      end else if (lock) begin
+        hunting_q <= 1'b0;
+      end
+
+      if (~hunting_q | ~candidate[3] | pop[3]) begin
+        mark_wait_q <= '0;
+      end else begin
+        mark_wait_q <= mark_wait_q + 3'd1;
+      end
+
+      for (int lane = 0; lane < 3; lane++) begin
+        if (~hunting_q | ~candidate[lane] | pop[lane]) begin
+          wait_q[lane] <= '0;
+        end else if (pop[3]) begin
+          wait_q[lane] <= wait_q[lane] + 2'd1;
+        end
+      end
+    end
+  end
+
+  // Packed link word
+  logic        in_valid_q;
+  logic [3:0]  in_frame_q;
+  logic [63:0] in_word_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_valid_q <= 1'b0;
+    end else begin
+      in_valid_q <= word_taken & ~enter_hunt;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_taken) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        in_frame_q[lane] <= head[lane][16];
+        in_word_q[16*lane +: 16] <= head[lane][15:0];
+      end
+    end
+  end
+
+  // Loss of alignment and dropped words
+  for (genvar lane = 0; lane < 4; lane++) begin : g_nonidle
+    assign nonidle[lane] = |head[lane];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lost <= 1'b0;
+      lane_drop_inc <= 1'b0;
+    end else begin
+      lost <= misaligned | mark_timeout | (~hunting_q & (|overflow));
+      lane_drop_inc <= (hunting_q & ~lock & (|(pop & nonidle))) | (|overflow);
+    end
+  end
+
+  // Message decode
+  typedef enum logic [1:0] {
+    DECODE_IDLE,
+    DECODE_WRITE_ADDR,
+    DECODE_READ_ADDR,
+    DECODE_PAYLOAD
+  } decode_state_t;
+
+  decode_state_t decode_q;
+  logic [9:0]    words_left_q;
+  logic          is_align;
+  logic [10:0]   request_length;
+  logic [10:0]   cpl_length;
+
+  assign is_align = (in_frame_q == FRAME_ALIGN) & (in_word_q[63:32] == ALIGN_MARK);
+  assign request_length = {in_word_q[9:0] == '0, in_word_q[9:0]};
+  assign cpl_length = in_word_q[20:10];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      decode_q <= DECODE_IDLE;
+      words_left_q <= '0;
+      msg_cpl <= 1'b0;
+      msg_write <= 1'b0;
+      msg_read <= 1'b0;
+      msg_data <= 1'b0;
+      msg_last <= 1'b0;
+      msg_abort <= 1'b0;
+      align_req_seen <= 1'b0;
+      align_word_seen <= 1'b0;
+      posted_credit_add <= 1'b0;
+      posted_credit_set <= 1'b0;
+    end else begin
+      msg_cpl <= 1'b0;
+      msg_write <= 1'b0;
+      msg_read <= 1'b0;
+      msg_data <= 1'b0;
+      msg_last <= 1'b0;
+      msg_abort <= 1'b0;
+      align_req_seen <= 1'b0;
+      align_word_seen <= 1'b0;
+      posted_credit_add <= 1'b0;
+      posted_credit_set <= 1'b0;
+
+      if (enter_hunt) begin
+        msg_abort <= decode_q != DECODE_IDLE;
+        decode_q <= DECODE_IDLE;
+      end else if (in_valid_q & is_align) begin
+        msg_abort <= decode_q != DECODE_IDLE;
+        decode_q <= DECODE_IDLE;
+        align_word_seen <= 1'b1;
+        posted_credit_set <= 1'b1;
+      end else if (in_valid_q) begin
+        case (decode_q)
+          DECODE_IDLE: begin
+            case (in_frame_q)
+              FRAME_CREDIT: begin
+                posted_credit_add <= 1'b1;
+              end
+              FRAME_ALIGN_REQ: begin
+                align_req_seen <= 1'b1;
+              end
+              FRAME_DEV_CPL: begin
+                msg_cpl <= 1'b1;
+                msg_last <= cpl_length == '0;
+                words_left_q <= 10'((cpl_length + 11'd1) >> 1);
+                if (cpl_length != '0) begin
+                  decode_q <= DECODE_PAYLOAD;
+                end
+              end
+              FRAME_DEV_WRITE: begin
+                decode_q <= DECODE_WRITE_ADDR;
+              end
+              FRAME_DEV_READ: begin
+                decode_q <= DECODE_READ_ADDR;
+              end
+              default: begin
+              end
+            endcase
+          end
+          DECODE_WRITE_ADDR: begin
+            msg_write <= 1'b1;
+            words_left_q <= 10'((msg_length + 11'd1) >> 1);
+            decode_q <= DECODE_PAYLOAD;
+          end
+          DECODE_READ_ADDR: begin
+            msg_read <= 1'b1;
+            decode_q <= DECODE_IDLE;
+          end
+          DECODE_PAYLOAD: begin
+            msg_data <= 1'b1;
+            msg_last <= words_left_q == 10'd1;
+            words_left_q <= words_left_q - 10'd1;
+            if (words_left_q == 10'd1) begin
+              decode_q <= DECODE_IDLE;
+            end
+          end
+          default: begin
+            decode_q <= DECODE_IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+  // Message fields
+  always_ff @(posedge clk) begin
+    if (in_valid_q) begin
+      msg_word <= in_word_q;
+      posted_credit_count <= in_word_q[7:0];
+      if (decode_q == DECODE_IDLE) begin
+        if (in_frame_q == FRAME_DEV_CPL) begin
+          msg_length <= cpl_length;
+        end else begin
+          msg_length <= request_length;
+          msg_first_be <= in_word_q[13:10];
+          msg_last_be <= in_word_q[17:14];
+        end
+      end
+    end
+  end
+
+endmodule

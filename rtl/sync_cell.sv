@@ -1,0 +1,24 @@
+// Two-flop synchronizer for a single-bit level crossing
+module sync_cell (
+  input  logic clk,
+  input  logic reset,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1_q;
+  logic stage2_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage1_q <= 1'b0;
+      stage2_q <= 1'b0;
+    end else begin
+      stage1_q <= d;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  assign q = stage2_q;
+
+endmodule
