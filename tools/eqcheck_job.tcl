@@ -1,0 +1,17 @@
+# Job file of the equivalence prover: tclsh eqcheck_job.tcl LIBERTY.. > job.yaml
+# Inputs lie in in/ below the folder where the prover runs.
+puts "input_paths:"
+puts "  - \['in/reference.v', 'in/reference.v.boxes'\]"
+puts "  - \['in/netlist.v', 'in/reference.v.boxes'\]"
+puts "verilog_design1_top: 'perentie_psa'"
+puts "verilog_design2_top: 'perentie_psa'"
+puts "liberty_files: \[[join [lmap file $argv { string cat ' $file ' }] {, }]\]"
+puts "mode: replace"
+puts "golden_x: free"
+puts "coarse_cells: true"
+puts "clock: \[clk_core, hclk, clk_link, 'rx_fclk\[0\]', 'rx_fclk\[1\]', 'rx_fclk\[2\]', 'rx_fclk\[3\]'\]"
+puts "control_rule: off"
+puts "constants: {scan_en: 0}"
+puts "hints: \['in/stages'\]"
+puts "threads: 4"
+puts "budget_wall_s: 3600"
