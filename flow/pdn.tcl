@@ -1,0 +1,125 @@
+# Power grid: M1 and M2 rails, M8 and M9 straps, via stacks outside the M7 bands
+source flow/settings.tcl
+source flow/read_libraries.tcl
+read_db $build_dir/2_bands.odb
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# Rails and M9
+# The rails reach the M9 straps through narrow via stacks. The M7 bands are
+# obstructions, so no stack is drawn inside them. M9 is dense enough that every
+# macro has straps of both nets over its part outside the bands.
+define_pdn_grid -name core_grid -voltage_domains Core -starts_with POWER
+add_pdn_stripe -grid core_grid -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core_grid -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core_grid -layer M9 -width $m9_width -pitch $m9_pitch -offset [expr {$m9_pitch / 4}] \
+    -extend_to_boundary
+add_pdn_connect -grid core_grid -layers {M1 M2}
+add_pdn_connect -grid core_grid -layers {M2 M9} -max_columns 2 -cut_pitch 0.078
+
+# Macros
+# Each macro's M4 supply rails reach the M9 straps through stacks on its part
+# outside the bands.
+define_pdn_grid -name macro_grid -voltage_domains Core -macro -cells {fake.*} -halo $macro_halo
+add_pdn_connect -grid macro_grid -layers {M4 M9} -max_columns 2 -cut_pitch 0.078
+
+pdngen -failed_via_report $build_dir/3_pdn_vias.rpt
+
+# Macro stacks
+# A stack on every M4 supply rail of a macro walls off M6 over the macro's part
+# outside the bands, where the buses cross to the pin channels. Every
+# macro_stack_step-th rail of each column keeps its stack, which still gives each
+# macro dozens of stacks per net.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach net {VDD VSS} {
+        set columns {}
+        foreach wire [[$block findNet $net] getSWires] {
+            foreach shape [$wire getWires] {
+                set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+                if {![$shape isVia] && [[$shape getTechLayer] getName] ni {M5 M6 M7 M8}} continue
+                dict lappend columns $x [list $y $shape]
+            }
+        }
+        dict for {x shapes} $columns {
+            set rails [lsort -integer -unique [lmap entry $shapes { lindex $entry 0 }]]
+            set kept {}
+            for {set index 0} {$index < [llength $rails]} {incr index $macro_stack_step} {
+                dict set kept [lindex $rails $index] 1
+            }
+            foreach entry $shapes {
+                if {![dict exists $kept [lindex $entry 0]]} {
+                    odb::dbSBox_destroy [lindex $entry 1]
+                }
+            }
+        }
+    }
+}
+
+# M8
+# M8 runs parallel to the rails, so a wide strap would cut every rail of the other
+# net under it off from M9, and the grid builder counts the rails as unconnected
+# while M8 is in the same grid. The M8 straps are therefore narrow, each centred
+# on a rail of its own net (an odd number of row pairs apart), and are added to the
+# finished grid in a second pass, which also draws the M9 straps over the bands
+# that the first pass drops for want of stacks.
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $units}]
+set m8_pitch [expr {2 * $row_height * $m8_row_pairs}]
+pdngen -reset
+define_pdn_grid -existing
+define_pdn_grid -name strap_grid -voltage_domains Core -starts_with POWER
+add_pdn_stripe -grid strap_grid -layer M8 -width $m8_width -pitch $m8_pitch \
+    -offset [expr {$row_height - $m8_width / 2}] -extend_to_boundary
+add_pdn_stripe -grid strap_grid -layer M9 -width $m9_width -pitch $m9_pitch -offset [expr {$m9_pitch / 4}] \
+    -extend_to_boundary
+add_pdn_connect -grid strap_grid -layers {M8 M9} -cut_pitch 0.114
+pdngen
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+# Bumps
+# Each net has a bump every bump_pitch in both directions, the two nets offset by
+# half a pitch. A bump feeds every M9 strap of its net under its pad, at the bump's
+# height, and these points go to sign-off as the supply sources.
+set die [$block getDieArea]
+set half_pad [expr {round($bump_pad / 2 * $units)}]
+set sources {}
+foreach net {VDD VSS} first {0.25 0.75} {
+    set straps {}
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+    set points {}
+    for {set y [expr {[$die yMin] + round($first * $bump_pitch * $units)}]} {$y < [$die yMax]} {incr y [expr {round($bump_pitch * $units)}]} {
+        for {set x [expr {[$die xMin] + round($first * $bump_pitch * $units)}]} {$x < [$die xMax]} {incr x [expr {round($bump_pitch * $units)}]} {
+            foreach strap [lsort -integer -unique $straps] {
+                if {abs($strap - $x) <= $half_pad} {
+                    lappend points [format {["M9", %.3f, %.3f]} [expr {double($strap) / $units}] [expr {double($y) / $units}]]
+                }
+            }
+        }
+    }
+    dict set sources $net $points
+}
+set file [open $build_dir/power_sources.toml w]
+puts $file "\[power\]"
+dict for {net points} $sources {
+    puts $file "sources.$net = \[[join $points {, }]\]"
+}
+close $file
+
+write_db $build_dir/3_pdn.odb

@@ -1,0 +1,98 @@
+# Layout settings shared by the stages, read before each stage's own commands
+
+# Platform
+if {[info exists ::env(PLATFORM_DIR)]} {
+    set platform_dir $::env(PLATFORM_DIR)
+} else {
+    set platform_dir $::env(FLOW_HOME)/platforms/asap7
+}
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set design perentie_psa
+
+# Threshold flavours
+# LVT comes first: it gives the flops, tie cells and clock buffers. SLVT is limited
+# to a quarter of the cells by the specification.
+set vt_flavours {L R SL}
+set vt_names {L LVT R RVT SL SLVT}
+set primary_vt L
+
+set cell_lefs {}
+foreach vt $vt_flavours {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# Macros, each with one typical Liberty view
+set macro_masters {fakeram_256x128 fakeram7_2048x39 fakeregfile_64x64}
+set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$master.lef }]
+set macro_libs [lmap master $macro_masters { string cat $lib_dir/$master.lib }]
+
+# Liberty by corner
+foreach {corner tag} {slow SS fast FF typical TT} {
+    set lib_files($corner) {}
+    foreach vt $vt_flavours {
+        set vt_name [dict get $vt_names $vt]
+        lappend lib_files($corner) \
+            $lib_dir/asap7sc7p5t_AO_${vt_name}_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_INVBUF_${vt_name}_${tag}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${vt_name}_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SIMPLE_${vt_name}_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_SEQ_${vt_name}_${tag}_nldm_220123.lib
+    }
+}
+
+# Cells kept out of synthesis
+# DFFHQx4 has no scan twin, and the flops and clock gates of the other flavours
+# would leave the register tree on two thresholds.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+    DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL DFFLQN*_ASAP7_75t_R DFFLQN*_ASAP7_75t_SL
+    DFFASRHQN* DHL* DLL*}
+
+# Cells kept out of layout repair
+# Repair may size flops, scan flops and clock gates, but only within LVT.
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+    DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL DFFLQN*_ASAP7_75t_R DFFLQN*_ASAP7_75t_SL
+    SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL ICG*}
+
+# Floorplan
+set core_utilization 0.52
+set core_aspect 1.5
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_$primary_vt
+set tap_distance 25
+set macro_halo 2.0
+set pin_channel 12.0
+set row_min_width 14.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set route_adjustment 0.25
+
+# Power grid
+set rail_width 0.018
+set m8_width 0.288
+set m8_row_pairs 7
+set m9_width 1.6
+set m9_pitch 5.4
+set macro_stack_step 4
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# Placement
+set place_density 0.62
+set hold_margin 10
+set setup_margin 0
+set tie_cells [list TIEHIx1_ASAP7_75t_$primary_vt/H TIELOx1_ASAP7_75t_$primary_vt/L]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# Scan
+set scan_chains 16
+# Chains by clock port and count, numbered in this order (0 to 9 on clk_core)
+set chain_ports {clk_core 10 hclk 1 clk_link 1 rx_fclk[0] 1 rx_fclk[1] 1 rx_fclk[2] 1 rx_fclk[3] 1}
+set sync_first_stage {*.stage1_q*}
+
+# Stage databases
+set build_dir build/flow
