@@ -27,6 +27,7 @@ module device_path
   output logic                   claim_valid,
   output logic [ENTRY_WIDTH-1:0] claim_entry,
   output logic                   claim_gen,
+  output logic [1:0]             claim_status,
   input  logic                   claim_ok,
   input  timer_info_t            claim_info,
   output logic                   answer_done,
@@ -77,13 +78,16 @@ module device_path
   logic        align_req_seen;
   logic        align_word_seen;
   logic        rx_lost;
-  logic        rx_hunt;
+  logic        rx_drop;
 
   // Alignment and credits
   logic        tx_align_req;
   logic        tx_align_req_taken;
   logic        tx_align_word;
   logic        tx_align_word_taken;
+  logic [1:0]  tx_number;
+  logic [1:0]  tx_echo;
+  logic        tx_echo_valid;
   logic [8:0]  free_rows;
   logic [4:0]  free_headers;
   logic [3:0]  free_requests;
@@ -101,7 +105,7 @@ module device_path
     .lane_reset          (lane_reset),
     .rx_data             (rx_data),
     .rx_frame            (rx_frame),
-    .hunt                (rx_hunt),
+    .drop                (rx_drop),
     .lost                (rx_lost),
     .msg_cpl             (msg_cpl),
     .msg_write           (msg_write),
@@ -116,24 +120,32 @@ module device_path
     .align_req_seen      (align_req_seen),
     .align_word_seen     (align_word_seen),
     .posted_credit_add   (posted_credit_add),
-    .posted_credit_set   (posted_credit_set),
     .posted_credit_count (posted_credit_count),
     .lane_drop_inc       (lane_drop_inc)
   );
 
+  // Round number and echo fields of a received alignment request or word
   link_align u_link_align (
     .clk                 (clk_core),
     .reset               (link_core_reset),
+    .core_reset          (core_reset),
     .rx_align_req        (align_req_seen),
     .rx_align_word       (align_word_seen),
+    .rx_number           (msg_word[31:30]),
+    .rx_echo             (msg_word[29:28]),
+    .rx_echo_valid       (msg_word[15]),
     .rx_lost             (rx_lost),
-    .rx_hunt             (rx_hunt),
+    .rx_drop             (rx_drop),
     .cancel_done_timers  (cancel_done_timers),
     .cancel_done_tags    (cancel_done_tags),
     .tx_align_req        (tx_align_req),
     .tx_align_req_taken  (tx_align_req_taken),
     .tx_align_word       (tx_align_word),
     .tx_align_word_taken (tx_align_word_taken),
+    .tx_number           (tx_number),
+    .tx_echo             (tx_echo),
+    .tx_echo_valid       (tx_echo_valid),
+    .posted_credit_set   (posted_credit_set),
     .link_cancel         (link_cancel),
     .link_up             (link_up)
   );
@@ -152,6 +164,9 @@ module device_path
     .align_req_taken  (tx_align_req_taken),
     .align_word       (tx_align_word),
     .align_word_taken (tx_align_word_taken),
+    .align_number     (tx_number),
+    .align_echo       (tx_echo),
+    .align_echo_valid (tx_echo_valid),
     .free_rows        (free_rows),
     .free_headers     (free_headers),
     .free_requests    (free_requests),
@@ -187,6 +202,7 @@ module device_path
     .claim_valid   (claim_valid),
     .claim_entry   (claim_entry),
     .claim_gen     (claim_gen),
+    .claim_status  (claim_status),
     .claim_ok      (claim_ok),
     .claim_info    (claim_info),
     .answer_done   (answer_done),

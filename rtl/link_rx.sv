@@ -15,7 +15,7 @@ module link_rx
   input  logic [63:0]  rx_data,
   input  logic [3:0]   rx_frame,
 
-  input  logic         hunt,
+  input  logic         drop,
   output logic         lost,
 
   output logic         msg_cpl,
@@ -32,7 +32,6 @@ module link_rx
   output logic         align_req_seen,
   output logic         align_word_seen,
   output logic         posted_credit_add,
-  output logic         posted_credit_set,
   output logic [7:0]   posted_credit_count,
 
   output logic         lane_drop_inc
@@ -153,11 +152,13 @@ module link_rx
   assign lock = hunting_q & (&candidate);
   assign misaligned = ~hunting_q & all_avail & candidate[3] & ~(&candidate);
   assign mark_timeout = hunting_q & candidate[3] & ~lock & (mark_wait_q == MARK_WAIT);
-  assign enter_hunt = hunt | misaligned | (|overflow);
+  assign enter_hunt = misaligned | (|overflow);
   assign word_taken = hunting_q ? lock : (all_avail & ~misaligned);
 
+  // A stopped lane lets its word go only when lane 3 drops a fourth word, because lane 3 may
+  // show its mark just as the third is dropped
   for (genvar lane = 0; lane < 3; lane++) begin : g_release
-    assign release_lane[lane] = candidate[lane] & (wait_q[lane] == LANE_WAIT);
+    assign release_lane[lane] = candidate[lane] & (wait_q[lane] == LANE_WAIT) & pop[3];
   end
 
   always_comb begin
@@ -238,7 +239,10 @@ module link_rx
     end
   end
 
-  // Message decode
+  // Message decode. A word with frame bits set always starts a message, because later words of
+  // a message carry none, so it also ends a message that was cut short. During an alignment
+  // round only alignment requests and words are taken, and the rest of a dropped message
+  // passes as idle words.
   typedef enum logic [1:0] {
     DECODE_IDLE,
     DECODE_WRITE_ADDR,
@@ -248,10 +252,12 @@ module link_rx
 
   decode_state_t decode_q;
   logic [9:0]    words_left_q;
+  logic          first_word;
   logic          is_align;
   logic [10:0]   request_length;
   logic [10:0]   cpl_length;
 
+  assign first_word = in_frame_q != FRAME_IDLE;
   assign is_align = (in_frame_q == FRAME_ALIGN) & (in_word_q[63:32] == ALIGN_MARK);
   assign request_length = {in_word_q[9:0] == '0, in_word_q[9:0]};
   assign cpl_length = in_word_q[20:10];
@@ -269,7 +275,6 @@ module link_rx
       align_req_seen <= 1'b0;
       align_word_seen <= 1'b0;
       posted_credit_add <= 1'b0;
-      posted_credit_set <= 1'b0;
     end else begin
       msg_cpl <= 1'b0;
       msg_write <= 1'b0;
@@ -280,44 +285,47 @@ module link_rx
       align_req_seen <= 1'b0;
       align_word_seen <= 1'b0;
       posted_credit_add <= 1'b0;
-      posted_credit_set <= 1'b0;
 
       if (enter_hunt) begin
         msg_abort <= decode_q != DECODE_IDLE;
         decode_q <= DECODE_IDLE;
-      end else if (in_valid_q & is_align) begin
+      end else if (in_valid_q & first_word) begin
         msg_abort <= decode_q != DECODE_IDLE;
         decode_q <= DECODE_IDLE;
-        align_word_seen <= 1'b1;
-        posted_credit_set <= 1'b1;
-      end else if (in_valid_q) begin
-        case (decode_q)
-          DECODE_IDLE: begin
-            case (in_frame_q)
-              FRAME_CREDIT: begin
-                posted_credit_add <= 1'b1;
+        if (is_align) begin
+          align_word_seen <= 1'b1;
+        end else begin
+          case (in_frame_q)
+            FRAME_ALIGN_REQ: begin
+              align_req_seen <= 1'b1;
+            end
+            FRAME_CREDIT: begin
+              posted_credit_add <= ~drop;
+            end
+            FRAME_DEV_CPL: begin
+              msg_cpl <= ~drop;
+              msg_last <= ~drop & (cpl_length == '0);
+              words_left_q <= 10'((cpl_length + 11'd1) >> 1);
+              if (~drop & (cpl_length != '0)) begin
+                decode_q <= DECODE_PAYLOAD;
               end
-              FRAME_ALIGN_REQ: begin
-                align_req_seen <= 1'b1;
-              end
-              FRAME_DEV_CPL: begin
-                msg_cpl <= 1'b1;
-                msg_last <= cpl_length == '0;
-                words_left_q <= 10'((cpl_length + 11'd1) >> 1);
-                if (cpl_length != '0) begin
-                  decode_q <= DECODE_PAYLOAD;
-                end
-              end
-              FRAME_DEV_WRITE: begin
+            end
+            FRAME_DEV_WRITE: begin
+              if (~drop) begin
                 decode_q <= DECODE_WRITE_ADDR;
               end
-              FRAME_DEV_READ: begin
+            end
+            FRAME_DEV_READ: begin
+              if (~drop) begin
                 decode_q <= DECODE_READ_ADDR;
               end
-              default: begin
-              end
-            endcase
-          end
+            end
+            default: begin
+            end
+          endcase
+        end
+      end else if (in_valid_q) begin
+        case (decode_q)
           DECODE_WRITE_ADDR: begin
             msg_write <= 1'b1;
             words_left_q <= 10'((msg_length + 11'd1) >> 1);
@@ -336,7 +344,6 @@ module link_rx
             end
           end
           default: begin
-            decode_q <= DECODE_IDLE;
           end
         endcase
       end
@@ -347,8 +354,7 @@ module link_rx
   always_ff @(posedge clk) begin
     if (in_valid_q) begin
       msg_word <= in_word_q;
-      posted_credit_count <= in_word_q[7:0];
-      if (decode_q == DECODE_IDLE) begin
+      if (first_word) begin
         if (in_frame_q == FRAME_DEV_CPL) begin
           msg_length <= cpl_length;
         end else begin
@@ -359,5 +365,8 @@ module link_rx
       end
     end
   end
+
+  // Credit returns and alignment words carry their count in the low byte
+  assign posted_credit_count = msg_word[7:0];
 
 endmodule

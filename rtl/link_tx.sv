@@ -21,6 +21,9 @@ module link_tx
   output logic         align_req_taken,
   input  logic         align_word,
   output logic         align_word_taken,
+  input  logic [1:0]   align_number,
+  input  logic [1:0]   align_echo,
+  input  logic         align_echo_valid,
 
   input  logic [8:0]   free_rows,
   input  logic [4:0]   free_headers,
@@ -97,7 +100,7 @@ module link_tx
           state_next = BUILD_GAP;
         end else if (align_req) begin
           push = space;
-          push_data = {ALIGN_MARK, 32'h0};
+          push_data = {ALIGN_MARK, align_number, 30'h0};
           push_frame = FRAME_ALIGN_REQ;
           align_req_taken = space;
         end else if (fwd_valid & (link_cancel | ~fwd_word.first)) begin
@@ -122,7 +125,7 @@ module link_tx
           if (space) begin
             state_next = BUILD_READ;
           end
-        end else if (credit_bits != '0) begin
+        end else if ((credit_bits != '0) & ~link_cancel) begin
           push = space;
           push_data = {39'h0, row_credits_q, 3'h0, header_credits_q, 4'h0, request_credits_q};
           push_frame = FRAME_CREDIT;
@@ -130,10 +133,14 @@ module link_tx
         end
       end
 
+      // The word waits again if a new round or a request comes first
       BUILD_GAP: begin
-        push = space;
-        if (gap_q == '0) begin
-          push_data = {ALIGN_MARK, 4'h0, free_requests, 3'h0, free_headers, 7'h0, free_rows};
+        push = space & align_word;
+        if (~align_word) begin
+          state_next = BUILD_IDLE;
+        end else if (gap_q == '0) begin
+          push_data = {ALIGN_MARK, align_number, align_echo, free_requests, 3'h0, free_headers,
+                       align_echo_valid, 6'h0, free_rows};
           push_frame = FRAME_ALIGN;
           send_align_word = space;
           if (space) begin

@@ -2,7 +2,7 @@
 module perentie_psa
   import psa_pkg::*;
 #(
-  parameter int TIMER_COUNT = 32
+  parameter int TIMER_COUNT = 16
 ) (
   input  logic         clk_core,
   input  logic         core_rst_n,
@@ -131,6 +131,7 @@ module perentie_psa
   logic                   claim_valid;
   logic [ENTRY_WIDTH-1:0] claim_entry;
   logic                   claim_gen;
+  logic [1:0]             claim_status;
   logic                   claim_ok;
   timer_info_t            claim_info;
   logic                   answer_done;
@@ -287,6 +288,7 @@ module perentie_psa
     .claim_valid      (claim_valid),
     .claim_entry      (claim_entry),
     .claim_gen        (claim_gen),
+    .claim_status     (claim_status),
     .claim_ok         (claim_ok),
     .claim_info       (claim_info),
     .answer_done      (answer_done),
@@ -323,6 +325,7 @@ module perentie_psa
     .claim_valid      (claim_valid),
     .claim_entry      (claim_entry),
     .claim_gen        (claim_gen),
+    .claim_status     (claim_status),
     .claim_ok         (claim_ok),
     .claim_info       (claim_info),
     .answer_done      (answer_done),

@@ -4,7 +4,7 @@
 // completion, and the entry changes state only when host_tx_mux grants it, so
 // the device's answer and the CRS can never both reach the host. Retries of a
 // write still in flight get CRS here, and the first retry after the answer
-// gets Successful Completion.
+// gets the status that the device gave the original.
 module request_timers
   import psa_pkg::*;
 #(
@@ -45,6 +45,7 @@ module request_timers
   input  logic                   claim_valid,
   input  logic [ENTRY_WIDTH-1:0] claim_entry,
   input  logic                   claim_gen,
+  input  logic [1:0]             claim_status,
   output logic                   claim_ok,
   output timer_info_t            claim_info,
   input  logic                   answer_done,
@@ -91,11 +92,13 @@ module request_timers
   logic         gen        [TIMER_COUNT];
   timer_info_t  info       [TIMER_COUNT];
   logic [9:0]   reg_num    [TIMER_COUNT];
+  logic [1:0]   status     [TIMER_COUNT];
   logic [TIMER_COUNT-1:0] expired;
   logic [TIMER_COUNT-1:0] counting;
   logic [TIMER_COUNT-1:0] age_load;
   logic [TIMER_COUNT-1:0] alloc_hit;
   logic [TIMER_COUNT-1:0] claim_hit;
+  logic [TIMER_COUNT-1:0] absorb_hit;
   logic [TIMER_COUNT-1:0] grant_hit;
   logic [TIMER_COUNT-1:0] answer_hit;
   logic [TIMER_COUNT-1:0] retry_hit;
@@ -119,6 +122,8 @@ module request_timers
   logic [ENTRY_WIDTH-1:0] match_entry;
   logic                   retry_answer;
   logic                   retry_success;
+  logic [1:0]             answered_status;
+  logic [2:0]             retry_status;
 
   // Shared entry read
   logic [ENTRY_WIDTH-1:0] read_entry;
@@ -196,6 +201,7 @@ module request_timers
     for (int entry = 0; entry < TIMER_COUNT; entry++) begin
       alloc_hit[entry]  = alloc_valid & (free_entry == ENTRY_WIDTH'(entry));
       claim_hit[entry]  = (claim_take | claim_absorb) & (claim_entry == ENTRY_WIDTH'(entry));
+      absorb_hit[entry] = claim_absorb & (claim_entry == ENTRY_WIDTH'(entry));
       grant_hit[entry]  = slot_granted & (slot_entry == ENTRY_WIDTH'(entry));
       answer_hit[entry] = answer_done & (answer_entry == ENTRY_WIDTH'(entry));
       retry_hit[entry]  = retry_answer & retry_success & (match_entry == ENTRY_WIDTH'(entry));
@@ -322,8 +328,18 @@ module request_timers
       end
     end
 
+    // Device status of an answer kept for the retry
+    logic [1:0] status_q;
+
+    always_ff @(posedge clk) begin
+      if (absorb_hit[entry]) begin
+        status_q <= claim_status;
+      end
+    end
+
     assign info[entry]    = info_q;
     assign reg_num[entry] = reg_num_q;
+    assign status[entry]  = status_q;
   end
 
   // Free entry for the next allocation. Every forwarded request is at least
@@ -408,6 +424,24 @@ module request_timers
   assign check_new      = match_valid & ~match_live & ~match_answered & link_up;
   assign retry_success  = match_answered & ~match_live;
 
+  // Status of the answered entry, with the undefined device status 11 taken as Completer Abort
+  always_comb begin
+    answered_status = 2'b00;
+    for (int entry = 0; entry < TIMER_COUNT; entry++) begin
+      if (match_entry == ENTRY_WIDTH'(entry)) begin
+        answered_status = status[entry];
+      end
+    end
+  end
+
+  always_comb begin
+    case (answered_status)
+      2'b00: retry_status = CPL_SC;
+      2'b01: retry_status = CPL_UR;
+      default: retry_status = CPL_CA;
+    endcase
+  end
+
   // Completion slot: retry answers first, then entries that want CRS or CA.
   // An entry is loaded only while no claim uses the read port.
   assign entry_load = ~slot_valid & ~retry_answer & ~claim_valid & want_valid
@@ -426,7 +460,7 @@ module request_timers
   always_ff @(posedge clk) begin
     if (retry_answer) begin
       slot_from_entry <= 1'b0;
-      slot_status     <= retry_success ? CPL_SC : CPL_CRS;
+      slot_status     <= retry_success ? retry_status : CPL_CRS;
       slot_completer  <= block_id + 16'(check_func);
       slot_requester  <= check_requester_id;
       slot_tag        <= check_tag;

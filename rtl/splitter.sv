@@ -31,6 +31,7 @@ module splitter
   output logic                   claim_valid,
   output logic [ENTRY_WIDTH-1:0] claim_entry,
   output logic                   claim_gen,
+  output logic [1:0]             claim_status,
   input  logic                   claim_ok,
   input  timer_info_t            claim_info,
   output logic                   answer_done,
@@ -222,11 +223,12 @@ module splitter
 
   assign cm_entry = cm_field_q[ENTRY_WIDTH-1:0];
   assign cm_gen = cm_field_q[6];
-  assign cm_status = cm_field_q[8:7];
+  assign cm_status = cm_field_q[9:8];
 
   assign claim_valid = out_q == OUT_CLAIM;
   assign claim_entry = cm_entry;
   assign claim_gen = cm_gen;
+  assign claim_status = cm_status;
 
   // Device status 11 is not defined and is sent as Completer Abort
   logic [2:0] device_status;

@@ -24,6 +24,7 @@ module request_path_tb;
   logic                   claim_valid = 1'b0;
   logic [ENTRY_WIDTH-1:0] claim_entry = '0;
   logic                   claim_gen = 1'b0;
+  logic [1:0]             claim_status = 2'b00;
   logic                   claim_ok;
   timer_info_t            claim_info;
   logic                   answer_done = 1'b0;
@@ -180,16 +181,19 @@ module request_path_tb;
     cfg_fwd_valid = 1'b0;
   endtask
 
-  task automatic claim(input logic [5:0] entry, input logic gen, output logic ok, output timer_info_t info);
+  task automatic claim(input logic [5:0] entry, input logic gen, output logic ok, output timer_info_t info,
+                       input logic [1:0] status = 2'b00);
     @(negedge clk);
-    claim_valid = 1'b1;
-    claim_entry = entry;
-    claim_gen   = gen;
+    claim_valid  = 1'b1;
+    claim_entry  = entry;
+    claim_gen    = gen;
+    claim_status = status;
     #1;
     ok   = claim_ok;
     info = claim_info;
     @(negedge clk);
-    claim_valid = 1'b0;
+    claim_valid  = 1'b0;
+    claim_status = 2'b00;
   endtask
 
   task automatic answer(input logic [5:0] entry);
@@ -336,6 +340,43 @@ module request_path_tb;
     completion = completions.pop_front();
     check(completion.status == CPL_SC && completion.tag == 8'h22, "retry after the answer gets SC");
     check(drops == 2, "absorbed answer counted as a drop");
+
+    // The retry takes the device's status: UR, CA, and the undefined 11 as CA
+    for (int index = 0; index < 3; index++) begin
+      logic [9:0]  reg_num;
+      logic [1:0]  device_status;
+      logic [2:0]  expected;
+      logic [7:0]  tag;
+      reg_num       = 10'h050 + 10'(index);
+      device_status = 2'(index + 1);
+      expected      = (index == 0) ? CPL_UR : CPL_CA;
+      tag           = 8'h40 + 8'(4 * index);
+      config_write(reg_num, 32'hCAFE_0000 + 32'(index), 10'(tag));
+      settle(10);
+      message = messages.pop_front();
+      check(message.kind == 2'd2 && message.second == {52'd0, reg_num, 2'b00}, "configuration write to answer");
+      settle(60);
+      completion = completions.pop_front();
+      check(completion.status == CPL_CRS && completion.tag == tag, "CRS before the device answers");
+      claim(message.entry, message.gen, ok, info, device_status);
+      check(!ok, "answer after CRS is kept for the retry");
+      config_write(reg_num, 32'hCAFE_0000 + 32'(index), 10'(tag + 8'd1));
+      settle(10);
+      check(messages.size() == 0, "retry after an error answer forwarded");
+      check(completions.size() == 1, "retry after an error answer not completed");
+      completion = completions.pop_front();
+      check(completion.status == expected && completion.tag == tag + 8'd1 && completion.byte_count == 12'd4,
+            $sformatf("retry after device status %b completed with %b", device_status, completion.status));
+      config_write(reg_num, 32'hCAFE_0000 + 32'(index), 10'(tag + 8'd2));
+      settle(10);
+      check(messages.size() == 1, "write after the retry completed not forwarded");
+      message = messages.pop_front();
+      claim(message.entry, message.gen, ok, info);
+      check(ok && info.cfg_write && info.tag == 10'(tag + 8'd2), "answer of the forwarded write");
+      answer(message.entry);
+    end
+    check(completions.size() == 0, "completion left over after the status retries");
+    check(drops == 2, "status retries counted as drops");
 
     // The entry is free again, so the same write now goes to the device
     config_write(10'h044, 32'h1234_5678, 10'h023);
