@@ -54,7 +54,22 @@
       "target_ns": 1.25
     },
     {
-      "port": "rx_fclk",
+      "port": "rx_fclk[0]",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "rx_fclk[1]",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "rx_fclk[2]",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "rx_fclk[3]",
       "period_ns": 1.25,
       "target_ns": 1.25
     }
@@ -81,16 +96,27 @@
     "files": [
       "model/psa_ref_pkg.sv",
       "tb/psa_tb_pkg.sv",
+      "tb/psa_ahb_master.sv",
       "tb/psa_host_model.sv",
       "tb/psa_device_model.sv",
-      "tb/psa_ahb_master.sv",
       "tb/perentie_psa_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=config",
+      "+test=reassembly",
+      "+test=errors",
+      "+test=ordering",
+      "+test=timers",
+      "+test=core_reset",
+      "+test=link_reset",
+      "+test=ahb_reset +seed=3",
+      "+test=reset_sweep +seed=7",
+      "+test=lane_stop",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",
