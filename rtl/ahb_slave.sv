@@ -38,6 +38,7 @@ module ahb_slave
   input  logic        ecc_corr_inc,
   input  logic        ecc_uncorr_inc,
   input  logic        unsupported_inc,
+  input  logic        unsupported_inc_cfg,
   input  logic        lane_drop_inc
 );
 
@@ -71,32 +72,33 @@ module ahb_slave
   );
 
   core_regs u_regs (
-    .clk              (clk_core),
-    .reset            (core_reset),
-    .hreset_core      (hreset_core),
-    .test_enable      (test_enable),
-    .req_toggle       (req_toggle),
-    .req_addr         (req_addr),
-    .req_write        (req_write),
-    .req_wdata        (req_wdata),
-    .ack_toggle       (ack_toggle),
-    .ack_rdata        (ack_rdata),
-    .regs             (regs),
-    .masks            (masks),
-    .shadow_req       (shadow_req),
-    .shadow_write     (shadow_write),
-    .shadow_addr      (shadow_addr),
-    .shadow_wdata     (shadow_wdata),
-    .shadow_flip      (shadow_flip),
-    .shadow_ack       (shadow_ack),
-    .shadow_rdata     (shadow_rdata),
-    .link_up          (link_up),
-    .cpl_drop_inc     (cpl_drop_inc),
-    .dev_cpl_drop_inc (dev_cpl_drop_inc),
-    .ecc_corr_inc     (ecc_corr_inc),
-    .ecc_uncorr_inc   (ecc_uncorr_inc),
-    .unsupported_inc  (unsupported_inc),
-    .lane_drop_inc    (lane_drop_inc)
+    .clk                 (clk_core),
+    .reset               (core_reset),
+    .hreset_core         (hreset_core),
+    .test_enable         (test_enable),
+    .req_toggle          (req_toggle),
+    .req_addr            (req_addr),
+    .req_write           (req_write),
+    .req_wdata           (req_wdata),
+    .ack_toggle          (ack_toggle),
+    .ack_rdata           (ack_rdata),
+    .regs                (regs),
+    .masks               (masks),
+    .shadow_req          (shadow_req),
+    .shadow_write        (shadow_write),
+    .shadow_addr         (shadow_addr),
+    .shadow_wdata        (shadow_wdata),
+    .shadow_flip         (shadow_flip),
+    .shadow_ack          (shadow_ack),
+    .shadow_rdata        (shadow_rdata),
+    .link_up             (link_up),
+    .cpl_drop_inc        (cpl_drop_inc),
+    .dev_cpl_drop_inc    (dev_cpl_drop_inc),
+    .ecc_corr_inc        (ecc_corr_inc),
+    .ecc_uncorr_inc      (ecc_uncorr_inc),
+    .unsupported_inc     (unsupported_inc),
+    .unsupported_inc_cfg (unsupported_inc_cfg),
+    .lane_drop_inc       (lane_drop_inc)
   );
 
 endmodule

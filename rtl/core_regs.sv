@@ -35,6 +35,7 @@ module core_regs
   input  logic        ecc_corr_inc,
   input  logic        ecc_uncorr_inc,
   input  logic        unsupported_inc,
+  input  logic        unsupported_inc_cfg,
   input  logic        lane_drop_inc
 );
 
@@ -70,7 +71,7 @@ module core_regs
   logic [5:0]  inject_bit_b;
   logic        inject_flip_a;
   logic        inject_flip_b;
-  logic [COUNTERS-1:0]       count_inc;
+  logic [COUNTERS-1:0][1:0]  count_step;
   logic [COUNTERS-1:0][15:0] count;
   logic [31:0] read_value;
   logic [31:0] mask_data;
@@ -259,18 +260,27 @@ module core_regs
     assign masks[entry].bits    = bits_q;
   end
 
-  // Counters at 0x2020 to 0x2034, saturating, cleared by any write
-  assign count_inc = {lane_drop_inc, unsupported_inc, ecc_uncorr_inc,
-                      ecc_corr_inc, dev_cpl_drop_inc, cpl_drop_inc};
+  // Counters at 0x2020 to 0x2034, saturating, cleared by any write.
+  // UNSUPPORTED has two sources that can pulse in the same cycle.
+  assign count_step[0] = {1'b0, cpl_drop_inc};
+  assign count_step[1] = {1'b0, dev_cpl_drop_inc};
+  assign count_step[2] = {1'b0, ecc_corr_inc};
+  assign count_step[3] = {1'b0, ecc_uncorr_inc};
+  assign count_step[4] = 2'(unsupported_inc) + 2'(unsupported_inc_cfg);
+  assign count_step[5] = {1'b0, lane_drop_inc};
 
-  always_ff @(posedge clk) begin
-    for (int counter = 0; counter < COUNTERS; counter++) begin
+  for (genvar counter = 0; counter < COUNTERS; counter++) begin : g_count
+    logic [16:0] sum;
+
+    assign sum = 17'(count[counter]) + 17'(count_step[counter]);
+
+    always_ff @(posedge clk) begin
       if (reset) begin
         count[counter] <= 16'd0;
       end else if (register_write && word == 6'(8 + counter)) begin
         count[counter] <= 16'd0;
-      end else if (count_inc[counter] && count[counter] != 16'hFFFF) begin
-        count[counter] <= count[counter] + 16'd1;
+      end else if (count_step[counter] != 2'd0) begin
+        count[counter] <= sum[16] ? 16'hFFFF : sum[15:0];
       end
     end
   end

@@ -404,7 +404,8 @@ module perentie_psa
     .dev_cpl_drop_inc (dev_cpl_drop_inc),
     .ecc_corr_inc     (ecc_corr_inc),
     .ecc_uncorr_inc   (ecc_uncorr_inc),
-    .unsupported_inc  (unsupported_inc_rx | unsupported_inc_cfg),
+    .unsupported_inc     (unsupported_inc_rx),
+    .unsupported_inc_cfg (unsupported_inc_cfg),
     .lane_drop_inc    (lane_drop_inc)
   );
 

@@ -46,8 +46,10 @@ module reassembly
   output logic         cpl_drop_inc
 );
 
-  // Tag state word: remaining bytes 9:0, start address 18:10, total bytes 28:19
+  // Tag state word: remaining bytes 9:0, start address 18:10, total bytes 28:19,
+  // poisoned 29
   typedef struct packed {
+    logic       poisoned;
     logic [9:0] total;
     logic [8:0] start;
     logic [9:0] remaining;
@@ -137,7 +139,7 @@ module reassembly
     .read_data    (state_read_data),
     .write_enable (state_write_enable),
     .write_addr   (state_write_addr),
-    .write_data   ({35'd0, state_write_word})
+    .write_data   ({34'd0, state_write_word})
   );
 
   // H3 registers, held as the context of the rows that follow
@@ -158,7 +160,7 @@ module reassembly
   tag_word_t  h2_word;
   logic       h3_write;
 
-  assign mem_word = state_read_data[28:0];
+  assign mem_word = state_read_data[29:0];
   assign h3_write = h3_event_q && ctx_write_q;
 
   always_comb begin
@@ -174,11 +176,14 @@ module reassembly
   end
 
   // H2 decision. A completion is taken while its tag is open, not timed
-  // out and not closed by the completion ahead of it in H3.
+  // out and not closed by the completion ahead of it in H3. A poisoned
+  // completion counts like a good one and only marks the tag's state word,
+  // because the rest of its read is still on the way.
   logic       lookup_open;
   logic       h2_open;
   logic       h2_mismatch;
   logic       h2_fail;
+  logic       h2_poisoned;
   logic       h2_closing;
   logic [9:0] h2_remaining;
   logic [1:0] h2_row_high;
@@ -186,15 +191,16 @@ module reassembly
 
   assign h2_open      = lookup_open && !h2_foreign_q && !(ctx_active_q && ctx_close_q && ctx_tag_q == h2_tag_q);
   assign h2_mismatch  = h2_byte_count_q != 12'(h2_word.remaining);
-  assign h2_fail      = h2_error_q || h2_poisoned_q || h2_mismatch;
+  assign h2_fail      = h2_error_q || h2_mismatch;
+  assign h2_poisoned  = h2_poisoned_q || h2_word.poisoned;
   assign h2_closing   = h2_carried_q >= 13'(h2_word.remaining);
   assign h2_remaining = h2_word.remaining - h2_carried_q[9:0];
   assign h2_row_high  = 2'((10'(h2_word.start) + h2_word.total - h2_word.remaining) >> 7);
 
   always_comb begin
-    if (h2_error_q || h2_mismatch) begin
+    if (h2_fail) begin
       h2_status = READ_ERROR;
-    end else if (h2_poisoned_q) begin
+    end else if (h2_poisoned) begin
       h2_status = READ_POISON;
     end else begin
       h2_status = READ_GOOD;
@@ -224,7 +230,7 @@ module reassembly
       ctx_close_q     <= h2_open && (h2_fail || h2_closing);
       ctx_write_q     <= h2_open && !h2_fail && !h2_closing;
       ctx_status_q    <= h2_status;
-      ctx_word_q      <= '{total: h2_word.total, start: h2_word.start, remaining: h2_remaining};
+      ctx_word_q      <= '{poisoned: h2_poisoned, total: h2_word.total, start: h2_word.start, remaining: h2_remaining};
       ctx_row_base_q  <= {h2_row_high, h2_row_low_q};
     end
   end
@@ -248,7 +254,7 @@ module reassembly
   always_ff @(posedge clk) begin
     if (tag_issue_valid) begin
       hold_tag_q  <= tag_issue_tag;
-      hold_word_q <= '{total: tag_issue_bytes, start: tag_issue_start, remaining: tag_issue_bytes};
+      hold_word_q <= '{poisoned: 1'b0, total: tag_issue_bytes, start: tag_issue_start, remaining: tag_issue_bytes};
     end
     if (state_write_enable) begin
       last_tag_q  <= state_write_addr;

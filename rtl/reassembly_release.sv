@@ -66,15 +66,28 @@ module reassembly_release
   assign take      = out_valid_q && read_row_ready;
   assign rows_held = 2'(out_valid_q) + 2'(spare_valid_q) + 2'(in_flight_q) - 2'(take);
 
-  // Release decision from flops
-  logic head_ready;
-  logic posted_done;
-  logic last_read;
+  // Release decision from flops. The posted counts wrap, so the head goes
+  // once no more writes are waiting than were accepted after its stamp.
+  // The counts are sampled a cycle early to keep posted_accepted's wide
+  // fan-out off this path. That can only delay a release, because writes
+  // sent by then stay sent.
+  logic       head_ready;
+  logic [5:0] accepted_q;
+  logic [5:0] posted_waiting_q;
+  logic [5:0] posted_since_stamp;
+  logic       posted_done;
+  logic       last_read;
   logic [3:0] range_last_row;
 
-  assign head_ready     = head_valid && head_closed && !head_in_pipe;
-  assign posted_done    = posted_sent - stamp_q < 6'd32;
-  assign range_last_row = 4'((10'(range_start) + range_total - 10'd1) >> 5);
+  always_ff @(posedge clk) begin
+    accepted_q       <= posted_accepted;
+    posted_waiting_q <= posted_accepted - posted_sent;
+  end
+
+  assign head_ready         = head_valid && head_closed && !head_in_pipe;
+  assign posted_since_stamp = accepted_q - stamp_q;
+  assign posted_done        = posted_waiting_q <= posted_since_stamp;
+  assign range_last_row     = 4'((10'(range_start) + range_total - 10'd1) >> 5);
 
   assign read_bank    = row_q[1:0] + head_tag[1:0];
   assign read_addr    = {head_tag, row_q[3:2]};

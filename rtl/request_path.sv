@@ -172,6 +172,10 @@ module request_path
   logic [3:0]   np_count;
   logic         np_push;
   logic         np_pop;
+  logic [5:0]   head_stamp_q;
+  logic [5:0]   accepted_q;
+  logic [5:0]   posted_waiting_q;
+  logic [5:0]   np_since_stamp;
   logic         np_ordered;
 
   // Sender
@@ -350,7 +354,7 @@ module request_path
   assign head_piece = pieces[piece_read];
 
   // Non-posted queue. The stamp is the host write count at entry, and the
-  // request waits until that many writes have been sent.
+  // request waits until every write before it has been sent.
   assign np_push = read_push | cfg_push;
 
   always_comb begin
@@ -414,8 +418,25 @@ module request_path
     end
   end
 
-  assign np_head    = np_entries[np_read];
-  assign np_ordered = (signed'(posted_sent - np_head.stamp) >= 6'sd0);
+  assign np_head = np_entries[np_read];
+
+  // Ordering of the head. Counts wrap, so the head goes once no more writes
+  // are waiting than were accepted after its stamp. The head's stamp has a
+  // register of its own and the counts are sampled a cycle early, so the
+  // test starts from local flops. The late sample can only hold the head a
+  // cycle longer, because writes sent by then stay sent.
+  always_ff @(posedge clk) begin
+    accepted_q       <= posted_accepted;
+    posted_waiting_q <= posted_accepted - posted_sent;
+    if (np_pop) begin
+      head_stamp_q <= (np_count == 4'd1) ? np_new.stamp : np_entries[np_read + 3'd1].stamp;
+    end else if (np_count == 4'd0) begin
+      head_stamp_q <= np_new.stamp;
+    end
+  end
+
+  assign np_since_stamp = accepted_q - head_stamp_q;
+  assign np_ordered     = posted_waiting_q <= np_since_stamp;
 
   // Timer entry for the request at the head
   always_comb begin
@@ -635,6 +656,8 @@ module request_path
         else $error("piece pushed into a full header queue");
       assert (!(np_push && np_count == 4'(NP_ENTRIES)))
         else $error("non-posted request pushed into a full queue");
+      assert (np_count == 4'd0 || head_stamp_q == np_head.stamp)
+        else $error("head stamp register differs from the head entry");
     end
   end
 

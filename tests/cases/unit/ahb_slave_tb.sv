@@ -35,6 +35,7 @@ module ahb_slave_tb;
   logic        ecc_corr_inc = 1'b0;
   logic        ecc_uncorr_inc = 1'b0;
   logic        unsupported_inc = 1'b0;
+  logic        unsupported_inc_cfg = 1'b0;
   logic        lane_drop_inc = 1'b0;
 
   logic [31:0] shadow_memory [2048];
@@ -135,6 +136,18 @@ module ahb_slave_tb;
     end
   endtask
 
+  // Both UNSUPPORTED sources in the same cycle
+  task automatic pulse_unsupported_pair(input int count);
+    repeat (count) begin
+      @(negedge clk_core);
+      unsupported_inc     = 1'b1;
+      unsupported_inc_cfg = 1'b1;
+      @(negedge clk_core);
+      unsupported_inc     = 1'b0;
+      unsupported_inc_cfg = 1'b0;
+    end
+  endtask
+
   initial begin
     repeat (6) @(posedge hclk);
     hreset = 1'b0;
@@ -178,6 +191,19 @@ module ahb_slave_tb;
     read_register(14'h2020, 32'd0);
     pulse(lane_drop_inc, 65537);
     read_register(14'h2034, 32'h0000_FFFF);
+
+    // UNSUPPORTED adds both sources, and saturates from 0xFFFE
+    pulse(unsupported_inc, 1);
+    pulse(unsupported_inc_cfg, 2);
+    pulse_unsupported_pair(3);
+    read_register(14'h2030, 32'd9);
+    write_register(14'h2030, 32'd0);
+    pulse_unsupported_pair(32767);
+    read_register(14'h2030, 32'h0000_FFFE);
+    pulse_unsupported_pair(1);
+    read_register(14'h2030, 32'h0000_FFFF);
+    pulse(unsupported_inc_cfg, 1);
+    read_register(14'h2030, 32'h0000_FFFF);
 
     // Sticky double-bit error, write 1 to clear
     pulse(ecc_uncorr_inc, 1);

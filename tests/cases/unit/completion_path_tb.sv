@@ -91,6 +91,10 @@ module completion_path_tb;
   localparam int FATE_UR     = 1;
   localparam int FATE_POISON = 2;
   localparam int FATE_LOST   = 3;
+  // Only the second completion poisoned, or the first one CA and a stray
+  // second one after it
+  localparam int FATE_POISON_SECOND = 4;
+  localparam int FATE_CA_FIRST      = 5;
 
   typedef struct {
     logic [63:0] first_byte;
@@ -107,10 +111,15 @@ module completion_path_tb;
     bit          last;
     logic [2:0]  status;
     bit          poisoned;
+    int          piece;
   } completion_t;
 
   piece_t      pieces[$];
+  int          planned_cpls[$];
+  int          sent_cpls[$];
   completion_t pending[64][$];
+  // Completions that each tag may still send, -1 for no limit
+  int          send_budget[64];
   int          next_fate = FATE_GOOD;
   int          issued_pieces = 0;
   int          tag_issues = 0;
@@ -177,13 +186,16 @@ module completion_path_tb;
       piece.end_byte   = end_byte;
       piece.cancelled  = issued_pieces < cancel_below;
       case (next_fate)
-        FATE_UR:     piece.status = READ_ERROR;
-        FATE_POISON: piece.status = READ_POISON;
-        FATE_LOST:   piece.status = READ_TIMEOUT;
-        default:     piece.status = READ_GOOD;
+        FATE_UR:            piece.status = READ_ERROR;
+        FATE_CA_FIRST:      piece.status = READ_ERROR;
+        FATE_POISON:        piece.status = READ_POISON;
+        FATE_POISON_SECOND: piece.status = READ_POISON;
+        FATE_LOST:          piece.status = READ_TIMEOUT;
+        default:            piece.status = READ_GOOD;
       endcase
       pieces.push_back(piece);
-      issued_pieces++;
+      planned_cpls.push_back(0);
+      sent_cpls.push_back(0);
       cursor = first_byte;
       while (cursor < end_byte) begin
         completion_t cpl;
@@ -196,17 +208,22 @@ module completion_path_tb;
         cpl.byte_count = int'(end_byte - cursor);
         cpl.last       = next == end_byte;
         cpl.status     = next_fate == FATE_UR ? CPL_UR : CPL_SC;
-        cpl.poisoned   = next_fate == FATE_POISON;
-        if (next_fate == FATE_UR) begin
+        cpl.poisoned   = next_fate == FATE_POISON
+                      || (next_fate == FATE_POISON_SECOND && planned_cpls[issued_pieces] == 1);
+        cpl.piece      = issued_pieces;
+        if (next_fate == FATE_UR || (next_fate == FATE_CA_FIRST && cursor == first_byte)) begin
+          cpl.status = next_fate == FATE_UR ? CPL_UR : CPL_CA;
           cpl.dwords = 0;
           pending[cpl.tag].push_back(cpl);
-          break;
-        end
-        if (!(next_fate == FATE_LOST && cpl.last)) begin
+          planned_cpls[issued_pieces]++;
+          if (next_fate == FATE_UR) break;
+        end else if (!(next_fate == FATE_LOST && cpl.last)) begin
           pending[cpl.tag].push_back(cpl);
+          planned_cpls[issued_pieces]++;
         end
         cursor = next;
       end
+      issued_pieces++;
     end
   end
 
@@ -241,13 +258,15 @@ module completion_path_tb;
         int choices[$];
         choices.delete();
         for (int t = 0; t < 64; t++) begin
-          if (pending[t].size() != 0) choices.push_back(t);
+          if (pending[t].size() != 0 && send_budget[t] != 0) choices.push_back(t);
         end
         if (choices.size() != 0 && send_hold == 0) begin
           int          pick;
           completion_t chosen;
           pick = choices[$urandom_range(choices.size() - 1)];
           chosen = pending[pick].pop_front();
+          if (send_budget[pick] > 0) send_budget[pick]--;
+          if (chosen.piece >= 0) sent_cpls[chosen.piece]++;
           build_tlp(chosen);
           tlp_first = 1'b1;
         end else if (send_hold != 0) begin
@@ -317,6 +336,12 @@ module completion_path_tb;
           end
           if (read_row.status != piece.status) begin
             $error("piece %0d: status %0d, expected %0d", piece_index, read_row.status, piece.status);
+            errors++;
+          end
+          if ((piece.status == READ_GOOD || piece.status == READ_POISON)
+              && sent_cpls[piece_index] != planned_cpls[piece_index]) begin
+            $error("piece %0d: released after %0d of its %0d completions", piece_index,
+                   sent_cpls[piece_index], planned_cpls[piece_index]);
             errors++;
           end
         end else if (read_row.first) begin
@@ -402,6 +427,27 @@ module completion_path_tb;
     end
   endtask
 
+  // Every completion sent and every piece released or cancelled
+  task automatic wait_quiet(input int limit);
+    int  count;
+    bit  busy;
+    count = 0;
+    do begin
+      busy = released_pieces + cancelled_count() < issued_pieces || dev_read_valid || u_alloc.active_q
+             || mrd_valid || tlp_dwords.size() != 0 || cpl_valid || row_number >= 0;
+      for (int t = 0; t < 64; t++) begin
+        if (pending[t].size() != 0) busy = 1'b1;
+      end
+      @(posedge clk);
+      count++;
+    end while (busy && count < limit);
+    if (busy) begin
+      $error("not quiet after %0d cycles", limit);
+      errors++;
+    end
+    repeat (20) @(posedge clk);
+  endtask
+
   function automatic int cancelled_count();
     int n;
     n = 0;
@@ -412,7 +458,13 @@ module completion_path_tb;
   initial begin
     int first_free;
     int baseline;
+    int released_before;
+    int issues_before;
+    int pieces_before;
+    int poison_tag;
+    int hold_tag;
 
+    foreach (send_budget[t]) send_budget[t] = -1;
     regs = '0;
     regs.req_id = 16'h0100;
     regs.cpl_timeout = 24'd400;
@@ -458,7 +510,8 @@ module completion_path_tb;
 
     // Completion for a tag not outstanding
     baseline = dropped;
-    build_tlp('{tag: 6'd50, addr: 64'h40, dwords: 4, byte_count: 16, last: 1'b1, status: CPL_SC, poisoned: 1'b0});
+    build_tlp('{tag: 6'd50, addr: 64'h40, dwords: 4, byte_count: 16, last: 1'b1, status: CPL_SC, poisoned: 1'b0,
+                piece: -1});
     tlp_first = 1'b1;
     repeat (20) @(posedge clk);
     if (dropped != baseline + 1) begin
@@ -517,6 +570,98 @@ module completion_path_tb;
     send_enable = 1'b1;
     device_read(64'hC000, 40, 4'hF, 4'hF);
     wait_drained(4000);
+    wait_quiet(4000);
+
+    // A poisoned middle completion leaves its tag open for the rest of the
+    // read, with every tag in use and the next read waiting for this one
+    rcb = 128;
+    poison_tag = issued_pieces % 64;
+    baseline = dropped;
+    released_before = released_pieces;
+    issues_before = tag_issues;
+    pieces_before = issued_pieces;
+    send_budget[poison_tag] = 2;
+    next_fate = FATE_POISON_SECOND;
+    device_read(64'h0000_0002_0000_0000, 128, 4'hF, 4'hF);
+    while (issued_pieces < pieces_before + 1) @(posedge clk);
+    next_fate = FATE_GOOD;
+    for (int n = 0; n < 63; n++) begin
+      device_read(64'h0000_0002_0001_0000 + 64'(512 * n), 8, 4'hF, 4'hF);
+    end
+    fork
+      device_read(64'h0000_0002_0002_0000, 128, 4'hF, 4'hF);
+    join_none
+    repeat (600) @(posedge clk);
+    if (pending[poison_tag].size() != 2 || released_pieces != released_before
+        || tag_issues != issues_before + 64 || dropped != baseline) begin
+      $error("poisoned read closed early: %0d completions left, %0d released, %0d issues, %0d dropped",
+             pending[poison_tag].size(), released_pieces - released_before, tag_issues - issues_before,
+             dropped - baseline);
+      errors++;
+    end
+    send_budget[poison_tag] = -1;
+    wait_drained(8000);
+    if (dropped != baseline || released_pieces != released_before + 65) begin
+      $error("poisoned read: %0d completions dropped, %0d pieces released", dropped - baseline,
+             released_pieces - released_before);
+      errors++;
+    end
+
+    // CA on the first completion still closes the read at once, and the
+    // completion behind it is dropped and counted
+    baseline = dropped;
+    pieces_before = issued_pieces;
+    next_fate = FATE_CA_FIRST;
+    device_read(64'h0000_0002_0003_0000, 64, 4'hF, 4'hF);
+    while (issued_pieces < pieces_before + 1) @(posedge clk);
+    next_fate = FATE_GOOD;
+    wait_drained(4000);
+    repeat (20) @(posedge clk);
+    if (dropped != baseline + 1) begin
+      $error("completion after CA: %0d dropped", dropped - baseline);
+      errors++;
+    end
+
+    // A closed tag behind a held head waits while 40 later writes are
+    // accepted and sent, then goes with the head without another write
+    hold_tag = issued_pieces % 64;
+    released_before = released_pieces;
+    send_budget[hold_tag] = 0;
+    device_read(64'h0000_0002_0004_0000, 16, 4'hF, 4'hF);
+    device_read(64'h0000_0002_0004_0200, 16, 4'hF, 4'hF);
+    repeat (300) @(posedge clk);
+    for (int n = 0; n < 40; n++) begin
+      posted_accepted = posted_accepted + 6'd1;
+      @(posedge clk);
+      posted_sent = posted_sent + 6'd1;
+    end
+    send_budget[hold_tag] = -1;
+    wait_drained(2000);
+    if (released_pieces != released_before + 2) begin
+      $error("tags behind 40 writes: %0d of 2 released", released_pieces - released_before);
+      errors++;
+    end
+
+    // A tag still waits for its own earlier writes after 40 more have been
+    // accepted past its stamp, and goes when the last of them is sent
+    released_before = released_pieces;
+    send_enable = 1'b0;
+    device_read(64'h0000_0002_0005_0000, 16, 4'hF, 4'hF);
+    repeat (20) @(posedge clk);
+    posted_accepted = posted_accepted + 6'd2;
+    send_enable = 1'b1;
+    repeat (100) @(posedge clk);
+    posted_accepted = posted_accepted + 6'd40;
+    repeat (200) @(posedge clk);
+    posted_sent = posted_sent + 6'd1;
+    repeat (200) @(posedge clk);
+    if (released_pieces != released_before || row_number >= 0) begin
+      $error("read data passed one of its own earlier writes after 40 more");
+      errors++;
+    end
+    posted_sent = posted_sent + 6'd1;
+    wait_drained(1000);
+    posted_sent = posted_accepted;
 
     if (errors == 0 && issued_pieces > 100) begin
       $display("completion_path_tb: %0d pieces, %0d dropped completions, PASS", issued_pieces, dropped);

@@ -439,6 +439,43 @@ module request_path_tb;
     end
     check(posted_sent == 6'd7, $sformatf("posted_sent %0d after seven writes", posted_sent));
 
+    // A read that waits for a timer entry while 40 later writes pass it goes
+    // when an entry frees, without waiting for another write
+    for (int index = 0; index < 32; index++) begin
+      host_read(64'h0000_0000_6000_0000 + 64'(64 * index), 1, 4'b1111, 4'b0000, 10'(10'h100 + index));
+    end
+    settle(60);
+    check(messages.size() == 32, $sformatf("%0d of 32 reads forwarded", messages.size()));
+    message = messages.pop_front();
+    read_entry = message.entry;
+    read_gen   = message.gen;
+    messages.delete();
+    host_read(64'h0000_0000_7000_0000, 1, 4'b1111, 4'b0000, 10'h180);
+    @(negedge clk);
+    posted_credit_add   = 1'b1;
+    posted_credit_count = 8'd40;
+    @(negedge clk);
+    posted_credit_add = 1'b0;
+    for (int write = 20; write < 60; write++) begin
+      host_write(write, 64'h0000_0000_8000_0000 + 64'(256 * write), 2, 1'b0, 4'b1111, 4'b1111);
+    end
+    settle(100);
+    check(messages.size() == 40, $sformatf("%0d messages while the read waits for an entry", messages.size()));
+    for (int write = 20; write < 60 && messages.size() > 0; write++) begin
+      message = messages.pop_front();
+      check_write(message, write, 0, 2, 64'h0000_0000_8000_0000 + 64'(256 * write), 4'b1111, 4'b1111);
+    end
+    check(posted_sent == 6'd47, $sformatf("posted_sent %0d after 47 writes", posted_sent));
+    claim(read_entry, read_gen, ok, info);
+    check(ok, "claim of the first read");
+    answer(read_entry);
+    settle(20);
+    check(messages.size() == 1, "read behind 40 writes not forwarded when an entry freed");
+    if (messages.size() > 0) begin
+      message = messages.pop_front();
+      check(message.kind == 2'd0 && message.second == 64'h0000_0000_7000_0000, "read behind 40 writes");
+    end
+
     if (errors == 0) begin
       $display("request_path_tb: 1 passed, 0 failed");
     end else begin
