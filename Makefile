@@ -120,3 +120,77 @@ equivalence: $(BUILD)/5_place.odb
 	cp -r $(SYNTH)/stages $(EQ_DIR)/in/stages
 	$(EQ_JOB) $(EQ_LIBS) > $(EQ_DIR)/job.yaml
 	cd $(EQ_REAL) && $(EQUIVALENCE) job.yaml > proof.log 2>&1; status=$$?; tail -5 proof.log; exit $$status
+
+# Unit tests of the RTL units
+unit:
+	scripts/unit_tests.sh
+
+# Testbench on the RTL under sign-off's own rules
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/bench
+
+# Protocol models, outside CI
+model:
+	model/murphi/run.sh
+
+# Landing checks
+ci:
+	scripts/ci.sh
+
+.PHONY: unit bench model ci
+
+# Clock tree, routing, ECO and the final layout
+FINAL := $(BUILD)/final
+STAGE_TCL := flow/reports.tcl tools/layout_hooks.tcl $(SETTINGS) $(SDC_FUNC)
+LAYOUT_FILES = $(shell echo 'source flow/settings.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh)
+CELL_GDS = $(shell echo 'source flow/settings.tcl; puts $$cell_gds' | tclsh)
+KLAYOUT_TECH = $(shell echo 'source flow/settings.tcl; puts $$klayout_tech' | tclsh)
+
+.PHONY: cts global-route route eco final gds handoff
+
+cts: $(BUILD)/7_cts.odb
+global-route: $(BUILD)/8_global_route.odb
+route: $(BUILD)/9_route.odb
+eco: $(BUILD)/10_eco.odb
+final: $(FINAL)/$(TOP).def
+gds: $(FINAL)/$(TOP).gds
+handoff: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(FINAL)/$(TOP).sdc $(FINAL)/$(TOP).spef
+
+$(BUILD)/7_cts.md5: flow/cts.tcl flow/lanes.tcl $(STAGE_TCL) $(BUILD)/5_place.odb FORCE
+	$(call stamp)
+$(BUILD)/8_global_route.md5: flow/global_route.tcl $(STAGE_TCL) $(BUILD)/7_cts.odb FORCE
+	$(call stamp)
+$(BUILD)/9_route.md5: flow/route.tcl $(STAGE_TCL) $(BUILD)/8_global_route.odb FORCE
+	$(call stamp)
+$(BUILD)/10_eco.md5: flow/eco.tcl flow/lanes.tcl $(STAGE_TCL) $(BUILD)/9_route.odb FORCE
+	$(call stamp)
+$(FINAL)/final.md5: flow/final.tcl $(STAGE_TCL) $(BUILD)/10_eco.odb FORCE
+	$(call stamp)
+$(FINAL)/gds.md5: flow/gds.py $(FINAL)/$(TOP).def FORCE
+	$(call stamp,$(CELL_GDS))
+
+$(BUILD)/7_cts.odb: $(BUILD)/7_cts.md5
+	$(LAYOUT) flow/cts.tcl > $(BUILD)/7_cts.log 2>&1 || (tail -20 $(BUILD)/7_cts.log; exit 1)
+	@grep -E '^(cts: (clk|hclk|rx|tx|cells)|lane)' $(BUILD)/7_cts.log
+
+$(BUILD)/8_global_route.odb: $(BUILD)/8_global_route.md5
+	$(LAYOUT) flow/global_route.tcl > $(BUILD)/8_global_route.log 2>&1 || (tail -20 $(BUILD)/8_global_route.log; exit 1)
+	@grep -E '^global route: (overflow [0-9.]+ tracks|antenna|clk_core|cells placed)' $(BUILD)/8_global_route.log
+
+$(BUILD)/9_route.odb: $(BUILD)/9_route.md5
+	$(LAYOUT) flow/route.tcl > $(BUILD)/9_route.log 2>&1 || (tail -20 $(BUILD)/9_route.log; exit 1)
+	@grep -E '^route: (antenna|router|clk_core)' $(BUILD)/9_route.log
+
+$(BUILD)/10_eco.odb: $(BUILD)/10_eco.md5
+	$(LAYOUT) flow/eco.tcl > $(BUILD)/10_eco.log 2>&1 || (tail -20 $(BUILD)/10_eco.log; exit 1)
+	@grep -E '^eco: (.* ends miss|.* routed again|clk_core|tx)' $(BUILD)/10_eco.log
+
+$(FINAL)/$(TOP).def: $(FINAL)/final.md5
+	$(LAYOUT) flow/final.tcl > $(FINAL)/final.log 2>&1 || (tail -20 $(FINAL)/final.log; exit 1)
+	@grep -E '^final: (antenna|cells placed)' $(FINAL)/final.log
+
+$(FINAL)/$(TOP).v $(FINAL)/$(TOP).sdc $(FINAL)/$(TOP).spef: $(FINAL)/$(TOP).def
+
+$(FINAL)/$(TOP).gds: $(FINAL)/gds.md5
+	python3 flow/gds.py --def $(FINAL)/$(TOP).def --top $(TOP) --tech $(KLAYOUT_TECH) \
+		--lef $(LAYOUT_FILES) --gds $(CELL_GDS) -o $@
