@@ -5,7 +5,9 @@ The plan was reviewed against the statement of work by working concrete
 cases through it. Each row gives the failing case found in the plan, its
 severity, the fix that the specification now carries, and the bench run or
 flow run that covers it. Bench runs are named by their plusargs. Rows
-DR-14 to DR-19 come from a second reading of the plan.
+DR-14 to DR-19 come from a second reading of the plan. Rows from DR-26 on
+record changes to the architecture made while the RTL was written, and
+weaknesses that are still open, which say so in the fix column.
 
 .. list-table::
    :header-rows: 1
@@ -44,13 +46,13 @@ DR-14 to DR-19 come from a second reading of the plan.
    * - DR-06
      - A completion with UR, CA or EP, or a lost one, stops the in-order release. After core_rst_n alone, late completions land in new reads.
      - serious
-     - A timeout for each tag; error status, poison and timeout close the tag as failed with the status in the frame bits; completions for tags not outstanding are dropped and counted; allocation waits out the timeout after core_rst_n.
-     - bench ``test=errors``, ``test=reset_core``
+     - A timeout for each tag; error status and timeout close the tag as failed and poison marks the read (see DR-23), with the status in the frame bits; completions for tags not outstanding are dropped and counted; allocation waits out the timeout after core_rst_n.
+     - bench ``test=errors``, ``test=core_reset``
    * - DR-07
      - link_rst_n alone: no new alignment, credits leak, and a stopped rx_fclk leaves a random write pointer that the core reads as words.
      - serious
      - Alignment round after either side's reset; partial messages discarded; a lane is read only after its clock is seen running and its reset is done.
-     - bench ``test=reset_link``, ``test=lane_stop``; four-state simulation
+     - bench ``test=link_reset``, ``test=lane_stop``; four-state simulation
    * - DR-08
      - A configuration write gets CRS, its entry is freed, and the device's late answer closes the retry or another request. With host_tx_ready low at expiry, one request gets two completions.
      - serious
@@ -100,14 +102,84 @@ DR-14 to DR-19 come from a second reading of the plan.
      - After a reset at one end, answers to old requests are taken for answers to new ones.
      - serious
      - Alignment cancels every earlier request at both ends; nothing new is forwarded until both sides have sent and received an alignment word.
-     - bench ``test=reset_link``, ``test=reset_core``; message model
+     - bench ``test=link_reset``, ``test=core_reset``; message model
    * - DR-18
      - Restoring full credits at alignment overflows a staging memory that still holds data.
      - serious
      - The alignment word carries only the free space.
-     - bench ``test=reset_link``; message model
+     - bench ``test=link_reset``; message model
    * - DR-19
      - A crossing bound of one destination period lets Gray pointer bits from clk_core arrive out of order.
      - moderate
      - Gray pointer paths are bounded below one source period less the skew.
      - constraints; sign-off timing
+   * - DR-20
+     - Message model: a configuration write gets CRS and the host takes it, then link_rst_n. The alignment round completes the entry to the host again with CRS, so one request gets two completions. An entry in ANSWER_SENDING would likewise be completed while its staged answer still waits, and the answer then finds its entry freed.
+     - serious
+     - In an alignment round only entries in PENDING or CRS_WANTED get a completion (Completer Abort or CRS). Entries in CRS_SENT or ANSWERED are freed without one, and an entry in ANSWER_SENDING is kept until the splitter has sent its answer.
+     - bench ``test=link_reset``; message model
+   * - DR-21
+     - Message model: the device answers a configuration write with UR after the host took its CRS, and the host's retry matches the ANSWERED entry and is told Successful Completion.
+     - serious
+     - An ANSWERED entry keeps the device's status in 2 bits, and a retry that matches it is completed with that status, not forwarded, and frees the entry.
+     - bench ``test=timers``; message model
+   * - DR-22
+     - Message model: the device resets twice in quick succession while a host MWr waits for a posted credit. The adapter's alignment word from the first round ends the device's second round, the MWr forwarded on the first round's credit fills the device's buffer, and the device's new word then sets the adapter's posted credit to 1 against a full buffer. Nothing in a word says which round it answers, and complete messages sent before a cancellation land after it.
+     - serious
+     - Each side keeps a 2-bit round number that no reset clears. Alignment requests and words carry it, and a word also echoes the last number received. A round ends, and credits are set, only on a word whose echo equals the side's own round number. A side in a round drops every message but alignment requests and words and forwards nothing new.
+     - bench ``test=link_reset``; message model
+   * - DR-23
+     - Pipeline model: a host completion with EP closes its tag while the rest of the read is still coming. The remaining completions are dropped, and once the tag is released and given to the next device read they are counted in that read, whose count and data are then wrong.
+     - serious
+     - A completion with UR or CA closes its tag at once, because it is the last of its request. A poisoned completion is counted like a good one and sets a poisoned bit in the tag's state word, which stays set until the tag is given out again. The tag closes when its count reaches zero or it times out and is released with status poisoned.
+     - bench ``test=errors``; pipeline model
+   * - DR-24
+     - Pipeline model: a completion is decoded in the cycle in which its tag times out. If the release frees the tag in the next cycle and tag_alloc gives it out at once, the completion's write at H3 overwrites the new read's initial count.
+     - serious
+     - The release frees a tag no earlier than the cycle after it saw the close or timeout, tag_alloc sees the freed tag one cycle later, and a tag issue writes only in a cycle without an H3 write. A faster path needs an interlock.
+     - bench ``test=errors``; pipeline model
+   * - DR-25
+     - Message model: the head tag waits out a lost completion while later host writes pass it, and its 6-bit posted-write stamp falls a whole count behind. Compared as equality or as "sent at least the stamp", the release waits for writes that have long gone, or for ever once writes stop.
+     - serious
+     - Stamps and counts are taken modulo 64, and a request or tag goes when (accepted - sent) mod 64 <= (accepted - stamp) mod 64. The left side is at most the posted queue's 8 headers and the few writes in decode, so the test never lets a request or tag go early, and after 64 or more later writes it is late only while writes accepted after the stamp are still queued.
+     - bench ``test=ordering``; message model
+   * - DR-26
+     - The host MRd now leaves with its tag issue instead of after the issue has been written to the tag state macro. The issue waits while H3 writes, so with completions of other tags arriving in every cycle the first completion of the new read can reach H2 before the write and count from the tag's old word.
+     - serious
+     - The issue waits in a holding register, and the H2 bypass takes the tag's word newest first: the H3 write of this cycle, the waiting issue, the word written in the cycle before, and the macro output.
+     - unit test completion_path_tb; bench ``test=reassembly``; the pipeline model does not cover the pending-issue bypass
+   * - DR-27
+     - core_rst_n clears the adapter's round number, because no flop keeps its state through its own domain's reset. The adapter may then reuse a number that a device word still on its way echoes, and that stale word ends the new round.
+     - moderate
+     - After core_rst_n the adapter takes its number from the echo of the first alignment word that it receives, by a table that never gives 0, the echo, or the number that followed the echo before the reset. Open: core_rst_n asserted twice within one answer time of the device can still let a stale word end the round.
+     - unit test device_path_tb (double core reset case); the message model's recorded results do not include this procedure
+   * - DR-28
+     - An alignment round of the adapter cuts read data short. The device, still counting the read's words, takes the adapter's alignment request (frame 0011) for a data word with two credits, learns the new round number from the adapter's alignment word, and ignores every later request as a repeat, so it never cancels.
+     - serious
+     - Every round that the adapter starts itself opens with a flush word (an alignment word with echo valid 0 and the previous round number), which ends the unfinished message. A word with frame 1111 is an alignment word only when W[63:48] = 0xA11C, and filler words carry W zero, so a filler with all three credit bits is not taken for one.
+     - unit test device_path_tb (link_rst_n during read data); bench ``test=link_reset``; the message model sends messages whole and does not cover it
+   * - DR-29
+     - The posted queue was planned with 64 rows of 256-bit payload (2 KB). In flops that is 16,384 flops, about a third of the block's 50,000 placed cells.
+     - moderate
+     - The queue holds 8 headers and 8 rows (256 bytes), which saves 14,336 flops. A host write over 256 bytes can then hold host_rx while the device has no posted credit, so the integration notes ask for a Max_Payload_Size Supported of 256 bytes or less.
+     - bench ``test=ordering``
+   * - DR-30
+     - The plan gave every reassembly bank a one-row write holding register for the two rows that the aligner can owe in one cycle, taking them to be the last row of one completion and the first of the next. They are in fact consecutive rows of one tag, and the next completion's first row leaves at least a cycle later.
+     - moderate
+     - Two row registers at the aligner output replace the holding registers. The two rows of one cycle are in different banks, so both are written at once and ingress never stalls.
+     - unit test completion_path_tb; bench ``test=workload`` at one beat per cycle
+   * - DR-31
+     - Lane words that arrive while a lane's own rx_fclk side is in reset are never written to its FIFO, so the core neither drops nor counts them, although the specification has lane words that arrive in link reset dropped and counted in LANE_DROP.
+     - moderate
+     - None yet (open). The specification's rule stands.
+     - bench ``test=link_reset`` checks only that LANE_DROP counts after a link reset
+   * - DR-32
+     - An alignment round starts while a piece of a host write of several pieces is being sent. The piece is left unfinished and the device drops it, while the write's queued pieces are kept and sent after the round, so the device receives the write in part.
+     - serious
+     - None yet (open). The integration notes list it.
+     - not covered; the message model sends messages whole
+   * - DR-33
+     - The controller counts a configuration write as done once it has taken its CRS, and a read once its own completion timeout has passed, but their timer entries stay held (CRS_SENT and ANSWERED, or until the next alignment round). A burst of host reads within the credit limit of TIMER_COUNT + 8 can then fill the non-posted queue and stop host_rx with completions and posted writes behind it, the DR-04 case.
+     - serious
+     - None yet (open). The integration notes state the hazard.
+     - not covered

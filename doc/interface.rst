@@ -146,28 +146,82 @@ TLPs that the block accepts on host_rx:
      - CplD from the shadow (SC), Cpl with CRS before SHADOW_LOADED, Cpl with CA on a double-bit error
    * - CfgWr0 to function 0 or 1
      - 010, 00100
-     - shadow updated under the write mask, forwarded to the device; Cpl when the device answers, or CRS (see *Collisions*)
-   * - other configuration, IO, atomic and locked requests
-     - any non-posted
+     - shadow updated under the write mask, forwarded to the device; Cpl when the device answers, or CRS (see *Collisions*); Cpl with CA, not forwarded, when the word holds a double-bit error and the write does not replace every bit (all four byte enables and a write mask of all ones)
+   * - other configuration, IO, atomic and locked requests, and reserved types
+     - any other
      - Cpl with Unsupported Request, nothing forwarded
    * - MRd, 32 or 64-bit address, 1 to 1024 dwords
      - 000/001, 00000
      - forwarded; CplD from the device's answer, cut at 128-byte boundaries
    * - MWr, 32 or 64-bit address
      - 010/011, 00000
-     - forwarded when the device has a posted credit
+     - forwarded in pieces of at most 64 dwords, each when the device has a posted credit
    * - Cpl, CplD for a tag that the block issued
      - 000/010, 01010
      - stored by tag; leaves to the device in tag order
    * - messages and other posted TLPs
      - 001/011, 10xxx
      - dropped, counted in UNSUPPORTED
+   * - TLPs with a prefix, CplLk, CplDLk, and completions with a 4-dword header
+     - 1xx, any; 000/010, 01011; 001/011, 01010
+     - dropped, counted in UNSUPPORTED
 
-TLPs that the block sends on host_tx: CplD and Cpl for configuration and
-forwarded requests, MRd for device reads (requester ID from REQ_ID, tag 0 to
-63, at most 512 bytes and never crossing a 512-byte boundary) and MWr for
-device writes (never crossing a Max_Payload_Size boundary). Completer ID of
-the block's completions: REQ_ID with the function number of the request.
+A TLP dropped at decode is counted in UNSUPPORTED when it is decoded, and a
+request answered with Unsupported Request is counted when its answer is
+sent.
+
+A host completion is taken only when bits 9:6 of its tag field are zero and
+its tag is open (issued, not yet closed and not timed out). Any other
+completion is dropped and counted in CPL_DROP. A taken completion fails its
+read at once, with read status 01, when its status is not Successful
+Completion, when it carries no data, or when its Byte Count differs from the
+bytes that the read still expects. It stores nothing, and the later
+completions of that read are dropped and counted. A completion with EP set
+and none of these faults is counted like a good one and marks the read as
+poisoned. The read then closes when its last completion has arrived or when
+it times out, and leaves with status 10 even if its later completions are
+good. The rows of a poisoned completion are stored and sent. A read that
+times out leaves with status 11 whether or not it is poisoned, and a
+completion that fails the read after a poisoned one (for example UR) closes
+it with status 01. Data that runs past the tag's 512-byte window is discarded.
+
+With every internal stage free, host_rx takes one beat per cycle without a
+gap. When host_rx_ready falls and rises is described in *Perentie-PSA
+specification*, sections host_rx_decode and Resets.
+
+TLPs that the block sends on host_tx:
+
+.. list-table::
+   :header-rows: 1
+
+   * - TLP
+     - sent for
+     - fields
+   * - Cpl, CplD for a configuration request or an Unsupported Request answer
+     - the outcomes in the table above and in *Collisions*, the device's answer to a forwarded configuration write, and a configuration write cancelled by an alignment round (CRS)
+     - byte count 4, lower address 0
+   * - CplD for an MRd
+     - the device's data, cut at every 128-byte address boundary
+     - Successful Completion
+   * - Cpl for an MRd
+     - a device completion with UR or CA (its payload is dropped), a device completion with status 11 or with Successful Completion and no payload (both sent as CA), and a read cancelled by an alignment round (CA)
+     - byte count and lower address of the read
+   * - MRd
+     - a piece of a device read
+     - requester ID REQ_ID, tag 0 to 63, TC 0, attributes 0, at most 512 bytes and never crossing a 512-byte boundary
+   * - MWr
+     - a piece of a device write
+     - requester ID REQ_ID, tag 0, TC 0, attributes 0, never crossing a Max_Payload_Size boundary
+
+Every completion that the block sends has a 3-dword header, and its
+completer ID is REQ_ID plus the function number of the request. An MRd or
+MWr has a 4-dword header only when its own address is at or above 4 GB. A
+zero-length device read (length 1, no byte enabled) is sent as a zero-length
+MRd. The first byte enables of an MWr piece are the device's first byte
+enables for the first piece and 1111 otherwise, and its last byte enables
+are the device's last byte enables for the last piece and 1111 otherwise. A
+piece of one dword has last byte enables 0000 and first byte enables that
+are the AND of the two.
 
 Link messages
 -------------
@@ -192,23 +246,39 @@ To the device
      - header 0, header 1, then payload (two dwords a word, dword 0 in W[31:0])
    * - alignment request
      - 0011
-     - W = 0xA11C_0000_0000_0000
+     - W[63:48] = 0xA11C, W[31:30] round number, every other bit zero
    * - read data
      - 01ss
      - 4 words per row; F of later words: bit 3 filler, bit 2 row credit, bit 1 header credit, bit 0 request credit
    * - alignment
      - 1111
-     - W[63:32] = 0xA11C_0000, W[8:0] free row credits, W[20:16] free header credits, W[27:24] free request credits
+     - W[63:48] = 0xA11C, W[47:32] zero, W[31:30] round number, W[29:28] echo (zero when W[15] is 0), W[27:24] free request credits, W[20:16] free header credits, W[15] echo valid, W[8:0] free row credits, every other bit zero
 
-Read data status ss: 00 good, 01 completion with UR or CA, 10 poisoned
-(EP), 11 completion timeout. A filler word (F[3] set) carries no data and is
-not counted among the message's words; its credit bits still count.
+Read data status ss: 00 good, 01 completion with an error status, without
+data, or with a wrong Byte Count, 10 poisoned (EP), 11 completion timeout.
+The rows of a failed or timed-out read are still sent, with data that the
+device must ignore. A filler word (F[3] set) carries no data, has W zero and
+is not counted among the message's words, but its credit bits still count. A
+word with F = 1111 is an alignment word only when W[63:48] = 0xA11C, so a
+filler word with all three credit bits (F = 1111, W zero) is not one. An
+alignment word ends any unfinished message to the device, read data
+included.
 
 Forwarded request header 0: W[1:0] kind (0 MRd, 1 MWr, 2 CfgWr), W[7:2]
 timer entry, W[8] generation, W[18:9] length in dwords (0 means 1024),
 W[22:19] first byte enables, W[26:23] last byte enables, W[27] function,
 W[63:32] zero. Header 1: the address (MRd and MWr; bits 1:0 zero) or, for
 CfgWr, the register number in W[11:2]. MWr carries no entry (W[8:2] zero).
+
+A host write leaves as pieces of at most 64 dwords, cut every 64 dwords from
+the start of its payload, and each piece is one forwarded request that
+takes one posted credit. The first piece keeps the write's first byte
+enables and the last piece its last byte enables, and every inner edge has
+all four bytes enabled. A last piece of one dword carries the write's last
+byte enables as its first byte enables and 0000 as its last. For example, a
+65-dword write to 0x5000_0000 with first byte enables 0011 and last byte
+enables 1100 leaves as a 64-dword piece (0x5000_0000, 0011, 1111) and a
+1-dword piece (0x5000_0100, 1100, 0000).
 
 To the adapter
 ~~~~~~~~~~~~~~
@@ -224,10 +294,10 @@ To the adapter
      - W[7:0] posted credits returned
    * - alignment request
      - 0011
-     - W = 0xA11C_0000_0000_0000
+     - W[63:48] = 0xA11C, W[31:30] round number, every other bit zero
    * - device completion
      - 0100
-     - header: W[5:0] entry, W[6] generation, W[9:8] status (00 SC, 01 UR, 10 CA), W[20:10] length in dwords (0 for none, at most 1024); then payload
+     - header: W[5:0] entry, W[6] generation, W[9:8] status (00 SC, 01 UR, 10 CA, 11 taken as CA), W[20:10] length in dwords (0 for none, at most 1024); then payload
    * - device write
      - 0101
      - header 0: W[9:0] length in dwords (0 means 1024), W[13:10] first BE, W[17:14] last BE; header 1: address; then payload
@@ -236,7 +306,10 @@ To the adapter
      - header 0: as for a write; header 1: address
    * - alignment
      - 1111
-     - W[63:32] = 0xA11C_0000, W[7:0] free posted credits
+     - W[63:48] = 0xA11C, W[47:32] zero, W[31:30] round number, W[29:28] echo (zero when W[15] is 0), W[15] echo valid, W[7:0] free posted credits, every other bit zero
+
+W[20] of a device completion header is bit 10 of its length and is set only
+for a length of 1024 dwords, which a 4 KB read needs.
 
 The adapter's receiver aligns its lanes on each lane's own part of the
 alignment word, so messages to the adapter keep two rules. Every word of a
@@ -246,9 +319,19 @@ words. The adapter keeps the second rule too: it sends 8 idle words ahead of
 each alignment word. Lanes may be skewed by up to three link words at the
 adapter's receiver.
 
-From the start of an alignment round until the far end's alignment word
-arrives, the receiver drops every word. Filler words may appear inside any
-message to the device, whenever the transmit side runs short in mid-message.
+The round number, the echo and the rules of an alignment round are given in
+*Perentie-PSA specification*, section Alignment, together with the flush
+word (an alignment word with echo valid 0 that opens every round the adapter
+starts itself) and the way the adapter takes its round number after
+core_rst_n. The echo is the round number last received from the far end. For
+example, an adapter in round 3 that last received round 1 from the device,
+with all of its space free, sends W = 0xA11C_0000_D810_8100, and a device in
+round 2 that last received round 3 and has one free posted entry sends W =
+0xA11C_0000_B000_8001. While in a round the adapter drops every message from
+the device except alignment requests and alignment words. Filler words (F =
+1000, W zero) may appear inside any message to the device, whenever the
+transmit side runs short in mid-message. Between messages the adapter sends
+idle words.
 
 The payload of a device completion is the whole answer to the request,
 starting at the request's first dword. A device read may be up to 4 KB; the
@@ -261,9 +344,12 @@ Registers
 
 AHB addresses 0x0000 to 0x1FFF reach the shadow: function = haddr[12],
 register number = haddr[11:2]. Addresses 0x2000 to 0x20FF are the registers
-below. Only 32-bit transfers (hsize 2) are accepted. Any other size, an
-address outside these ranges, or any transfer while the core is in reset is
-answered with ERROR, and has no effect.
+below, and an offset in that range with no register reads as 0 and ignores
+writes. Only 32-bit transfers (hsize 2) with haddr[1:0] zero are accepted.
+Any other size or alignment, an address outside these ranges, or any
+transfer while the core is in reset is answered with ERROR, and has no
+effect. An AHB read of the shadow returns the stored word corrected, with
+OKAY even when it holds a double-bit error.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +388,7 @@ answered with ERROR, and has no effect.
      - MAX_PAYLOAD
      - RW
      - 1
-     - 1:0 0 128 B, 1 256 B, 2 512 B
+     - 1:0 0 128 B, 1 256 B, 2 512 B, 3 reserved (stored, and taken as 512 B)
    * - 0x2018
      - PCIE_CAP_OFFSET
      - RW
@@ -337,12 +423,12 @@ answered with ERROR, and has no effect.
      - LANE_DROP
      - RO
      - 0
-     - 15:0 lane words dropped in reset or misalignment
+     - 15:0 lane words dropped in reset or misalignment, and by a full lane FIFO
    * - 0x2038
      - ECC_INJECT
      - RW
      - 0
-     - 5:0 bit A, 13:8 bit B (0 to 38), 16 flip A, 17 flip B; applied to the check and data bits of the next AHB write to the shadow, then cleared
+     - 5:0 bit A, 13:8 bit B, 16 flip A, 17 flip B; applied to the check and data bits of the next AHB write to the shadow, then cleared
    * - 0x2080 + 8n
      - MASK_ADDR n (n = 0..15)
      - RW
@@ -354,7 +440,20 @@ answered with ERROR, and has no effect.
      - 0
      - 31:0 bits that a host write may change
 
-Counters saturate at 0xFFFF and clear on a write of any value.
+Counters saturate at 0xFFFF and clear on a write of any value. LANE_DROP
+counts at most once per core cycle, and while the receiver hunts for an
+alignment word it counts only words that are not idle.
+
+An ECC_INJECT bit index counts in the 39-bit stored word, so 0 to 31 flip
+data bits and 32 to 38 flip check bits. An index of 39 or more flips
+nothing.
+
+CPL_TIMEOUT and CRS_THRESHOLD are taken when a countdown starts, so a write
+changes only later requests. The tag timeout uses CPL_TIMEOUT rounded down
+to a multiple of 4 and expires between 3/4 of it and all of it after the
+tag's MRd is issued. The CRS countdown starts when the forwarded write's
+first word is sent, and the countdown of an answered entry starts when the
+device's answer arrives.
 
 Collisions
 ----------
@@ -366,26 +465,90 @@ Collisions
      - outcome
    * - AHB and host on one shadow word in the same cycle
      - the host goes first; the AHB access sees the host's result
-   * - a configuration write retried while its original is PENDING, CRS_WANTED or CRS_SENT
-     - the retry gets CRS at once and is not forwarded
-   * - a retry after the device answered an original that got CRS
-     - Successful Completion from the block, not forwarded; the entry is freed
-   * - CRS threshold and the device's answer at the same time
-     - the one that wins the host_tx grant is sent; the other is dropped, so each request gets exactly one completion
-   * - a host completion and the tag's timeout in the same cycle
-     - the completion is taken if it arrives first in decode; a completion after the timeout is dropped and counted
-   * - two completions of one tag back to back
-     - both counted (read-after-write bypass)
-   * - a device read and an earlier device write to one address
-     - the write reaches host_tx first
-   * - a host posted write and a later completion for the device's read
-     - the write enters the transmit FIFO before the read data
-   * - a device completion after alignment, for a request from before it
-     - dropped and counted (its entry was freed and its generation changed)
-   * - two device reads of overlapping addresses
-     - order free between them on host_tx as MRd; data leaves in tag order
+   * - an AHB access while a host request is offered to the shadow
+     - the AHB access waits until the host request's completion or forward is taken
    * - AHB write to CTRL and a host configuration read in the same cycle
      - order free; the read sees SHADOW_LOADED before or after the write
+   * - AHB write to a write-mask register and a host write to the word it masks
+     - order free; the host write uses the mask from before or after the AHB write
+   * - several mask entries for one shadow word
+     - their bits are ORed
+   * - a configuration write retried while its original is PENDING, CRS_WANTED, CRS_SENT or CANCEL_WANTED
+     - the retry gets CRS at once and is not forwarded
+   * - a retry after the device answered an original that got CRS
+     - a completion from the block with the device's status (status 11 as CA), not forwarded; the entry is freed
+   * - a configuration write that matches an entry whose device answer is being sent
+     - a new request, forwarded
+   * - a retry and the CPL_TIMEOUT expiry of its answered entry in the same cycle
+     - order free; the retry completes with the device's status or is forwarded as a new request
+   * - a configuration write that matches no entry while the link is down
+     - CRS at once, not forwarded; an MRd waits in the non-posted queue instead
+   * - CRS threshold and the device's answer at the same time
+     - the one that wins the host_tx grant is sent; the other is dropped, so each request gets exactly one completion. An answer that comes when the CRS is granted, or after, is kept for the retry and not counted
+   * - a device answer for an entry whose cancellation completion is waiting
+     - dropped and counted in DEV_CPL_DROP
+   * - a device completion after alignment, for a request from before it
+     - dropped and counted (its entry was freed and its generation changed)
+   * - an alignment round and the timer entries
+     - PENDING and CRS_WANTED entries get CA (MRd) or CRS (configuration write); CRS_SENT and ANSWERED entries are freed without a completion; an entry whose device answer is staged sends that answer
+   * - a host MWr and a later host MRd or configuration write to the device
+     - the write leaves for the device first
+   * - a request or a closed tag that waits while any number of later host writes pass it
+     - it never goes before every write accepted before its stamp has been sent; it goes as soon as they have while fewer than 64 writes have been accepted since the stamp, and after that it may also wait for the later writes still queued
+   * - a host posted write and a later completion for the device's read
+     - the write enters the transmit FIFO before the read data; the read data may also wait for a write accepted up to two cycles after its closing completion
+   * - a host completion and the tag's timeout in the same cycle
+     - a completion that is in decode (H2) in the cycle of the timeout tick is taken; a completion after the timeout is dropped and counted
+   * - two completions of one tag back to back
+     - both counted (read-after-write bypass)
+   * - a completion of a tag right behind the completion that closes it
+     - dropped and counted
+   * - a poisoned completion and the later completions of the same read
+     - the later ones are counted as usual; the read closes when its count reaches zero or it times out, and leaves with status 10
+   * - the tag's timeout and a completion decoded in the same cycle, with tag_alloc waiting for that tag
+     - the completion writes its count before the tag is given out again; the next read on the tag counts from its own initial count
+   * - completion headers on consecutive cycles and the release's read of the head tag's state
+     - the release waits for a cycle without a header; no effect at the ports but delay
+   * - a host completion for a read cancelled by an alignment round
+     - taken or dropped as usual; the tag is freed without its data being sent once it closes or times out
+   * - an alignment round while read data is being sent
+     - the message is left unfinished and the device drops it at the adapter's alignment word; after the round every read message starts with its first row
+   * - an alignment round while host posted write pieces wait
+     - the queued pieces are kept and sent with the credits of the new alignment word
+   * - an alignment round while a piece of a host write is being sent
+     - the piece is left unfinished and the device drops it, while the write's queued pieces are still sent, so the device receives the write in part; what should happen to such a write is open
+   * - device messages arriving during an alignment round
+     - dropped, complete ones included, except alignment requests and words; messages complete in the staging memory before the round are sent
+   * - an alignment request from the device during a round
+     - a new round when its round number differs from the last one received; a repeat of the last number is ignored
+   * - an alignment word from the device for an earlier round
+     - it aligns the lanes, but it changes no credits and ends no round unless its echo is valid and equals the adapter's round number
+   * - device words sent before a core_rst_n that arrive after it
+     - the first alignment word received after the flush word sets the adapter's round number and ends no round; a later stale word cannot end the round unless core_rst_n was asserted twice within one answer time of the device
+   * - both sides start a round at the same time
+     - each round ends once its side has sent its own word and received the far end's word that echoes its round number, in either order; credits are set from every such word in the round, the last one counting
+   * - a device read and an earlier device write to one address
+     - the write reaches host_tx first
+   * - a device completion and a device write
+     - they leave on host_tx in arrival order
+   * - two device reads of overlapping addresses
+     - order free between them on host_tx as MRd; data leaves in tag order
+   * - host_tx sources in the same cycle
+     - fixed priority: configuration completions, timer completions, splitter output, MRd; a granted TLP keeps the stream to its last beat
+   * - transmit messages in the same cycle
+     - fixed priority: alignment, forwarded requests (posted first), read data, credit returns; a started message is finished unless a round starts
+   * - a counter increment and a write that clears the counter in the same cycle
+     - the clear wins
+   * - a dropped TLP and a UR answer counted in UNSUPPORTED in the same cycle
+     - both counted
+   * - an AHB transfer in flight when hresetn is asserted
+     - the core side finishes it, a register write included, and does not acknowledge it
+   * - a bank write and a release read on one reassembly bank
+     - the write goes first and the read waits a cycle; no effect at the ports but a filler word when the row is late
+   * - a completion's tag state write and a tag issue in the same cycle
+     - the completion writes first and the issue waits in its holding register; the MRd does not wait
+   * - the first completion of a new read, decoded before its tag issue has been written
+     - it takes the initial count from the waiting issue (bypass) and is counted as usual
 
 Throughput
 ----------

@@ -14,7 +14,8 @@ order that it asked for it. The block is implemented flat as one level,
 
 This document is the specification. The ports, registers and the outcome of
 every collision are in the interface specification (*Perentie-PSA interface*).
-The review of the plan is kept in *Perentie-PSA design review*.
+What chip integration needs is in *Perentie-PSA integration notes*. The review
+of the plan is kept in *Perentie-PSA design review*.
 
 Data flows
 ----------
@@ -99,9 +100,11 @@ Resets
 
 Every flop has a synchronous reset or none, because no ASAP7 scan flop has an
 asynchronous reset. Each reset pin is active low, asynchronous, and enters
-each of its domains through its own reset synchronizer (three flops, reset
-asserted at once on the next edge after the synchronizer, released after three
-edges). Every clock must run while its reset is asserted.
+each of its domains through its own reset synchronizer. The synchronizer is
+three flops with no reset of their own (a two-flop synchronizer of the pin
+and the flop that drives the domain's reset), so both the assertion and the
+release reach the domain on the third edge of its clock after the pin
+changes. Every clock must run while its reset is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -119,15 +122,18 @@ edges). Every clock must run while its reset is asserted.
      - clk_link and rx_fclk[3:0]
      - 16 cycles of 1.25 ns (20 ns), with every rx_fclk running
 
-The minimum length covers the synchronizer (3 edges), the longest
-pipeline that must drain (the 8-stage configuration path) and the two-edge
-handshake of each crossing, with margin. A shorter pulse is not supported.
+The lengths are derived in *Sizes and margins*. A shorter pulse is not
+supported.
 
 What each reset does alone:
 
-- ``core_rst_n``: all clk_core state returns to reset. host_rx_ready is low
-  while it is asserted and for 4 cycles after. Timer entries, tags and
-  queues are emptied without sending completions. The core side of every
+- ``core_rst_n``: all clk_core state returns to reset. host_rx_ready follows
+  the synchronized reset, not the pin. It falls on the third or fourth core
+  edge after core_rst_n falls and rises 4 cycles after the domain leaves
+  reset, which is seven to eight cycles after the pin rises. A beat offered
+  before host_rx_ready falls can still be accepted, and it is then lost in
+  the reset. Timer entries, tags and queues are emptied without sending
+  completions. The core side of every
   crossing is reset: the transmit FIFO is emptied on both sides (the clk_link
   side sees the core's reset through a synchronizer and drops its pointers),
   the lane FIFOs' read sides are reset and the write sides are told through
@@ -137,16 +143,19 @@ What each reset does alone:
   a late host completion for a tag issued before the reset is dropped. The
   link then starts an alignment round (see *Alignment*), which cancels every
   request that the device holds from before the reset.
-- ``hresetn``: the AHB slave returns to idle with hreadyout high. A request
-  in flight to the core is abandoned: the core side finishes or drops it, and
-  its acknowledge is ignored. The core side sees hresetn through a
-  synchronizer and clears its half of the handshake.
+- ``hresetn``: the AHB slave returns to idle with hreadyout high. The core
+  side sees hresetn through a synchronizer and clears its half of the
+  handshake. An access that has already reached the core side is finished
+  there, a register write included, but it is not acknowledged.
 - ``link_rst_n``: the lane capture flops, the write sides of the lane FIFOs
   and the clk_link side of the transmit FIFO return to reset. The core side
   sees link_rst_n through a synchronizer, empties the FIFOs' core sides,
   discards any partial received message, and starts an alignment round.
   Lane words that arrive while the link side is in reset are dropped and
-  counted in the LANE_DROP counter.
+  counted in the LANE_DROP counter. Device messages that are complete in the
+  staging memory are kept and sent, as in an alignment round. A message that
+  was only partly received is dropped, and its rows and header entry are
+  free again.
 
 A port never accepts a transfer while the logic behind it is in reset:
 host_rx_ready is low, AHB transfers that need the core are answered with
@@ -172,25 +181,43 @@ The decode stage reads the header of the first beat and routes the TLP:
      - goes to
    * - CfgRd0, CfgWr0 (Type 0 configuration, function 0 or 1)
      - config_shadow
-   * - CfgRd0, CfgWr0 to another function, CfgRd1, CfgWr1, IORd, IOWr, locked or atomic requests, and any other non-posted type
+   * - CfgRd0, CfgWr0 to another function, CfgRd1, CfgWr1, IORd, IOWr, locked or atomic requests, reserved types, and any other non-posted type
      - config_shadow, which answers Unsupported Request
    * - MRd (32 or 64-bit address)
      - request path (non-posted)
    * - MWr (32 or 64-bit address)
      - request path (posted)
-   * - Cpl, CplD
+   * - Cpl, CplD with a 3-dword header
      - cpl_aligner
-   * - messages and other posted types
+   * - messages and other posted types, TLPs with a prefix (Fmt 1xx), CplLk, CplDLk, and completions with a 4-dword header
      - dropped, counted in UNSUPPORTED
 
-Non-posted requests for the device (MRd) go through a side queue of eight
-headers at the entry of the request path. A request that finds no free timer
-waits there, while completions
-and posted writes keep flowing. host_rx_ready falls only when the stage that
-the next TLP needs is full: the side queue for MRd, the posted queue for MWr,
-the configuration stage for configuration TLPs, or the aligner for
-completions. The controller's non-posted credit limit must therefore be at
-most TIMER_COUNT plus 8 (see the integration notes).
+A completion is never answered, which is why the malformed and locked ones
+are dropped rather than sent to config_shadow. When a request that is
+answered with Unsupported Request is longer than one beat, only its first
+beat is passed on and the rest is discarded. host_rx_decode counts only the
+TLPs that it drops, and config_shadow counts a request that it answers with
+Unsupported Request when it sends the answer.
+
+Non-posted requests for the device go through a queue of eight headers at
+the entry of the request path, which holds host MRd and the configuration
+writes that config_shadow forwards, in arrival order. A request that finds
+no free timer waits there, while completions and posted writes keep flowing.
+host_rx_ready falls only when the stage that the next TLP needs is full: the
+non-posted queue for MRd, the posted queue for MWr, the configuration stage
+for configuration TLPs, or the aligner for completions. The controller's
+non-posted credit limit must therefore be at most TIMER_COUNT plus 8 (see
+*Perentie-PSA integration notes*).
+
+host_rx_ready is driven from a flop. Behind the input register there is a
+skid register for one beat, so host_rx_ready falls in the cycle after the
+input register finds the stage that its TLP needs full, and it rises in the
+cycle after the input register moves on. With every stage free the block
+takes one beat per cycle without a gap.
+
+host_rx_decode also counts host MWr TLPs in posted_accepted, a 6-bit count,
+once each on the edge at which the MWr header enters the decode register.
+Only core_rst_n resets it. Its use is described in *Ordering*.
 
 cpl_aligner
 ~~~~~~~~~~~
@@ -199,12 +226,20 @@ A completion's payload starts at dword 3 of its first beat, behind the 3-dword
 header. The aligner shifts it so that each dword lands at its position in
 the 32-byte row of the host address, and carries the residual dwords to the
 next beat. The first dword's position comes from the completion's lower
-address (bits 4:2). It writes whole rows: the first and last rows of a read
-may hold dwords that belong to no request, which the device ignores.
+address (bits 4:2), so each beat is rotated by (lower address bits 4:2 + 5)
+mod 8 dwords. For example, a completion with lower address 0x04 has its first
+payload dword moved from beat dword 3 to row dword 1. The aligner writes whole
+rows: the first and last rows of a read may hold dwords that belong to no
+request, which the device ignores.
 
-At the end of a TLP the aligner can owe two rows in one cycle (the last row
-of this completion and the first of the next), so every bank has a one-row
-write holding register, and ingress never stalls for the aligner.
+The low part of a rotated beat completes a row together with the high part
+of the beat before it, and at the last beat of a completion the high part is
+written as a row of its own. Two rows can therefore leave in one cycle, but
+they are always consecutive rows of one tag, which rotate into different
+banks, and the first row of the next completion leaves at least one cycle
+later. Both rows are written straight from two row registers at the aligner
+output, so no bank ever queues a write and ingress never stalls for the
+aligner.
 
 reassembly
 ~~~~~~~~~~
@@ -234,23 +269,98 @@ Tag state is kept in the 64x64 two-port macro, one word per tag:
      - start address bits 8:0
    * - 28:19
      - total bytes (1 to 512)
-   * - 63:29
+   * - 29
+     - poisoned (set by a poisoned completion, cleared by a tag issue)
+   * - 63:30
      - zero
 
-It is read when a completion header is decoded (stage H1) and written two
-cycles later (stage H3). A completion for the same tag in H2 or H3 takes the
-new remaining count from a bypass, so back-to-back completions of one tag
-count correctly. The complete, failed, timed-out and cancelled bits of the
-64 tags, and their posted-write stamps, are flops, so the in-order release
-decision reads only flops and finishes in one cycle.
+It is read when a completion header is decoded (stage H1), its registered
+output is used in H2, and it is written two cycles after the read (stage
+H3). A completion of the same tag ahead in the pipeline may not have written
+its count yet, so H2 takes the tag's word from a bypass, newest first: the
+word that H3 writes in this cycle, a tag issue still waiting in the holding
+register (see below), the word written in the cycle before, and the macro
+output only when none of these is for its tag. The word written in the cycle
+before is needed because a read of the word that is written in the same
+cycle returns the old word. For example, the third of three completions of
+one tag on consecutive cycles finds the first one's word, written in the
+cycle before, and the second one's in H3, and only the second is right. The
+complete, failed, timed-out and cancelled bits of the 64 tags, and their
+posted-write stamps, are flops, so the in-order release decision reads only
+flops and finishes in one cycle.
 
-A completion whose tag is not outstanding is dropped and counted in
-CPL_DROP. A completion with a status other than Successful Completion, or
-with EP set, closes its tag as failed with that status. Each tag has a
-completion timeout: a free-running prescaler ticks every CPL_TIMEOUT/4
-cycles, each outstanding tag keeps a 3-bit age that counts ticks, and a tag
-is timed out when its age reaches 4. A timed-out or failed tag still
-releases, with its status in the frame bits of its first word.
+The two ports of the macro have two more users, and ingress never stalls, so
+both wait for the completions. A tag issue from tag_alloc writes the new
+tag's start address, total bytes and initial remaining count only in a cycle
+in which H3 does not write, and waits in a holding register otherwise. The
+host MRd of that tag leaves with the issue and does not wait for the write,
+so a first completion of the new read that reaches H2 while the issue still
+waits takes the initial count from the holding register through the bypass.
+The release reads the head tag's start address and total bytes only in a
+cycle in which H1 does not read and no issue waits, so a run of completion
+headers on back-to-back cycles delays the release by its length. Reassembly
+has no ready signal for tag issues. Instead it announces tags to tag_alloc
+one at a time on tag_free_valid, in order and starting with tag 0 after
+reset, and only while the holding register is empty. tag_free_valid
+therefore means that the tag is free and that reassembly can take its issue.
+
+Which host completions are taken, and which of them fail their read, is
+given in *Perentie-PSA interface*, section Host TLP streams. The Byte Count
+check compares with the remaining bytes from the tag state. A completion with
+UR or CA status is the last of its request, so it closes its tag as failed
+at once. A poisoned completion (EP) is counted like a good one. Its bytes
+are taken from the remaining count, its rows are written, and the word that
+it writes at H3 has the poisoned bit set. The tag closes when its remaining
+count reaches zero or when it times out. A tag issue writes the word with
+the bit clear, so the mark lasts until tag_alloc gives the tag out again and
+a later good completion does not clear it. The mark is kept in the word
+rather than in a flop for each tag because only H2 needs it, and H2 already
+gets the word through the bypass, so back-to-back completions of one read
+see the mark as they see the count. A completion that closes its tag as
+failed writes no rows, and a successful completion whose data runs past the
+tag's 16th row has the extra rows discarded.
+
+The completion that closes a read sets the read's status at H2, in this
+order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - closing completion
+     - read status
+   * - UR or CA status, no data, or a Byte Count other than the remaining count
+     - 01
+   * - otherwise, poisoned bit set or the completion itself poisoned
+     - 10
+   * - otherwise
+     - 00
+
+A read that times out leaves with 11, whatever its mark, because the timeout
+status comes from the tag's flags and not from a completion.
+
+A completion closes its tag after its last row has been written, not when
+its header is decoded. The closing completion does not write the tag state,
+because a closed tag accepts no more completions and the release needs only
+the start and total fields, which do not change. A completion of the same
+tag that follows it is judged against the closing completion still in H3,
+so it is dropped and counted even though the tag's flag has not yet changed.
+
+Each tag has a completion timeout. A free-running prescaler ticks every
+CPL_TIMEOUT bits 23:2 cycles, so CPL_TIMEOUT is used rounded down to a
+multiple of 4, and a value below 4 ticks every cycle. A tag times out on the
+fourth tick after its issue, which is between 3/4 of CPL_TIMEOUT and all of
+it. Because tags are issued in order, the ages are kept as four counts from
+the head of the release order rather than as a counter in each tag, which
+gives the same result as a 3-bit age in each tag that counts ticks and times
+out at 4. After core_rst_n no tag is announced to tag_alloc for four ticks.
+A completion that is in H2 in the cycle of the tick that times out its tag
+is taken, because it reached decode first, and the release of that tag
+waits until the completion has written its rows. A timed-out or failed tag
+still releases, with its status in the frame bits of its first word. A
+tag's timeout starts when the tag is given out, and every host completion is
+assumed to arrive within CPL_TIMEOUT of its MRd, because a later one for a
+tag that has gone round the 64 tags cannot be told from one for the new
+read.
 
 In-order release: the head tag is released when it is complete, failed or
 timed out, and every host posted write that was accepted before the
@@ -258,7 +368,30 @@ completion that closed it has entered the transmit FIFO (see *Ordering*).
 Its rows are read in address order, four link words per row, from the
 first row that the read touches to the last. A cancelled tag is drained
 without being sent. The tag returns to tag_alloc when its last row has been
-read.
+read. The release frees a tag no earlier than the cycle after the one in
+which it saw the tag's close or timeout bit, and tag_alloc sees the freed tag
+one cycle later. With the wait of a tag issue for a cycle without an H3
+write, this lets a completion that was decoded in the cycle of its tag's
+timeout write its count before the tag is given out again. A faster release
+would need an interlock that holds tag_alloc while H2 or H3 holds the tag.
+
+The release reads at most one row per cycle from the banks into a two-row
+output buffer. The row at the head of the buffer is offered to link_tx on
+read_row and the next waits behind it. link_tx sends the four words of a
+row in place and takes the row after the fourth, so it always finds the next
+row of a message ready unless a bank write held up its read.
+
+In an alignment round reassembly sees link_cancel, which is a level. Every
+tag that is busy while link_cancel is high, and every tag issued while it is
+high, is cancelled. cancel_done_tags follows link_cancel one cycle later,
+when the cancellation is in effect. A cancelled tag is not freed at once. It
+stays open for its host completions, which are counted as usual, and it is
+freed without being sent once it closes or times out, so a late host
+completion of a cancelled read never lands in a reused tag. A read message
+that is being sent when link_cancel rises is abandoned. read_row_valid is
+held low while link_cancel is high, even if a row was offered and not taken,
+and link_tx drops the rest of the message. After the round every message
+starts with its first row.
 
 tag_alloc
 ~~~~~~~~~
@@ -268,19 +401,34 @@ each at 512-byte address boundaries, and gives each piece the next tag of
 64, in order. It waits while that tag is still in use. For each piece it
 tells reassembly the start address and byte count and builds a host MRd
 header (a 64-bit address when the upper 32 bits are not zero), with the
-requester ID from register REQ_ID and the tag number in bits 7:0 of the tag
-field. After core_rst_n it issues nothing for one completion timeout.
+requester ID from register REQ_ID, the tag number in bits 7:0 of the tag
+field, traffic class 0 and attributes 0. The MRd header is offered to
+host_tx_mux in the cycle in which tag_issue gives reassembly the new tag's
+state, and it does not wait for that state to be written (see
+*reassembly*). After core_rst_n it issues nothing for one completion
+timeout.
+
+A device read of length 1 with no byte enabled (a zero-length read) is issued
+as such and counts as one byte in reassembly, as its completion does.
+
+When link_cancel rises, tag_alloc drops the pieces of the current device
+read that it has not issued, and it takes no device read while link_cancel
+is high. An MRd already offered stays offered until host_tx_mux takes it, as
+the stream rules require, and its tag is cancelled in reassembly like the
+others.
 
 request path and request_timers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The request path turns host requests for the device into link messages.
 Each non-posted request (MRd, and a configuration write forwarded by
-config_shadow) takes a timer entry. An entry holds the request's
-requester ID, tag, traffic class, attributes, lower address and byte count,
-its type, a generation bit, and an age counter. Link requests carry the
-entry number and the generation bit, and the device's answer must carry
-both.
+config_shadow) takes a timer entry when its first word is sent. An entry
+holds the request's requester ID, tag, traffic class, attributes, lower
+address and byte count, its type, a generation bit, an age counter, and,
+once the device has answered a request that got CRS, the device's completion
+status (2 bits). Link requests carry the entry number and the generation
+bit, and the device's answer must carry both. Every return to FREE flips the
+entry's generation.
 
 .. list-table::
    :header-rows: 1
@@ -293,36 +441,83 @@ both.
      - allocation
    * - PENDING
      - forwarded, no answer yet
-     - device answer (to ANSWER_SENDING); age reaches CRS_THRESHOLD for a configuration write (to CRS_WANTED)
+     - device answer (to ANSWER_SENDING), age reaches CRS_THRESHOLD for a configuration write (to CRS_WANTED), alignment (to CANCEL_WANTED)
    * - CRS_WANTED
      - a CRS completion is waiting for the transmit grant
-     - grant of that CRS (to CRS_SENT); device answer first (to ANSWER_SENDING)
+     - grant of that CRS (to CRS_SENT), device answer first (to ANSWER_SENDING), device answer in the cycle of the grant (to ANSWERED), alignment (to CANCEL_WANTED)
    * - CRS_SENT
-     - the host was told to retry; the entry waits for the device
-     - device answer (to ANSWERED); alignment (to FREE)
+     - the host was told to retry, and the entry waits for the device
+     - device answer (to ANSWERED), alignment (to FREE)
    * - ANSWER_SENDING
      - the device's completion is being sent by the splitter
-     - end of its last host completion (to FREE)
+     - end of its last host completion (to FREE), never on alignment
    * - ANSWERED
-     - the device answered a request that got CRS
-     - a matching retry, which completes successfully at once (to FREE); CPL_TIMEOUT cycles without one (to FREE)
+     - the device answered a request that got CRS, and the entry keeps the device's status
+     - a matching retry, which is completed at once with that status (to FREE), CPL_TIMEOUT cycles without one (to FREE), alignment (to FREE)
+   * - CANCEL_WANTED
+     - a Completer Abort (MRd) or CRS (configuration write) for an alignment round is waiting for the grant
+     - grant of that completion (to FREE)
 
 CRS is decided at the transmit grant, so one request never gets two
-completions: if the device's answer wins the grant the CRS is withdrawn.
-A configuration write that matches an entry in PENDING, CRS_WANTED or
-CRS_SENT (same requester ID, function and register number) is answered with
-CRS at once and not forwarded. One that matches ANSWERED is answered with
-Successful Completion and frees the entry. A device completion that matches
-no live entry, or whose generation differs, is dropped and counted in
-DEV_CPL_DROP.
+completions. If the device's answer claims the entry before the grant, the
+CRS is withdrawn. The CRS countdown starts when the request's first word is
+sent, and the CPL_TIMEOUT countdown of an ANSWERED entry starts when the
+answer arrives. Both values are taken when the countdown is loaded, so a
+register write changes only later requests.
 
-Host memory reads to the device never get CRS. They wait for the device;
-the host's own completion timeout covers a lost answer.
+A configuration write matches an entry when the requester ID, function and
+register number are equal and the entry holds a configuration write. Each
+configuration write at the head of the non-posted queue is matched against
+the entries before it is sent:
 
-Host posted writes to the device need transmit credits from the device (one
-credit per forwarded write message). A write without a credit waits in the
-posted queue (8 headers and 64 rows of 256-bit payload); when the queue is
-full, host_rx_ready falls for the next MWr.
+- A match in PENDING, CRS_WANTED, CRS_SENT or CANCEL_WANTED is answered with
+  CRS at once and is not forwarded.
+- A match in ANSWERED is completed by the block with the status that the
+  device gave the original (Successful Completion, Unsupported Request or
+  Completer Abort, with the undefined status 11 sent as Completer Abort),
+  is not forwarded, and frees the entry. The splitter passes the device's
+  status to request_timers with its claim of the entry.
+- A match in ANSWER_SENDING does not count. The write is a new request and
+  is forwarded.
+- A write that matches no entry while link_up is low is answered with CRS at
+  once and is not forwarded. The host retries it, and the retry is forwarded
+  once the link is up.
+
+The device's answer to an entry in CRS_SENT, or to one whose CRS is granted
+in the same cycle, moves the entry to ANSWERED. It is not sent to the host
+and is not counted in DEV_CPL_DROP. An answer to an entry in CANCEL_WANTED,
+or one that matches no live entry or whose generation differs, is dropped
+and counted in DEV_CPL_DROP. With the round numbers of *Alignment* an answer
+can no longer arrive for an entry that an alignment round freed, so the
+generation bit is a guard against a device that answers twice.
+
+A forwarded request that the device never answers keeps its entry until the
+next alignment round, and a configuration write retried against it keeps
+getting CRS. No timeout frees the entry, because a very late answer could
+then match the entry's next request.
+
+Host memory reads to the device never get CRS. They wait for the device,
+in the queue while the link is down and in their entry after that, and the
+host's own completion timeout covers a lost answer. Nothing from the
+non-posted queue is sent while link_up is low or link_cancel is high.
+
+Host posted writes to the device need transmit credits from the device. A
+host write is forwarded as pieces of at most 64 dwords, each its own
+forwarded-request message with one posted credit, as given in *Perentie-PSA
+interface*, section Link messages. A piece leaves only when all of its
+payload is in the posted queue. The queue holds 8 piece headers and 8 rows
+of 256-bit payload (256 bytes) in flops, and a row holds payload dwords 8r
+to 8r+7 of one write, with every write starting at a new row. A write of 256
+bytes or less waits whole in the queue while the device has no posted
+credit, and host_rx_ready falls for the next MWr only when the queue is
+full. A longer write is taken as its pieces drain, so it can hold host_rx
+until the device returns credits. Posted pieces are not sent while link_up
+is low or link_cancel is high, and pieces still queued at an alignment round
+are kept and sent with the credits of the new alignment word. Note that a
+piece that link_tx was sending when the round started is left unfinished
+(see *link_tx*) while the later pieces of its write are still sent, so the
+device receives that write in part. What should happen to such a write is
+still open.
 
 config_shadow
 ~~~~~~~~~~~~~
@@ -332,6 +527,34 @@ macro, 32 data bits and 7 check bits (SEC-DED, Hsiao code) per dword. Word
 address = function * 1024 + register number. The arbiter serves the host
 and AHB in turn, host first when both wait.
 
+The stored word holds the data in bits 31:0 and the check bits in 38:32.
+Check bit i is the parity of the data bits selected by its row of the table
+below, and every data bit is in exactly three rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check bit
+     - data bits (mask)
+   * - 32
+     - 0x0000_1FFF
+   * - 33
+     - 0x007F_E00F
+   * - 34
+     - 0x1F81_E0F0
+   * - 35
+     - 0x638E_2711
+   * - 36
+     - 0xACB2_5922
+   * - 37
+     - 0xD554_8A44
+   * - 38
+     - 0xFA69_1488
+
+A syndrome with one bit set is a check-bit error, and the data is used as
+read. A syndrome equal to a data bit's column corrects that bit. Every other
+nonzero syndrome is uncorrectable.
+
 A configuration read takes exactly these eight registers from the edge that
 accepts its last request beat to the edge that accepts its first completion
 beat: input register (host_rx_decode), decode, shadow address, macro output,
@@ -340,24 +563,37 @@ The budget is 8 of 8. Any stage added on this path breaks the specification's
 8-cycle limit, so every register is placed along the path in the
 floorplan.
 
-Configuration writes are read-modify-write: the word is read, corrected,
-merged under the first byte enables and the write mask, re-encoded and
-written, and the write is then forwarded to the device through the request
-path. A host write changes only the bits that are set in the word's write
-mask. Words with no mask entry are not changed by host writes (AHB writes
-change every bit). The Device Capabilities 2 dword (PCIE_CAP_OFFSET + 0x24
-of each function) reads with bits 4:0 forced to 1, which advertises every
-completion-timeout range (A to D) and the disable.
+The arbiter serves one operation at a time. A host request holds the shadow
+until its completion or its forward is taken, and an AHB access holds it
+until its acknowledge. An AHB access waits while a host request is offered.
 
-Single-bit errors are corrected and counted (ECC_CORR); the corrected word is
-not written back by reads. A word with a double-bit error is never written
-back. A read of it completes with Completer Abort, a partial write to it is
-dropped with Completer Abort and not forwarded, and status bit ECC_FATAL and
-counter ECC_UNCORR record it. A write with all four byte enables set
-replaces the word, including its check bits.
+Configuration writes are always read-modify-write, because the write mask
+can keep any bit. The word is read, corrected, merged under the first byte
+enables and the write mask, re-encoded and written, and the write is then
+forwarded to the device through the request path. A host write changes only
+the bits that are set in the word's write mask, and when several mask
+entries match one word their bits are ORed. Words with no mask entry are not
+changed by host writes (AHB writes change every bit). The Device
+Capabilities 2 dword (PCIE_CAP_OFFSET + 0x24 of each function) reads with
+bits 4:0 forced to 1 for host reads, which advertises every
+completion-timeout range (A to D) and the disable. AHB reads see the stored
+value.
+
+Single-bit errors are corrected and counted (ECC_CORR), and reads do not
+write the corrected word back. A double-bit error found by any read is
+recorded in status bit ECC_FATAL and counter ECC_UNCORR. A host read of such
+a word completes with Completer Abort. A host write to it is written back
+only when it replaces every bit of the word, which needs all four byte
+enables and a write mask of all ones, and the new check bits then replace
+the old. Any other write to it completes with Completer Abort and is neither
+written nor forwarded. An AHB read returns the stored word corrected and
+records single and double-bit errors as a host read does, with an OKAY
+response in both cases.
 
 Until AHB sets SHADOW_LOADED in CTRL, every configuration request is
 answered with Configuration Request Retry Status and nothing is forwarded.
+Requests that are not configuration requests (IO, atomic, locked and
+reserved types) get Unsupported Request even before SHADOW_LOADED is set.
 
 splitter
 ~~~~~~~~
@@ -368,16 +604,23 @@ starts at a new row. A header queue of 16 entries keeps the message headers.
 The splitter cuts a completion's data into host completions, each ending at
 a 128-byte address boundary or at the end of the data, and cuts a device
 write at every Max_Payload_Size boundary of the address (register
-MAX_PAYLOAD: 128, 256 or 512 bytes). It builds the CplD or MWr headers from
-the timer entry (for a completion) or from the device's header (for a write).
+MAX_PAYLOAD: 128, 256 or 512 bytes, with the reserved value 3 taken as 512
+bytes). It builds the CplD or MWr headers from the timer entry (for a
+completion) or from the device's header (for a write).
+
+The status of each host completion and the header fields of the TLPs that
+the splitter builds are given in *Perentie-PSA interface*, section Host TLP
+streams. A Successful Completion without payload for a memory read is sent
+as Completer Abort because the host expects data.
 
 device request queue
 ~~~~~~~~~~~~~~~~~~~~
 
-Device reads wait in arrival order (8 entries). Each read is stamped with the
-number of device writes received before it, and leaves for tag_alloc only
-when the splitter has sent every one of those writes to host_tx. A read
-therefore never passes an earlier device write.
+Device reads wait in arrival order (8 entries). When a read arrives it
+records how many received device writes are still waiting to be sent to
+host_tx, and this number counts down as the splitter sends them. The read
+leaves for tag_alloc when it reaches zero, so a read never passes an earlier
+device write, and the count cannot wrap however long a read waits.
 
 host_tx_mux
 ~~~~~~~~~~~
@@ -388,16 +631,68 @@ completions and writes, whole TLPs), tag_alloc's MRd headers. A TLP, once
 granted, keeps the stream until its last beat. Headers and payload are packed
 into beats as on host_rx, and the output register drives host_tx.
 
+The arbitration register feeds the output register through a one-beat skid,
+so the ready that the sources see depends on flops only. With host_tx_ready
+held high a granted TLP moves one beat per cycle. After a stall the sources
+see one idle cycle while the skid empties. A timer completion can be
+withdrawn (timer_cpl_valid falls without a transfer) when the device's
+answer claims its entry first. Timer completions are single beats, so the
+mux is never locked to a withdrawn TLP.
+
 link_rx
 ~~~~~~~
 
 Each lane captures 16 data bits and its frame bit on rx_fclk[i] and writes
 them into its own 8-entry asynchronous FIFO (Gray pointers). The core reads
-a lane only after it has seen that lane's clock running (its write pointer
-has moved and its reset synchronizer has released), so a stopped lane clock
-or a power-up pointer never produces words. Words are read from the four
-lanes together once all four hold one, aligned on the alignment word, and
-packed into 64-bit link words, then decoded into messages.
+a lane only after it has seen that lane's clock running and its reset
+synchronizer released, so a stopped lane clock or a power-up pointer never
+produces words. Each lane has a flop in its rx_fclk domain that toggles on
+every edge while the lane is out of reset. The core watches it through a
+synchronizer, and the lane counts as running from the first toggle that the
+core sees. At that moment the core sets the lane's read pointer to its
+write pointer, and the words written before are dropped, which does no harm
+because the receiver hunts for an alignment word after every reset.
+
+Words are read from the four lanes together once all four hold one, aligned
+on the alignment word, and packed into 64-bit link words, then decoded into
+messages. Alignment works on each lane's own part of the alignment word.
+While hunting, lane 3 drops words until it shows frame bit 1 with data
+0xA11C, lane 2 until it shows frame bit 1 with data 0x0000, and lanes 0 and
+1 until they show frame bit 1. The lanes lock once all four show their part,
+and that word is taken as the alignment word. A lane other than lane 3 that
+has stopped on its part lets it go only when lane 3 drops a fourth word, so
+a skew of exactly three words still locks. If lane 3 holds its mark for 8
+core cycles without a lock, it drops the mark and hunts on. This relies on
+the two frame rules of *Perentie-PSA interface*, section Link messages. Note
+that the lanes' clock phases and the FIFO synchronizers can add up to one
+word to the skew that the core sees. With three words of skew at the pins
+the first attempt can then end in a loss of alignment, and the adapter's
+own round that follows locks.
+
+The receiver hunts after its own reset and when it finds the lanes out of
+step. They are out of step when lane 3 shows its mark in a word whose other
+lanes do not, or when a lane FIFO overflows because the core stopped
+reading. Either of these, and a lane 3 mark dropped for want of a lock, also
+starts an alignment round. The receiver does not hunt at the start of a
+round that the device's request started, because the lanes are in step when
+that request is decoded and hunting would drop the requests that follow it.
+If a device reset moved the device's lanes, the next alignment word shows
+them out of step, and the loss of alignment starts a round of the adapter's
+own.
+
+While the adapter is in an alignment round, link_rx drops every message from
+the device except alignment requests and alignment words, up to the word
+that ends the round. That word and everything after it are taken. A message
+whose first word was dropped is dropped whole, and the rest of it passes the
+decoder as idle words. A word with any frame bit set always starts a new
+message, because the later words of a message to the adapter carry none.
+When one arrives in the middle of a message, the unfinished message is
+dropped and the new one is decoded, which covers a device that reset in the
+middle of a message.
+
+LANE_DROP counts, at most once per core cycle, the lane words that the core
+drops while hunting (only words that are not idle) and the words that a
+lane FIFO drops because it is full.
 
 link_tx
 ~~~~~~~
@@ -405,8 +700,30 @@ link_tx
 Messages are built on clk_core from four sources in priority: alignment
 words, forwarded host requests (posted writes first), read data from
 reassembly, and credit-return words. They pass one asynchronous FIFO of
-8 entries (64 data and 4 frame bits) into clk_link, whose lane flops drive
-tx_data, tx_frame and the forwarded clocks.
+8 entries into clk_link, whose lane flops drive tx_data, tx_frame and the
+forwarded clocks. Each entry holds 64 data bits, 4 frame bits and a bit that
+says whether the message goes on after that word.
+
+The clk_link side sends a filler word whenever the FIFO runs empty in the
+middle of a message, and an idle word when it runs empty between messages.
+This can happen at the start of a message because of the pointer
+synchronizers. Inside read data the core side also sends filler words with
+credit bits when the next row is late. Every filler word has W zero. The
+adapter sends 8 idle words ahead of each alignment word. A round that the
+adapter starts itself, after its own reset or a loss of lane alignment,
+opens with the flush word of *Alignment*, followed by the alignment request.
+The request is repeated every 340 core cycles (256 link cycles) with the
+current round number until the round ends. A round started by the device's
+request sends no requests. An alignment word that the adapter owes outside a
+round goes out at the next message boundary, ahead of any forwarded request,
+read data or credit return, so the device sees it before anything new.
+
+While link_cancel is high, link_tx takes and drops the forwarded request
+words and the read data rows that are offered to it, and it sends no
+credit-return words. The credits owed then reach the device as free space in
+the next alignment word. A message that it was sending when the round
+started is left unfinished, and the device drops it when it receives the
+adapter's alignment word.
 
 ahb_slave
 ~~~~~~~~~
@@ -466,8 +783,16 @@ therefore exactly 64 link words. The frame bits of the other words of read
 data carry credit returns (bit 0 one request-queue credit, bit 1 one header
 credit, bit 2 one data row credit), so a sustained run of reads needs no
 other word. Bit 3 set marks a filler word, which carries no data and is not
-counted: link_tx sends one when the next row is late (for example while a
+counted. link_tx sends one when the next row is late (for example while a
 bank is busy with writes), so the device never takes filler for data.
+
+A filler word with all three credit bits has frame 1111, as an alignment
+word does, and the device tells the two apart by W, as given in the
+interface specification. An alignment word ends any unfinished message at
+the device, read data included. Inside read data, though, a frame of 0011 is
+a data word that returns a header and a request credit, so an alignment
+request cannot end a message. This is why the adapter's own rounds open
+with an alignment word (see *Alignment*).
 
 Credits
 ~~~~~~~
@@ -476,7 +801,13 @@ The device holds credits for the adapter's receive side: 16 header credits
 and 256 row credits for the staging memory, and 8 request credits for the
 device request queue. A device completion or write takes one header credit
 and one row credit for every 32 bytes (or part) of its payload. A device read
-takes one request credit. The adapter returns credits as the space is freed.
+takes one request credit. The adapter returns credits as the space is freed:
+a row credit when a row is read out of the staging memory (or skipped, for a
+dropped completion), a header credit when a message's last host TLP has been
+built or the message has been dropped, and a request credit when a device
+read leaves for tag_alloc. When credits are owed and no read data is
+flowing, a credit-return word is sent as soon as no other message waits. The
+alignment word replaces all credits owed at that moment with the free space.
 
 The adapter holds credits for the device's posted-write buffer, one for each
 forwarded host write message, given by the device's alignment word and
@@ -485,38 +816,206 @@ returned by its credit-return words.
 Alignment
 ~~~~~~~~~
 
-After its own reset (core_rst_n or link_rst_n), or when it receives an
-alignment request, a side starts an alignment round:
+Each side keeps a 2-bit round number and the round number that it last
+received from the far end, which its own reset marks as none. The device
+keeps its round number through its resets. The adapter keeps its own in two
+flops that link_rst_n does not clear, but core_rst_n clears them, because no
+flop of the block keeps its state through its own domain's reset. After
+core_rst_n the adapter takes its number from the device, as described in
+*Round number after core_rst_n*. A side starts an alignment round after its
+own reset (core_rst_n or link_rst_n for the adapter), after a loss of lane
+alignment (see *link_rx*), and whenever it receives an alignment request
+with a round number other than the last one received, even during a round.
+At the start of every round it increments its round number and owes one
+alignment word.
 
 1. It cancels every request that it holds from the far end and every request
-   of its own that the far end may hold. The adapter drains its outstanding
-   tags unsent, empties its device request queue, and completes every live
-   timer entry to the host (Completer Abort for MRd, CRS for a configuration
-   write) and frees it. Staged complete messages are kept.
-2. It sends an alignment request (frame 0011) every 256 link cycles until it
-   has received an alignment word, if it started the round.
-3. Once cancelled, it sends one alignment word (frame 1111, data
-   0xA11C_0000 in bits 63:32, its free credits in bits 31:0).
-4. On receiving an alignment word it aligns its four lane FIFOs on it,
-   discards any partial message, and sets its credits to the values in the
-   word.
-5. It forwards nothing new until it has both sent and received an
-   alignment word in this round.
+   of its own that the far end may hold. The adapter empties its device
+   request queue and drains its outstanding tags unsent. Each timer entry in
+   PENDING or CRS_WANTED is completed to the host (Completer Abort for an
+   MRd, CRS for a configuration write) and freed. An entry in CRS_SENT or
+   ANSWERED has already sent its completion and is freed without another.
+   An entry in ANSWER_SENDING is kept, because its device completion is
+   staged, and it is freed when the splitter has sent that completion.
+   Staged complete messages are kept.
+2. After its own reset or a loss of lane alignment it sends an alignment
+   request (frame 0011) with its round number before its alignment word,
+   and repeats it every 256 link cycles with the same number until the
+   round ends. The adapter sends its flush word (see below) ahead of the
+   first request. A request whose number equals the last one received is a
+   repeat and is ignored.
+3. Once cancelled, it sends its alignment word (frame 1111). The word carries
+   its round number, the last round number that it received (the echo, with
+   a valid bit) and its free credits at that moment. Credits freed before the
+   word are not returned separately.
+4. Every alignment word that it receives aligns its lanes and discards any
+   partial message. When an alignment request or word carries a round
+   number other than the last one received, the side records it, and after
+   a word it owes another alignment word of its own, so that the far end
+   gets its echo.
+5. While in a round it drops every message from the far end except
+   alignment requests and alignment words, and it forwards nothing new,
+   credit returns included.
+6. It ends the round once it has both sent an alignment word in this round
+   and received one whose echo is valid and equals its own round number, in
+   either order. The adapter's own word can be late, because it waits for
+   its cancellation, and the device's answer can then arrive first. The side
+   sets its credits from every such word received in the round, so the last
+   one counts. Any other alignment word, and every word received outside a
+   round, changes no credits.
+
+A normal round therefore takes three alignment words: the initiator's, the
+responder's (whose echo ends the initiator's round) and the initiator's
+second word (whose echo ends the responder's round). The round numbers keep
+a word that the far end sent for an earlier round from ending a later one.
 
 The free credits in an alignment word are the space that is free at that
 moment, not the full size, so data still staged is never overwritten.
+Because the adapter's receiver drops every data message while it is in a
+round, complete ones included, the free credits that it sends stay true.
+Nothing that the device sent under its old credits is staged after the word
+was built. Messages that were complete in the staging memory before the
+round started are kept and sent.
+
+In the adapter the round is driven by link_cancel, which is high from the
+start of the round until the round is complete, and link_up is its inverse.
+The adapter sends its alignment word once cancel_done_timers and
+cancel_done_tags are both high, sampled from the eighth core cycle of the
+round so that a done signal from before the round is not taken.
+cancel_done_timers is high once every timer entry is free.
+
+Flush word
+^^^^^^^^^^
+
+Each round that the adapter starts itself opens with a flush word. This is
+an alignment word of the usual format with echo valid 0 and the round number
+before the new one, which is 0 after core_rst_n. The alignment request
+follows the flush word, and the adapter's own alignment word follows the
+request.
+
+We need it because a round of ours usually cuts a message short. link_tx
+leaves read data unfinished when link_cancel rises, and a reset cuts it at
+the pins. The device then goes on counting the words of that read, and it
+would take our alignment request for a data word with two credits (see *Link
+messages*). It would then learn our new number from our alignment word,
+ignore every later request as a repeat, and never cancel. The flush word
+ends the unfinished message at the device, as every alignment word does. Its
+number is one that the device has already seen, or at least not the new one,
+so the request behind it is still new. Because it has no echo, it ends no
+round and changes no credits at the device, and it does not count as the
+adapter's own word of the round (step 6). A device that has not seen the
+flush word's number before records it and answers it with a word, which does
+no harm.
+
+Round number after core_rst_n
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+After core_rst_n the adapter does not know which of its numbers the device
+has seen, and words that the device sent before the reset may still be on
+their way. It therefore takes its number from the device:
+
+1. After core_rst_n the round number is 0. The round opens with the flush
+   word of number 0, then the alignment request of number 1, repeated every
+   256 link cycles.
+2. The first alignment word that the adapter receives after the flush word
+   has been sent ends no round and sets no credits. The adapter takes its
+   round number from that word's echo, as in the table below, owes a word
+   with the new number, and from then on keeps the ordinary rules. Later
+   requests carry the new number.
+3. A link_rst_n or a loss of lane alignment before that word starts the
+   procedure again from step 1.
+4. An alignment request with a new number from the device during the
+   procedure starts the cancellation again, as any request does, but it does
+   not change the round number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - echo of the first word received
+     - round number taken
+   * - none (echo valid 0)
+     - 3
+   * - 0
+     - 2
+   * - 1
+     - 3
+   * - 2
+     - 1
+   * - 3
+     - 1
+
+The number taken is never 0, never the echo itself, and never the number
+that followed the echo in the adapter's rounds before the reset (one more in
+ordinary rounds, 1 after a flush word of 0). The device always starts a
+round on our request of number 1, because the last number it received is 0
+(the flush word came just before) or none after a device reset. If the
+number taken is 2 or 3, our next word carries a number that is new to the
+device, which answers it. If it is 1, the first word had an echo of 2 or 3
+and was sent before the device took our request, so the device's answer
+with echo 1 is still to come. Words that the device sent before the reset
+arrive ahead of every later word, because the link keeps order, so a stale
+word behind the first one echoes the same number as the first or a number
+that the adapter used after it.
+
+So after a single core_rst_n, a word from before the reset can end the round
+only if the device's words still on their way answer at least three
+different round numbers of the adapter, which is about the bound of a 2-bit
+number that no reset clears. The procedure does not cover core_rst_n
+asserted twice within one answer time of the device. The first procedure may
+then have taken a number, and the second takes the same number from a
+different first word, so a stale word can end the round. This is a known
+weakness.
 
 Ordering
 --------
 
 - A device read never passes an earlier device write (device request
   queue).
+- A host request to the device (MRd, or a forwarded configuration write)
+  never passes a host MWr that was decoded before it, even when
+  host_rx_decode's outputs drain in a different order. Each entry of the
+  non-posted queue is stamped with posted_accepted when it enters, and it
+  is sent only when every write before the stamp has been sent (see the
+  test below).
 - Read data never passes a host posted write that was accepted before the
-  completion that closed its tag: each host MWr accepted increments a
-  6-bit posted count, each tag records the count when it closes, and the
-  release waits until that many writes have entered the transmit FIFO.
+  completion that closed its tag. A tag closed by a completion is stamped
+  with posted_accepted when the closing completion has written its last
+  row, which is at least two cycles after its header was decoded. The stamp
+  can therefore include a host MWr accepted just after the completion,
+  which makes the read data wait for one more write than the rule requires
+  but never lets it pass an earlier one. A timed-out tag is stamped when the
+  release takes it up, and a cancelled tag is drained without waiting for
+  posted writes. The release waits until every write before the stamp has
+  been sent.
 - Completions of one request leave in address order.
 - Host posted writes leave in order.
+
+posted_sent counts host writes, not pieces, and increments when link_tx
+accepts the first word of a write's last piece, which is when the write
+enters the transmit FIFO. posted_accepted, posted_sent and the stamps have 6
+bits and are taken modulo 64. A waiting request or tag may go when::
+
+  (posted_accepted - posted_sent) mod 64 <= (posted_accepted - stamp) mod 64
+
+In words, no more writes are still waiting than have been accepted since the
+stamp. The left side is at most the 8 headers of the posted queue and the
+few writes in the decode pipeline, so the test never lets a request or tag
+pass a write accepted before its stamp. While fewer than 64 writes have been
+accepted since the stamp, the test is also exact. After that the right side
+wraps, and the test can hold the request or tag until the writes still
+queued have been sent, which makes it late but never stuck. For example,
+with a stamp of 5, then 70 more writes of which 2 are still queued,
+posted_accepted is 11 and posted_sent is 9, and 2 <= 6 lets the tag go. With
+exactly 64 more writes of which 2 are still queued, posted_accepted is 5 and
+posted_sent is 3, and 2 <= 0 holds the tag until those two have been sent.
+The release and the head of the non-posted queue take posted_accepted and
+posted_sent through a register before the compare, because posted_accepted
+fans out to every stamp and the full compare behind it does not meet the
+clock. The test then judges the counts of the cycle before, and no stamp is
+newer than that sample, so a request or tag can leave one cycle later than
+the counts allow and never earlier. Every host MWr that host_rx_decode
+counts in posted_accepted must in time be counted in posted_sent, or the
+non-posted queue and the release wait for ever.
 
 Memories
 --------
@@ -548,8 +1047,10 @@ Memories
 The kit's models OR each write into the old word, and the fakeregfile_64x64
 model has the wrong ports, so the project has its own models of all three
 with the LEF's pins: a plain write, a registered read, and X on the output
-when the macro is not enabled. Every macro has only a typical timing view,
-which sign-off derates by 10%.
+when the macro is not enabled. A read of the address that is written in the
+same cycle returns the old word. In fakeregfile_64x64 a set bit of wmask_in
+writes that bit, and a clear bit keeps the old value. Every macro has only a
+typical timing view, which sign-off derates by 10%.
 
 Crossings
 ---------
@@ -581,9 +1082,163 @@ Every crossing is bounded in the constraints by set_max_delay
 bounded below one source period less the clock skew, so that two pointer
 bits can never arrive out of order.
 
-Parameter
+Sizes and margins
+-----------------
+
+Link
+~~~~
+
+Each direction of the link carries 64 bits, or 8 bytes, per link cycle,
+which is 6.4 GB/s at 800 MHz. A 512-byte aligned read leaves as 64 words in
+64 link cycles (80 ns), the bound on tx_cycles_per_cpl. Read data has no
+header word and its credit returns ride in its frame bits, so a sustained
+run of reads leaves no link cycle for anything else and needs none.
+
+Reassembly buffer
+~~~~~~~~~~~~~~~~~
+
+The host delivers at most one 256-bit beat per core cycle, 32 bytes at
+1.0625 GHz or 34 GB/s, more than five times what the link drains. Ingress
+writes win every bank conflict, so ingress never waits, and
+cpl_beats_per_kcycle reaches 1000 whenever tags are free. The buffer holds
+64 tags of 512 bytes (32 KB), which the link drains in 64 x 80 ns = 5.12 us,
+so a sustained run of device reads keeps the link busy as long as the host
+answers each MRd within about 5 us. The release needs one row every four
+link words (5 ns, or 5.3 core cycles) and can read one row per core cycle,
+so a read that waits behind a bank write is made up long before the two-row
+output buffer runs dry.
+
+Configuration read
+~~~~~~~~~~~~~~~~~~
+
+The eight registers named in *config_shadow* give 8 x 0.9412 ns = 7.5 ns
+from request to completion. Each stage has one period less the 3% setup
+uncertainty, about 913 ps, for its logic and wire, and the shadow macro's
+read takes a stage of its own. No stage can be added, and merging two would
+leave a stage with about twice the logic, so the registers are placed along
+the path instead.
+
+Staging and credits
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - credit
+     - held by
+     - count
+     - sized from
+   * - row
+     - device
+     - 256
+     - staging memory, 2 macros x 128 bits x 256 words = 8 KB, 32 bytes a row
+   * - header
+     - device
+     - 16
+     - staging header queue
+   * - request
+     - device
+     - 8
+     - device request queue
+   * - posted
+     - adapter
+     - given by the device's alignment word (at most 255)
+     - the device's posted-write buffer
+   * - non-posted (host)
+     - controller
+     - TIMER_COUNT + 8
+     - timer entries and the non-posted queue
+
+8 KB of staging is 1.28 us of link traffic, so the device can send at the
+full rate while its row credits come back within 1.28 us. The largest device
+message, a 4 KB completion, takes 128 rows, half of the memory. The credit
+fields of the alignment word are wide enough for these counts (9 bits of
+rows, 5 of headers, 4 of requests).
+
+The 6-bit posted counts need only cover the writes that are accepted but not
+yet sent, at most the 8 headers of the posted queue and the few in the
+decode pipeline, because the ordering test in *Ordering* compares that
+number with the writes accepted since a stamp. A stamp that falls any number
+of writes behind, while its request waits for a timer entry or its tag waits
+out a lost completion at the head, is never released early, and it is late
+only while writes accepted after it are still queued. The device request
+queue keeps the same rule by counting down its waiting device writes, at
+most the 16 headers of the staging memory, a count that cannot wrap.
+
+Crossing FIFOs
+~~~~~~~~~~~~~~
+
+A lane FIFO is written at 800 MHz and read at 1.0625 GHz, so it fills only
+while the core waits for the slowest lane. The earliest lane then holds the
+three words of skew that the receiver tolerates plus the words written while
+its pointer crosses the synchronizer, about three, which fits in 8 entries.
+The transmit FIFO is written at up to one word per core cycle and read at
+one per link cycle. The pointer round trip is about three core cycles and
+three link cycles (6.6 ns, or 5.3 link words), which is less than its 8
+entries, so the lanes never starve while the core has words to send.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+Every flop has a synchronous reset, so a pipeline is cleared on the first
+edge at which its domain is in reset and needs no time to drain. What needs
+time are the synchronizers. Both sides of every FIFO and handshake that a
+reset clears must be in reset together for two edges of the slower clock, so
+that its pointer or toggle synchronizers flush. We count the worst case of
+three edges of a domain's own clock for both assertion and release. With
+T_slow and T_fast the periods of the two sides, the slow side enters reset
+up to 3 T_slow after the pin falls, and the fast side leaves as early as
+2 T_fast after the pin rises. The overlap is therefore the pin's low time
+less 3 T_slow - 2 T_fast, and it must cover 2 T_slow, so the pin must stay
+low for at least 5 T_slow - 2 T_fast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - slowest crossing it clears
+     - needed
+     - margin of the length in *Resets*
+   * - core_rst_n
+     - hclk (2.5 ns) against clk_core (0.94 ns)
+     - 10.6 ns
+     - 1.4x
+   * - hresetn
+     - hclk against clk_core
+     - 10.6 ns
+     - 3.8x
+   * - link_rst_n
+     - clk_link and rx_fclk (1.25 ns) against clk_core
+     - 4.4 ns
+     - 4.6x
+
+Timers and TIMER_COUNT
+~~~~~~~~~~~~~~~~~~~~~~
+
+CRS_THRESHOLD and CPL_TIMEOUT are 24-bit counts of core cycles, up to
+15.8 ms. Their reset values give a CRS after 16,384 cycles (15.4 us) and a
+tag timeout between 46 us and 62 us (3/4 and all of 65,536 cycles).
+
+TIMER_COUNT, the number of timer entries, is a parameter of the top with a
+range of 16 to 48, planned at 32. Each entry costs about 330 cells after
+synthesis, so the range moves the block by about 5,300 cells either way,
+more than any other choice. The first run is synthesized at 32 and taken
+through placement and hold repair. Its growth g, the placed and
+hold-repaired cell count P over the synthesized count, gives the cost of an
+entry in the placed design (330 g). TIMER_COUNT is then set to
+32 + (50,000 - P) / (330 g), rounded to the nearest whole number and held
+within 16 to 48. With the planned 43,000 synthesized cells and 6,000 to
+11,000 cells added by placement, g is 1.14 to 1.26 and an entry costs 375
+to 415 placed cells. The value is the parameter's default, and the
+testbench never overrides it.
+
+The first placed run at 32 had 51,451 cells after synthesis and 58,696
+after placement, before the clock tree and its hold repair, so g is 1.14 and
+the rule gives 9. TIMER_COUNT is therefore 16, the bottom of the range,
+which puts the block at about 53,000 placed cells before the clock tree.
+
+Floorplan
 ---------
 
-TIMER_COUNT, the number of timer entries, is a parameter of the top (16 to
-48). Its default is the value that brings the placed design nearest 50,000
-cells, and the testbench never overrides it.
+The outline, the macro places, the pin order and the M7 bands are set by the
+floorplan scripts and are summarized in *Perentie-PSA integration notes*.
