@@ -131,7 +131,7 @@ bench:
 
 # Protocol models, outside CI
 model:
-	model/murphi/run.sh
+	sh model/murphi/run.sh
 
 # Landing checks
 ci:
@@ -194,3 +194,74 @@ $(FINAL)/$(TOP).v $(FINAL)/$(TOP).sdc $(FINAL)/$(TOP).spef: $(FINAL)/$(TOP).def
 $(FINAL)/$(TOP).gds: $(FINAL)/gds.md5
 	python3 flow/gds.py --def $(FINAL)/$(TOP).def --top $(TOP) --tech $(KLAYOUT_TECH) \
 		--lef $(LAYOUT_FILES) --gds $(CELL_GDS) -o $@
+
+# Own checks of the final layout
+# The timing figures come from one timer session for each mode and corner.
+CHECKS := build/checks
+STA ?= sta
+LIBERTY_slow = $(shell echo 'source flow/settings.tcl; puts [concat $$lib_files(slow) $$macro_libs]' | tclsh)
+LIBERTY_fast = $(shell echo 'source flow/settings.tcl; puts [concat $$lib_files(fast) $$macro_libs]' | tclsh)
+MACRO_MASTERS = $(shell echo 'source flow/settings.tcl; puts $$macro_masters' | tclsh)
+CORNERS := slow fast
+FUNC_DUMPS := $(foreach corner,$(CORNERS),$(CHECKS)/timing_func_$(corner).txt)
+DUMPS := $(FUNC_DUMPS) $(foreach corner,$(CORNERS),$(CHECKS)/timing_shift_$(corner).txt)
+OWN_CHECKS := clock-report lane-skew clock-slew slvt-share outline-check
+
+.PHONY: $(OWN_CHECKS) own-checks check-scripts-fail signoff
+
+$(CHECKS)/timing_%.txt: scripts/timing_dump.tcl $(FINAL)/$(TOP).def $(SDC_FUNC) $(SDC_SHIFT)
+	@mkdir -p $(CHECKS)
+	LIBERTY="$(LIBERTY_$(lastword $(subst _, ,$*)))" MACROS="$(MACRO_MASTERS)" \
+		NETLIST=$(FINAL)/$(TOP).v SPEF=$(FINAL)/$(TOP).spef SDC=constraints/$(TOP)_$(firstword $(subst _, ,$*)).sdc \
+		MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) OUT=$@.new \
+		$(STA) -no_init -exit scripts/timing_dump.tcl > $(CHECKS)/timing_$*.log 2>&1 || (tail -5 $(CHECKS)/timing_$*.log; exit 1)
+	@mv $@.new $@
+
+clock-report: $(FUNC_DUMPS)
+	python3 scripts/clock_report.py $^ > $(CHECKS)/clock_report.txt; status=$$?; cat $(CHECKS)/clock_report.txt; exit $$status
+
+lane-skew: $(FUNC_DUMPS)
+	python3 scripts/lane_skew.py $^ > $(CHECKS)/lane_skew.txt; status=$$?; cat $(CHECKS)/lane_skew.txt; exit $$status
+
+clock-slew: $(DUMPS)
+	python3 scripts/clock_slew.py $^ > $(CHECKS)/clock_slew.txt; status=$$?; cat $(CHECKS)/clock_slew.txt; exit $$status
+
+slvt-share: $(FINAL)/$(TOP).def
+	@mkdir -p $(CHECKS)
+	python3 scripts/slvt_share.py --def $< > $(CHECKS)/slvt_share.txt; status=$$?; cat $(CHECKS)/slvt_share.txt; exit $$status
+
+outline-check: $(FINAL)/$(TOP).def
+	@mkdir -p $(CHECKS)
+	python3 scripts/outline_check.py --def $< --floorplan-def $(BUILD)/1_floorplan.def --lef $(LAYOUT_FILES) \
+		> $(CHECKS)/outline_check.txt; status=$$?; cat $(CHECKS)/outline_check.txt; exit $$status
+
+# Every own check runs, and the target fails if one did.
+own-checks: $(DUMPS) $(FINAL)/$(TOP).def
+	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+		if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# Each own check must fail on its bad input.
+BAD := tests/cases
+check-scripts-fail:
+	@mkdir -p $(CHECKS)
+	@for test in \
+		"clock_report.py $(BAD)/clock_report/unbalanced_slow.txt $(BAD)/clock_report/unbalanced_fast.txt|FAIL clk_core at slow: skew" \
+		"lane_skew.py --lanes 1 $(BAD)/lane_skew/late_bit_slow.txt $(BAD)/lane_skew/late_bit_fast.txt|FAIL tx lane 0 at slow: pin skew" \
+		"clock_slew.py $(BAD)/clock_slew/slow_leaf_slow.txt $(BAD)/clock_slew/slow_leaf_fast.txt|FAIL func slow: 75.0 ps at u_reg_1/CLK" \
+		"slvt_share.py --def $(BAD)/slvt_share/mostly_slvt.def|slvt share: FAIL" \
+		"outline_check.py --def $(BAD)/outline_check/square_core.def --lef $(LAYOUT_FILES)|FAIL outline aspect"; do \
+		command="$${test%%|*}"; expected="$${test#*|}"; script="$${command%% *}"; \
+		if python3 scripts/$$command > $(CHECKS)/bad_$${script%.py}.log 2>&1; then \
+			echo "$$script passed its bad input"; exit 1; \
+		elif grep -q "$$expected" $(CHECKS)/bad_$${script%.py}.log; then \
+			echo "$$script fails its bad input: $$expected"; \
+		else echo "$$script failed its bad input, but not with: $$expected"; exit 1; fi; \
+	done
+
+# Sign-off: the whole run of the command, then the own checks; it fails where any fails
+signoff: $(FINAL)/$(TOP).gds $(DUMPS)
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j 8 --out build/signoff/full > build/signoff-full.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|N/A|SIGNOFF)' build/signoff-full.log; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
