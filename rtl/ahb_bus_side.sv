@@ -1,8 +1,8 @@
 // AHB-Lite slave state machine on hclk. A good transfer is held in the
 // request registers while a toggle crosses to the core, and its data phase is
 // stretched until the acknowledge toggle comes back. Bad size, alignment or
-// address, and any transfer while the core is in reset, get the two-cycle
-// ERROR response without reaching the core.
+// address, and any transfer while the core or this side is in reset, get the
+// two-cycle ERROR response without reaching the core.
 module ahb_bus_side (
   input  logic        hclk,
   input  logic        hreset,
@@ -57,10 +57,14 @@ module ahb_bus_side (
   assign bad_transfer  = (ahb_hsize != 3'd2)
                        | (ahb_haddr[1:0] != 2'd0)
                        | (ahb_haddr[13] & (ahb_haddr[12:8] != 5'd0))
-                       | core_reset_hclk;
+                       | core_reset_hclk
+                       | hreset;
 
+  // hresetn can be high for three edges before hreset falls, and a master
+  // may start a transfer at once. So hreset only ends a transfer in its data
+  // phase, and a new one gets ERROR like any other bad transfer.
   always_ff @(posedge hclk) begin
-    if (hreset) begin
+    if (hreset && (state == DATA || state == WAIT)) begin
       state         <= IDLE;
       ahb_hreadyout <= 1'b1;
       ahb_hresp     <= 1'b0;

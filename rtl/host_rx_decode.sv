@@ -253,7 +253,7 @@ module host_rx_decode
   assign unsupported_inc = unsupported_q;
 
   // One decode destination at a time
-  assert property (@(posedge clk) disable iff (reset) !(down_valid_q && cpl_valid_q));
-  assert property (@(posedge clk) disable iff (reset) !(skid_valid_q && ready_q));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(down_valid_q && cpl_valid_q));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(skid_valid_q && ready_q));
 
 endmodule

@@ -396,6 +396,6 @@ module reassembly
   assign cpl_drop_inc = drop_q;
 
   // An issue only arrives for an announced tag, when the holding register is empty
-  assert property (@(posedge clk) disable iff (reset) !(tag_issue_valid && hold_valid_q));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(tag_issue_valid && hold_valid_q));
 
 endmodule

@@ -219,6 +219,6 @@ module reassembly_release
   assign read_row       = head_row_q;
 
   // A row never lands on a full buffer
-  assert property (@(posedge clk) disable iff (reset) !(in_flight_q && spare_valid_q && !take));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(in_flight_q && spare_valid_q && !take));
 
 endmodule

@@ -500,12 +500,11 @@ module request_timers
       alloc_last <= 1'b0;
     end else begin
       alloc_last <= alloc_valid;
-      assert (!(alloc_valid && alloc_last))
-        else $error("allocations in consecutive cycles");
-      assert (!(alloc_valid && !free_valid))
-        else $error("allocation without a free entry");
     end
   end
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(alloc_valid && alloc_last));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(alloc_valid && !free_valid));
 
   // Alignment ends once every entry is free
   always_comb begin

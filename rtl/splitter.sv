@@ -98,6 +98,8 @@ module splitter
 
   assign ram_wdata[255:192] = msg_word;
 
+  // A completion's header can also be its last word, and ingest_write_q
+  // still describes the message before it in that cycle.
   always_ff @(posedge clk) begin
     if (reset) begin
       ingest_word_q <= '0;
@@ -109,13 +111,19 @@ module splitter
       tail_q <= 1'b0;
       write_staged <= 1'b0;
     end else begin
-      write_staged <= message_end & ingest_write_q;
+      write_staged <= message_end & ingest_write_q & ~msg_cpl & ~msg_abort;
       tail_q <= msg_data & msg_last & (ingest_word_q != 2'd3) & ~msg_abort;
 
+      // link_rx starts a completion in the cycle in which its first word cuts
+      // the message before, so that completion takes the freed slot
       if (msg_abort) begin
         ingest_word_q <= '0;
         write_row_q <= message_row_q;
-        queue_write_q <= queue_done_q;
+        queue_write_q <= queue_done_q + 5'(msg_cpl);
+        ingest_write_q <= 1'b0;
+        if (msg_cpl && msg_last) begin
+          queue_done_q <= queue_done_q + 5'd1;
+        end
       end else begin
         if (message_start) begin
           queue_write_q <= queue_write_q + 5'd1;
@@ -151,6 +159,9 @@ module splitter
   header_t                     queue_in;
   logic [16*$bits(header_t)-1:0] queue_flat;
   header_t                     queue_head;
+  logic [3:0]                  queue_slot;
+
+  assign queue_slot = msg_abort ? queue_done_q[3:0] : queue_write_q[3:0];
 
   assign queue_in.write = msg_write;
   assign queue_in.length = msg_length;
@@ -164,7 +175,7 @@ module splitter
 
     clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (message_start & (queue_write_q[3:0] == slot)),
+      .enable      (message_start & (queue_slot == slot)),
       .test_enable (test_enable),
       .gated_clk   (slot_clk)
     );

@@ -215,7 +215,7 @@ module tag_alloc
   assign tag_issue_bytes = issue_bytes_q;
 
   // Reassembly announces tags in the order they are issued
-  assert property (@(posedge clk) disable iff (reset) !tag_free_valid || tag_free_tag == next_tag_q);
-  assert property (@(posedge clk) disable iff (reset) !(tag_free_valid && tag_free_q));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !tag_free_valid || tag_free_tag == next_tag_q);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(tag_free_valid && tag_free_q));
 
 endmodule

@@ -151,11 +151,13 @@ module tag_tracker
     end
   end
 
-  // Completion check
+  // Completion check. A timed-out tag keeps its open bit after the release
+  // frees it, so only tags still between the head and the issue pointer count.
   logic [5:0] lookup_distance;
 
   assign lookup_distance = lookup_tag - head_q[5:0];
-  assign lookup_open     = open_q[lookup_tag] && 7'(lookup_distance) >= expired_q;
+  assign lookup_open     = open_q[lookup_tag] && 7'(lookup_distance) >= expired_q
+                        && 7'(lookup_distance) < busy_count;
 
   // Head of the release order
   logic head_open;
@@ -206,8 +208,8 @@ module tag_tracker
   assign tag_free_tag   = free_tag_q;
   assign cancel_done    = cancel_done_q;
 
-  assert property (@(posedge clk) disable iff (reset) !issue_valid || issue_tag == issue_q[5:0]);
-  assert property (@(posedge clk) disable iff (reset) !issue_valid || pending_q);
-  assert property (@(posedge clk) disable iff (reset) !free || head_valid);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !issue_valid || issue_tag == issue_q[5:0]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !issue_valid || pending_q);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !free || head_valid);
 
 endmodule

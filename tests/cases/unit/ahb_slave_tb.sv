@@ -235,6 +235,38 @@ module ahb_slave_tb;
     core_reset_hclk = 1'b0;
     read_register(14'h2008, 32'h0000_1234);
 
+    // The core side leaves reset before this side, and a transfer while
+    // hreset still holds gets ERROR and writes nothing
+    @(negedge hclk);
+    hreset = 1'b1;
+    expect_error(1'b1, 14'h2008, 3'd2);
+    @(negedge hclk);
+    hreset = 1'b0;
+    read_register(14'h2008, 32'h0000_1234);
+
+    // hreset in the data phase of a shadow read ends it with hreadyout high
+    fork
+      begin
+        logic [31:0] rdata;
+        bit error;
+        transfer(1'b0, 14'h0008, 3'd2, 32'd0, rdata, error);
+      end
+      begin
+        repeat (3) @(posedge hclk);
+        #0.1;
+        hreset = 1'b1;
+        hreset_core = 1'b1;
+        @(posedge hclk);
+        #0.1;
+        check(ahb_hreadyout && !ahb_hresp, "hreset leaves a data phase with hreadyout low");
+      end
+    join
+    repeat (8) @(posedge hclk);
+    hreset_core = 1'b0;
+    repeat (2) @(posedge hclk);
+    hreset = 1'b0;
+    read_register(14'h0008, 32'h5555_AAAA);
+
     if (errors == 0) begin
       $display("ahb_slave_tb: 1 passed, 0 failed");
     end else begin

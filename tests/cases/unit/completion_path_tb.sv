@@ -463,6 +463,7 @@ module completion_path_tb;
     int pieces_before;
     int poison_tag;
     int hold_tag;
+    int lost_tag;
 
     foreach (send_budget[t]) send_budget[t] = -1;
     regs = '0;
@@ -550,6 +551,18 @@ module completion_path_tb;
     device_read(64'h4000, 8, 4'hF, 4'hF);
     wait_drained(4000);
     regs.cpl_timeout = 24'd40000;
+
+    // The lost completion arrives after its tag timed out and was released
+    lost_tag = (baseline + 2) % 64;
+    baseline = dropped;
+    build_tlp('{tag: 6'(lost_tag), addr: 64'h39C0, dwords: 16, byte_count: 64, last: 1'b1, status: CPL_SC,
+                poisoned: 1'b0, piece: -1});
+    tlp_first = 1'b1;
+    repeat (20) @(posedge clk);
+    if (dropped != baseline + 1) begin
+      $error("completion after its tag timed out: %0d dropped", dropped - baseline);
+      errors++;
+    end
 
     // Alignment cancels open tags, which drain once their completions are in
     send_enable = 1'b0;

@@ -816,6 +816,29 @@ module device_path_tb;
       end
     end
 
+    // A completion without data right behind a device write is not taken for
+    // a write, so a read after both leaves as soon as the write is sent
+    make_live(40, 1'b0, 1'b1);
+    send(FRAME_DEV_WRITE, {46'h0, 4'hF, 4'hF, 10'd2});
+    send(4'b0000, 64'h0000_0000_0000_3000);
+    send_dwords(2, 32'hF000_0000);
+    send(FRAME_DEV_CPL, {44'h0, 10'd0, 2'b00, 1'b0, 1'b0, 6'd40});
+    send(FRAME_DEV_READ, {46'h0, 4'hF, 4'hF, 10'd4});
+    send(4'b0000, 64'h0000_0000_0000_3100);
+    fork
+      wait (dev_read_valid);
+      repeat (300) @(posedge clk_link);
+    join_any
+    disable fork;
+    if (!dev_read_valid || dev_read.addr !== 64'h3100) begin
+      fail("device read held behind a completion taken for a write");
+    end else begin
+      @(negedge clk_core);
+      dev_read_ready = 1'b1;
+      @(negedge clk_core);
+      dev_read_ready = 1'b0;
+    end
+
     // Sixteen rows back to back leave as 64 words with no filler
     tx_log = {};
     read_rows_expected.push_back(16);
