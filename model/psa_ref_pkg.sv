@@ -78,6 +78,10 @@ package psa_ref_pkg;
   localparam int ROW_CREDITS     = 256;
   localparam int REQUEST_CREDITS = 8;
 
+  // Posted queue size
+  localparam int POSTED_HEADERS = 8;
+  localparam int POSTED_ROWS    = 8;
+
   // Minimum reset lengths in cycles
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AHB_RESET_CYCLES  = 16;
@@ -209,17 +213,39 @@ package psa_ref_pkg;
     return (dwords + 7) / 8;
   endfunction
 
+  // The reserved code 3 is taken as 512 bytes
   function automatic int max_payload_bytes(logic [1:0] code);
-    return 128 << code;
+    return (code == 2'd3) ? 512 : 128 << code;
   endfunction
 
-  // Completion status of the link read data for a host completion status
-  function automatic logic [1:0] read_status(logic [2:0] status, bit poisoned);
-    if (status != STATUS_SC)
+  // Status of a read's data on the link. A failing completion closes the read at once, a poisoned
+  // one only marks it, and a read whose bytes never all arrive times out.
+  function automatic logic [1:0] read_status(bit failed, bit complete, bit poisoned);
+    if (failed)
       return READ_FAILED;
+    if (!complete)
+      return READ_TIMEOUT;
     if (poisoned)
       return READ_POISONED;
     return READ_GOOD;
+  endfunction
+
+  // A host write takes a posted queue header per piece and a row per 8 payload dwords, from a new row
+  function automatic int posted_headers(int dwords);
+    return (dwords + HOST_WRITE_PIECE - 1) / HOST_WRITE_PIECE;
+  endfunction
+
+  function automatic int posted_rows(int dwords);
+    return (dwords + 7) / 8;
+  endfunction
+
+  // Whole writes of one length that the queue holds while the device gives no posted credit
+  function automatic int posted_queue_writes(int dwords);
+    int by_headers;
+    int by_rows;
+    by_headers = POSTED_HEADERS / posted_headers(dwords);
+    by_rows = POSTED_ROWS / posted_rows(dwords);
+    return (by_headers < by_rows) ? by_headers : by_rows;
   endfunction
 
   // Register access rules
@@ -424,14 +450,6 @@ package psa_ref_pkg;
         status = STATUS_CRS;
         return;
       end
-      if (planted[word] >= 2 && byte_enables != 4'hF) begin
-        status = STATUS_CA;
-        ecc_uncorr++;
-        ecc_fatal = 1'b1;
-        return;
-      end
-      if (planted[word] == 1)
-        ecc_corr_slack++;
       mask = mask_index(function_number, register_number);
       changeable = '0;
       if (mask >= 0)
@@ -439,9 +457,18 @@ package psa_ref_pkg;
       for (int b = 0; b < 4; b++)
         if (!byte_enables[b])
           changeable[8*b +: 8] = 8'h0;
-      // A full write over a double-bit error leaves only the masked bits known
-      if (planted[word] >= 2 && changeable != 32'hFFFF_FFFF)
-        known[word] = 1'b0;
+
+      // A double-bit word is written back only when the write replaces every bit
+      if (planted[word] >= 2) begin
+        ecc_uncorr++;
+        ecc_fatal = 1'b1;
+        if (changeable != 32'hFFFF_FFFF) begin
+          status = STATUS_CA;
+          return;
+        end
+      end
+      if (planted[word] == 1)
+        ecc_corr_slack++;
       shadow[word] = (shadow[word] & ~changeable) | (data & changeable);
       planted[word] = 0;
       status = STATUS_SC;
