@@ -237,6 +237,14 @@ module reassembly
 
   // H3 tag state write. The completion's write has the port, and an issue
   // waits in the holding register for a cycle without one.
+  // A fast host can answer the new read while its issue still waits. That
+  // completion took its word from the holding register in H2, so its H3
+  // write already holds the issue's fields, and the issue is dropped rather
+  // than written over the new count.
+  logic hold_taken;
+
+  assign hold_taken = h3_write && ctx_tag_q == hold_tag_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       hold_valid_q <= 1'b0;
@@ -244,7 +252,7 @@ module reassembly
     end else begin
       if (tag_issue_valid) begin
         hold_valid_q <= 1'b1;
-      end else if (!h3_write) begin
+      end else if (!h3_write || hold_taken) begin
         hold_valid_q <= 1'b0;
       end
       last_valid_q <= state_write_enable;
@@ -397,5 +405,9 @@ module reassembly
 
   // An issue only arrives for an announced tag, when the holding register is empty
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(tag_issue_valid && hold_valid_q));
+
+  // A write that takes over a waiting issue carries the issue's range
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !(hold_valid_q && hold_taken) || ctx_word_q.start == hold_word_q.start && ctx_word_q.total == hold_word_q.total);
 
 endmodule

@@ -92,9 +92,11 @@ module tag_tracker
   logic [21:0] prescale_next;
   logic        tick;
   logic [2:0]  startup_q;
+  logic        startup_done;
 
   assign prescale_next = prescale_q + 22'd1;
   assign tick          = prescale_next >= tick_period;
+  assign startup_done  = startup_q == 3'd5;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -102,20 +104,23 @@ module tag_tracker
       startup_q  <= 3'd0;
     end else begin
       prescale_q <= tick ? 22'd0 : prescale_next;
-      if (tick && !startup_q[2]) begin
+      if (tick && !startup_done) begin
         startup_q <= startup_q + 3'd1;
       end
     end
   end
 
   // Ages as boundaries. At every tick we note how many tags are busy, and a
-  // tag issued before the note taken three ticks earlier has now seen its
-  // fourth tick and is timed out. Every count shrinks by one when the head
-  // is freed, since it counts from the head.
+  // tag issued before the note taken four ticks earlier has now seen its
+  // fifth tick and is timed out. Every count shrinks by one when the head
+  // is freed, since it counts from the head. We wait for the fifth tick
+  // because the first one can come in the cycle after the issue, so four
+  // would end a tag after only 3/4 of CPL_TIMEOUT.
   logic [6:0] expired_q;
   logic [6:0] mark1_q;
   logic [6:0] mark2_q;
   logic [6:0] mark3_q;
+  logic [6:0] mark4_q;
   logic [6:0] cancel_q;
 
   function automatic logic [6:0] less_freed(input logic [6:0] count, input logic freed);
@@ -128,15 +133,18 @@ module tag_tracker
       mark1_q   <= 7'd0;
       mark2_q   <= 7'd0;
       mark3_q   <= 7'd0;
+      mark4_q   <= 7'd0;
       cancel_q  <= 7'd0;
     end else begin
       if (tick) begin
-        expired_q <= less_freed(mark3_q, free);
+        expired_q <= less_freed(mark4_q, free);
+        mark4_q   <= less_freed(mark3_q, free);
         mark3_q   <= less_freed(mark2_q, free);
         mark2_q   <= less_freed(mark1_q, free);
         mark1_q   <= busy_count - 7'(free);
       end else begin
         expired_q <= less_freed(expired_q, free);
+        mark4_q   <= less_freed(mark4_q, free);
         mark3_q   <= less_freed(mark3_q, free);
         mark2_q   <= less_freed(mark2_q, free);
         mark1_q   <= less_freed(mark1_q, free);
@@ -173,14 +181,14 @@ module tag_tracker
 
   // Announcement. One tag at a time is offered to tag_alloc, and only while
   // reassembly can take its issue at once. After reset nothing is offered
-  // for four ticks, so that late completions of older tags are dropped.
+  // for five ticks, so that late completions of older tags are dropped.
   logic       announce;
   logic       pending_q;
   logic       free_valid_q;
   logic [5:0] free_tag_q;
   logic       cancel_done_q;
 
-  assign announce = !pending_q && !announce_hold && !busy_count[6] && startup_q[2];
+  assign announce = !pending_q && !announce_hold && !busy_count[6] && startup_done;
 
   always_ff @(posedge clk) begin
     if (reset) begin

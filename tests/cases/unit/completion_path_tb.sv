@@ -101,6 +101,7 @@ module completion_path_tb;
     logic [63:0] end_byte;
     logic [1:0]  status;
     bit          cancelled;
+    longint      mrd_cycle;
   } piece_t;
 
   typedef struct {
@@ -132,6 +133,14 @@ module completion_path_tb;
   int          row_hold = 0;
   bit          in_message = 1'b0;
   int          late_rows = 0;
+  bit          mrd_ready_random = 1'b1;
+  // Tag whose completions go ahead of every other tag, -1 for none
+  int          priority_tag = -1;
+  longint      cycle = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+  end
 
   // MRd capture and completion planning
   always @(posedge clk) begin
@@ -185,6 +194,7 @@ module completion_path_tb;
       piece.first_byte = first_byte;
       piece.end_byte   = end_byte;
       piece.cancelled  = issued_pieces < cancel_below;
+      piece.mrd_cycle  = cycle;
       case (next_fate)
         FATE_UR:            piece.status = READ_ERROR;
         FATE_CA_FIRST:      piece.status = READ_ERROR;
@@ -264,6 +274,9 @@ module completion_path_tb;
           int          pick;
           completion_t chosen;
           pick = choices[$urandom_range(choices.size() - 1)];
+          if (priority_tag >= 0 && pending[priority_tag].size() != 0 && send_budget[priority_tag] != 0) begin
+            pick = priority_tag;
+          end
           chosen = pending[pick].pop_front();
           if (send_budget[pick] > 0) send_budget[pick]--;
           if (chosen.piece >= 0) sent_cpls[chosen.piece]++;
@@ -382,7 +395,7 @@ module completion_path_tb;
 
   // MRd acceptance at random
   always @(posedge clk) begin
-    mrd_ready <= 1'($urandom_range(3) != 0);
+    mrd_ready <= !mrd_ready_random || 1'($urandom_range(3) != 0);
   end
 
   // Device reads
@@ -464,6 +477,9 @@ module completion_path_tb;
     int poison_tag;
     int hold_tag;
     int lost_tag;
+    int fast_tag;
+    int slow_tag;
+    int slow_piece;
 
     foreach (send_budget[t]) send_budget[t] = -1;
     regs = '0;
@@ -472,13 +488,13 @@ module completion_path_tb;
     repeat (5) @(posedge clk);
     reset <= 1'b0;
 
-    // Nothing is announced for one completion timeout after reset
+    // Nothing is announced for five prescaler ticks after reset
     first_free = 0;
     while (!tag_free_valid) begin
       @(posedge clk);
       first_free++;
     end
-    if (first_free < 395) begin
+    if (first_free < 495) begin
       $error("first tag announced %0d cycles after reset", first_free);
       errors++;
     end
@@ -675,6 +691,77 @@ module completion_path_tb;
     posted_sent = posted_sent + 6'd1;
     wait_drained(1000);
     posted_sent = posted_accepted;
+
+    // A host that answers a new read at once, while its tag issue still
+    // waits for the tag state port behind writes of eight other tags. The
+    // first completion of the new read must not be overwritten by the issue.
+    wait_quiet(4000);
+    send_enable = 1'b0;
+    mrd_ready_random = 1'b0;
+    rcb = 64;
+    released_before = released_pieces;
+    pieces_before = issued_pieces;
+    for (int n = 0; n < 8; n++) begin
+      device_read(64'h0000_0003_0000_003C + 64'(512 * n), 2, 4'hF, 4'hF);
+    end
+    while (issued_pieces < pieces_before + 8) @(posedge clk);
+    repeat (5) @(posedge clk);
+    fast_tag = issued_pieces % 64;
+    for (int n = 0; n < 8; n++) begin
+      send_budget[(pieces_before + n) % 64] = 1;
+    end
+    send_budget[fast_tag] = 1;
+    priority_tag = fast_tag;
+    send_enable = 1'b1;
+    device_read(64'h0000_0003_0001_003C, 2, 4'hF, 4'hF);
+    repeat (40) @(posedge clk);
+    if (pending[fast_tag].size() != 1) begin
+      $error("fast host: first completion of tag %0d not sent", fast_tag);
+      errors++;
+    end
+    foreach (send_budget[t]) send_budget[t] = -1;
+    priority_tag = -1;
+    wait_drained(2000);
+    if (released_pieces != released_before + 9) begin
+      $error("fast host: %0d of 9 pieces released", released_pieces - released_before);
+      errors++;
+    end
+
+    // A completion 0.8 CPL_TIMEOUT after its MRd is taken. The read is issued
+    // just before a prescaler tick, which gives the earliest timeout, and
+    // every other tag is in use with the next read waiting for this one.
+    regs.cpl_timeout = 24'd4000;
+    wait_quiet(4000);
+    slow_tag = issued_pieces % 64;
+    slow_piece = issued_pieces;
+    released_before = released_pieces;
+    issues_before = tag_issues;
+    baseline = dropped;
+    send_budget[slow_tag] = 0;
+    @(posedge clk iff u_dut.u_reassembly.u_tracker.tick);
+    repeat (1000 - 12) @(posedge clk);
+    device_read(64'h0000_0004_0000_0040, 16, 4'hF, 4'hF);
+    for (int n = 0; n < 63; n++) begin
+      device_read(64'h0000_0004_0001_0000 + 64'(512 * n), 8, 4'hF, 4'hF);
+    end
+    fork
+      device_read(64'h0000_0004_0002_0000, 16, 4'hF, 4'hF);
+    join_none
+    while (cycle < pieces[slow_piece].mrd_cycle + 3200) @(posedge clk);
+    if (released_pieces != released_before || tag_issues != issues_before + 64) begin
+      $error("tag timed out before CPL_TIMEOUT: %0d released, %0d issues", released_pieces - released_before,
+             tag_issues - issues_before);
+      errors++;
+    end
+    send_budget[slow_tag] = -1;
+    wait_drained(4000);
+    if (released_pieces != released_before + 65 || dropped != baseline) begin
+      $error("completion at 0.8 CPL_TIMEOUT: %0d of 65 pieces released, %0d dropped",
+             released_pieces - released_before, dropped - baseline);
+      errors++;
+    end
+    mrd_ready_random = 1'b1;
+    regs.cpl_timeout = 24'd40000;
 
     if (errors == 0 && issued_pieces > 100) begin
       $display("completion_path_tb: %0d pieces, %0d dropped completions, PASS", issued_pieces, dropped);
