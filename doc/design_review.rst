@@ -3,11 +3,13 @@ Perentie-PSA design review
 
 The plan was reviewed against the statement of work by working concrete
 cases through it. Each row gives the failing case found in the plan, its
-severity, the fix that the specification now carries, and the bench run or
-flow run that covers it. Bench runs are named by their plusargs. Rows
-DR-14 to DR-19 come from a second reading of the plan. Rows from DR-26 on
-record changes to the architecture made while the RTL was written, and
-weaknesses that are still open, which say so in the fix column.
+severity, the fix that the specification now carries, and the test or run
+that covers it. Bench runs are named by their plusargs, and all twelve of
+them pass. Rows DR-14 to DR-19 come from a second reading of the plan. Rows
+that open with the message model or the pipeline model were found by the
+protocol models of the link messages and of the reassembly tag pipeline.
+Rows DR-26 to DR-33 record changes to the architecture made while the RTL
+was written. Weaknesses that are still open say so in the fix column.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +54,7 @@ weaknesses that are still open, which say so in the fix column.
      - link_rst_n alone: no new alignment, credits leak, and a stopped rx_fclk leaves a random write pointer that the core reads as words.
      - serious
      - Alignment round after either side's reset; partial messages discarded; a lane is read only after its clock is seen running and its reset is done.
-     - bench ``test=link_reset``, ``test=lane_stop``; four-state simulation
+     - bench ``test=link_reset``, ``test=lane_stop``, ``test=reset_sweep``; four-state simulation
    * - DR-08
      - A configuration write gets CRS, its entry is freed, and the device's late answer closes the retry or another request. With host_tx_ready low at expiry, one request gets two completions.
      - serious
@@ -102,12 +104,12 @@ weaknesses that are still open, which say so in the fix column.
      - After a reset at one end, answers to old requests are taken for answers to new ones.
      - serious
      - Alignment cancels every earlier request at both ends; nothing new is forwarded until both sides have sent and received an alignment word.
-     - bench ``test=link_reset``, ``test=core_reset``; message model
+     - bench ``test=link_reset``, ``test=core_reset``, ``test=ahb_reset``, ``test=reset_sweep``; message model
    * - DR-18
      - Restoring full credits at alignment overflows a staging memory that still holds data.
      - serious
      - The alignment word carries only the free space.
-     - bench ``test=link_reset``; message model
+     - bench ``test=link_reset``, ``test=reset_sweep``; message model
    * - DR-19
      - A crossing bound of one destination period lets Gray pointer bits from clk_core arrive out of order.
      - moderate
@@ -122,12 +124,12 @@ weaknesses that are still open, which say so in the fix column.
      - Message model: the device answers a configuration write with UR after the host took its CRS, and the host's retry matches the ANSWERED entry and is told Successful Completion.
      - serious
      - An ANSWERED entry keeps the device's status in 2 bits, and a retry that matches it is completed with that status, not forwarded, and frees the entry.
-     - bench ``test=timers``; message model
+     - unit test request_path_tb (UR, CA and status 11); bench ``test=timers`` (Successful Completion only); message model
    * - DR-22
      - Message model: the device resets twice in quick succession while a host MWr waits for a posted credit. The adapter's alignment word from the first round ends the device's second round, the MWr forwarded on the first round's credit fills the device's buffer, and the device's new word then sets the adapter's posted credit to 1 against a full buffer. Nothing in a word says which round it answers, and complete messages sent before a cancellation land after it.
      - serious
      - Each side keeps a 2-bit round number that no reset clears. Alignment requests and words carry it, and a word also echoes the last number received. A round ends, and credits are set, only on a word whose echo equals the side's own round number. A side in a round drops every message but alignment requests and words and forwards nothing new.
-     - bench ``test=link_reset``; message model
+     - unit test device_path_tb (two device resets in quick succession); bench ``test=link_reset``; message model. The bench never resets the device in mid-traffic.
    * - DR-23
      - Pipeline model: a host completion with EP closes its tag while the rest of the read is still coming. The remaining completions are dropped, and once the tag is released and given to the next device read they are counted in that read, whose count and data are then wrong.
      - serious
@@ -142,17 +144,17 @@ weaknesses that are still open, which say so in the fix column.
      - Message model: the head tag waits out a lost completion while later host writes pass it, and its 6-bit posted-write stamp falls a whole count behind. Compared as equality or as "sent at least the stamp", the release waits for writes that have long gone, or for ever once writes stop.
      - serious
      - Stamps and counts are taken modulo 64, and a request or tag goes when (accepted - sent) mod 64 <= (accepted - stamp) mod 64. The left side is at most the posted queue's 8 headers and the few writes in decode, so the test never lets a request or tag go early, and after 64 or more later writes it is late only while writes accepted after the stamp are still queued.
-     - bench ``test=ordering``; message model
+     - unit tests completion_path_tb and request_path_tb (40 writes past a stamp); bench ``test=ordering``; message model
    * - DR-26
      - The host MRd now leaves with its tag issue instead of after the issue has been written to the tag state macro. The issue waits while H3 writes, so with completions of other tags arriving in every cycle the first completion of the new read can reach H2 before the write and count from the tag's old word.
      - serious
      - The issue waits in a holding register, and the H2 bypass takes the tag's word newest first: the H3 write of this cycle, the waiting issue, the word written in the cycle before, and the macro output.
-     - unit test completion_path_tb; bench ``test=reassembly``; the pipeline model does not cover the pending-issue bypass
+     - unit test completion_path_tb; bench ``test=reassembly``; pipeline model
    * - DR-27
      - core_rst_n clears the adapter's round number, because no flop keeps its state through its own domain's reset. The adapter may then reuse a number that a device word still on its way echoes, and that stale word ends the new round.
      - moderate
      - After core_rst_n the adapter takes its number from the echo of the first alignment word that it receives, by a table that never gives 0, the echo, or the number that followed the echo before the reset. Open: core_rst_n asserted twice within one answer time of the device can still let a stale word end the round.
-     - unit test device_path_tb (double core reset case); the message model's recorded results do not include this procedure
+     - unit test device_path_tb (double core reset case); message model, which has the procedure and passes with any two resets except a second core_rst_n within the round of the first
    * - DR-28
      - An alignment round of the adapter cuts read data short. The device, still counting the read's words, takes the adapter's alignment request (frame 0011) for a data word with two credits, learns the new round number from the adapter's alignment word, and ignores every later request as a repeat, so it never cancels.
      - serious
@@ -183,3 +185,18 @@ weaknesses that are still open, which say so in the fix column.
      - serious
      - None yet (open). The integration notes state the hazard.
      - not covered
+   * - DR-34
+     - Message model: core_rst_n and then two device resets within one answer time of the device. The adapter takes 3 from the device's first word and moves on to 0 on the request of the second reset, and the device's answer to the adapter's flush word of number 0 then echoes 0 and ends the adapter's new round. The adapter forwards a configuration write, its old request of number 1 then starts a round at the device, and the device drops the write while nothing cancels it at the adapter.
+     - moderate
+     - None (open). The specification states it as a limit. The round numbers keep stale words apart for at most two resets, of either side, within one answer time of the device, and with three a request can be lost until the next round. A 3-bit number or a flush word that sets no echo fails with three resets in other ways.
+     - message model (passes with any two resets, finds this with three)
+   * - DR-35
+     - Pipeline model: a tag issue waits in its holding register while H3 writes, and its MRd has already left. A fast host answers, and the new read's first completion takes the initial count from the holding register in H2 and writes its count at H3 while the issue still waits. The issue is then written and puts the initial count back, so the read's next completion is judged against the full size and fails the read with status 01.
+     - moderate
+     - When H3 writes the word of the tag whose issue waits, the issue is dropped. That word was built from the holding register and already holds the issue's start address and total bytes with the newer count.
+     - unit test completion_path_tb (fast host during a run of eight tags' completions); pipeline model
+   * - DR-36
+     - Pipeline model: a tag times out on the fourth tick, which can be only 3/4 of CPL_TIMEOUT after its MRd, while host completions are assumed to arrive within CPL_TIMEOUT. With all 64 tags in use, tag_alloc gives the timed-out tag to the next read a few cycles after its release, and a late completion of the first read is taken for the new read and fails it.
+     - serious
+     - A tag times out on the fifth tick, between all of CPL_TIMEOUT and 5/4 of it, so a completion within CPL_TIMEOUT of its MRd is decoded before its tag's timeout. Tag allocation after core_rst_n waits five ticks as well.
+     - unit test completion_path_tb (answer at 0.8 CPL_TIMEOUT with every tag in use); pipeline model

@@ -113,9 +113,10 @@ completion timeout covers a lost answer. Device Capabilities 2 advertises
 every completion-timeout range and the disable, so the host can choose a
 range that covers the device. In the other direction CPL_TIMEOUT must be
 longer than the controller takes to return the completions of the block's
-own reads, because a completion that comes later, for a tag that has gone
-round all 64 tags, cannot be told from one for the new read. Its reset value
-times a read out after 46 us to 62 us.
+own reads. A completion that comes after its tag has timed out is dropped,
+but once the tag has been given to a new read it cannot be told from one for
+that read, and with every tag in use that can be a few cycles after the
+timeout. The reset value times a read out after 62 us to 77 us.
 
 After reset the registers are at their reset values. Software loads both
 functions' configuration spaces into the shadow, sets REQ_ID to the block's
@@ -146,14 +147,23 @@ Each reset is active low and may be asserted and released at any time, alone
 or together with the others, because every domain synchronizes it. Every
 clock must run while a reset that reaches its domain is asserted, and every
 rx_fclk must run during link_rst_n. While the logic behind a port is in
-reset the port takes no transfer: host_rx_ready is low, AHB transfers that
-need the core get ERROR, and lane words are dropped. host_rx_ready follows
-the block's synchronized core reset, not the pin, so a beat that the
-controller offers in the first core cycles after core_rst_n falls can still
-be accepted, and it is then lost in the reset. The cycles are given in
+reset the port takes no transfer: host_rx_ready is low, AHB transfers get
+ERROR, and lane words are dropped. The AHB side leaves its reset up to three
+hclk edges after hresetn rises, and a transfer that a master starts in that
+time also gets ERROR. host_rx_ready follows the block's synchronized core
+reset, not the pin, so a beat that the controller offers in the first core
+cycles after core_rst_n falls can still be accepted, and it is then lost in
+the reset. The cycles are given in
 *Perentie-PSA specification*, section Resets. After core_rst_n or link_rst_n
 the block starts an alignment round with the device, and after core_rst_n it
-issues no read to the host for one completion timeout.
+issues no read to the host for 5/4 of CPL_TIMEOUT.
+
+Resets that come close together have a limit. The alignment rounds keep
+stale link words apart for at most two resets, of the block or the device,
+within one answer time of the device. Three resets in that time, for example
+core_rst_n followed by two device resets, can lose a forwarded request until
+the next round, and two core_rst_n pulses in that time can do the same. The
+cases are given in *Perentie-PSA specification*, section Alignment.
 
 Device side of the link
 -----------------------

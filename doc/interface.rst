@@ -347,9 +347,10 @@ register number = haddr[11:2]. Addresses 0x2000 to 0x20FF are the registers
 below, and an offset in that range with no register reads as 0 and ignores
 writes. Only 32-bit transfers (hsize 2) with haddr[1:0] zero are accepted.
 Any other size or alignment, an address outside these ranges, or any
-transfer while the core is in reset is answered with ERROR, and has no
-effect. An AHB read of the shadow returns the stored word corrected, with
-OKAY even when it holds a double-bit error.
+transfer while the core is in reset or while the AHB side is still leaving
+its own reset (up to three hclk edges after hresetn rises) is answered with
+ERROR, and has no effect. An AHB read of the shadow returns the stored word
+corrected, with OKAY even when it holds a double-bit error.
 
 .. list-table::
    :header-rows: 1
@@ -450,10 +451,14 @@ nothing.
 
 CPL_TIMEOUT and CRS_THRESHOLD are taken when a countdown starts, so a write
 changes only later requests. The tag timeout uses CPL_TIMEOUT rounded down
-to a multiple of 4 and expires between 3/4 of it and all of it after the
-tag's MRd is issued. The CRS countdown starts when the forwarded write's
-first word is sent, and the countdown of an answered entry starts when the
-device's answer arrives.
+to a multiple of 4 (C, and a value below 4 counts as 4). It expires between
+C + 1 and 5C/4 core cycles after the tag's MRd is issued, so a value that is
+not a multiple of 4 can end a tag up to 2 cycles before CPL_TIMEOUT.
+Software that needs an exact bound writes a multiple of 4. After core_rst_n
+the first MRd is issued no earlier than 5C/4 cycles after the core leaves
+reset. The CRS countdown starts when the forwarded write's first word is
+sent, and the countdown of an answered entry starts when the device's answer
+arrives.
 
 Collisions
 ----------
@@ -498,7 +503,7 @@ Collisions
    * - a host posted write and a later completion for the device's read
      - the write enters the transmit FIFO before the read data; the read data may also wait for a write accepted up to two cycles after its closing completion
    * - a host completion and the tag's timeout in the same cycle
-     - a completion that is in decode (H2) in the cycle of the timeout tick is taken; a completion after the timeout is dropped and counted
+     - a completion that is in decode (H2) in the cycle of the timeout tick is taken; a completion after the timeout is dropped and counted in CPL_DROP, also after the tag has been freed, until the tag is given out again
    * - two completions of one tag back to back
      - both counted (read-after-write bypass)
    * - a completion of a tag right behind the completion that closes it
@@ -524,7 +529,7 @@ Collisions
    * - an alignment word from the device for an earlier round
      - it aligns the lanes, but it changes no credits and ends no round unless its echo is valid and equals the adapter's round number
    * - device words sent before a core_rst_n that arrive after it
-     - the first alignment word received after the flush word sets the adapter's round number and ends no round; a later stale word cannot end the round unless core_rst_n was asserted twice within one answer time of the device
+     - the first alignment word received after the flush word sets the adapter's round number and ends no round; a later stale word cannot end the round unless core_rst_n was asserted twice, or three resets of either side came, within one answer time of the device (see *Perentie-PSA specification*, section Alignment)
    * - both sides start a round at the same time
      - each round ends once its side has sent its own word and received the far end's word that echoes its round number, in either order; credits are set from every such word in the round, the last one counting
    * - a device read and an earlier device write to one address
@@ -548,7 +553,7 @@ Collisions
    * - a completion's tag state write and a tag issue in the same cycle
      - the completion writes first and the issue waits in its holding register; the MRd does not wait
    * - the first completion of a new read, decoded before its tag issue has been written
-     - it takes the initial count from the waiting issue (bypass) and is counted as usual
+     - it takes the initial count from the waiting issue (bypass) and is counted as usual; its tag state write replaces the waiting issue, which is then not written
 
 Throughput
 ----------

@@ -133,20 +133,24 @@ What each reset does alone:
   reset, which is seven to eight cycles after the pin rises. A beat offered
   before host_rx_ready falls can still be accepted, and it is then lost in
   the reset. Timer entries, tags and queues are emptied without sending
-  completions. The core side of every
-  crossing is reset: the transmit FIFO is emptied on both sides (the clk_link
-  side sees the core's reset through a synchronizer and drops its pointers),
-  the lane FIFOs' read sides are reset and the write sides are told through
-  synchronizers, and the AHB request handshake is reset on the core side, so
-  that an AHB transfer in flight ends with ERROR. After reset, tag
-  allocation waits out one completion timeout (register CPL_TIMEOUT) so that
-  a late host completion for a tag issued before the reset is dropped. The
-  link then starts an alignment round (see *Alignment*), which cancels every
-  request that the device holds from before the reset.
+  completions. The core side of every crossing is reset: the transmit FIFO
+  is emptied on both sides (the clk_link side sees the core's reset through
+  a synchronizer and drops its pointers), the lane FIFOs' read sides are
+  reset and the write sides are told through synchronizers, and the AHB
+  request handshake is reset on the core side, so that an AHB transfer in
+  flight ends with ERROR. After reset, tag allocation waits for the longest
+  tag timeout (five ticks of the timeout prescaler, see *reassembly*) so
+  that a late host completion for a tag issued before the reset is dropped.
+  The link then starts an alignment round (see *Alignment*), which cancels
+  every request that the device holds from before the reset.
 - ``hresetn``: the AHB slave returns to idle with hreadyout high. The core
   side sees hresetn through a synchronizer and clears its half of the
   handshake. An access that has already reached the core side is finished
-  there, a register write included, but it is not acknowledged.
+  there, a register write included, but it is not acknowledged. The AHB
+  side is still in reset for up to three hclk edges after the pin rises,
+  while a master may already start a transfer. The synchronized reset
+  therefore ends only a transfer in its data phase, and a transfer whose
+  address phase comes while it is asserted gets the ERROR response.
 - ``link_rst_n``: the lane capture flops, the write sides of the lane FIFOs
   and the clk_link side of the transmit FIFO return to reset. The core side
   sees link_rst_n through a synchronizer, empties the FIFOs' core sides,
@@ -158,8 +162,8 @@ What each reset does alone:
   free again.
 
 A port never accepts a transfer while the logic behind it is in reset:
-host_rx_ready is low, AHB transfers that need the core are answered with
-ERROR, and lane words are dropped and counted.
+host_rx_ready is low, AHB transfers are answered with ERROR, and lane words
+are dropped and counted.
 
 Units
 -----
@@ -296,7 +300,12 @@ in which H3 does not write, and waits in a holding register otherwise. The
 host MRd of that tag leaves with the issue and does not wait for the write,
 so a first completion of the new read that reaches H2 while the issue still
 waits takes the initial count from the holding register through the bypass.
-The release reads the head tag's start address and total bytes only in a
+When H3 then writes the word of the tag whose issue waits, the issue is
+dropped. That word was built from the holding register, so it already holds
+the issue's start address and total bytes, with the newer count. Writing
+the issue after it would put the initial count back, and the read's next
+completion would be judged against the full size and fail the read. The
+release reads the head tag's start address and total bytes only in a
 cycle in which H1 does not read and no issue waits, so a run of completion
 headers on back-to-back cycles delays the release by its length. Reassembly
 has no ready signal for tag issues. Instead it announces tags to tag_alloc
@@ -345,22 +354,32 @@ the start and total fields, which do not change. A completion of the same
 tag that follows it is judged against the closing completion still in H3,
 so it is dropped and counted even though the tag's flag has not yet changed.
 
-Each tag has a completion timeout. A free-running prescaler ticks every
-CPL_TIMEOUT bits 23:2 cycles, so CPL_TIMEOUT is used rounded down to a
-multiple of 4, and a value below 4 ticks every cycle. A tag times out on the
-fourth tick after its issue, which is between 3/4 of CPL_TIMEOUT and all of
-it. Because tags are issued in order, the ages are kept as four counts from
-the head of the release order rather than as a counter in each tag, which
-gives the same result as a 3-bit age in each tag that counts ticks and times
-out at 4. After core_rst_n no tag is announced to tag_alloc for four ticks.
-A completion that is in H2 in the cycle of the tick that times out its tag
-is taken, because it reached decode first, and the release of that tag
-waits until the completion has written its rows. A timed-out or failed tag
-still releases, with its status in the frame bits of its first word. A
-tag's timeout starts when the tag is given out, and every host completion is
-assumed to arrive within CPL_TIMEOUT of its MRd, because a later one for a
-tag that has gone round the 64 tags cannot be told from one for the new
-read.
+Each tag has a completion timeout, which starts when the tag is given out.
+A free-running prescaler ticks every CPL_TIMEOUT bits 23:2 cycles, so
+CPL_TIMEOUT is used rounded down to a multiple of 4, and a value below 4
+ticks every cycle. A tag times out on the fifth tick after its issue. The
+first tick can come in the cycle after the issue, so the timeout falls
+between all of CPL_TIMEOUT and 5/4 of it (4 x CPL_TIMEOUT[23:2] + 1 to
+5 x CPL_TIMEOUT[23:2] cycles). Every host completion is assumed to arrive
+within CPL_TIMEOUT of its MRd, and such a completion is then always decoded
+before its tag's timeout, and so before the tag can be given out again.
+This matters because a timed-out tag is not held back until the other 63
+have been used. With every tag in use, tag_alloc waits on the head tag and
+gives it to the next read a few cycles after its release, and a completion
+that arrives after that is taken for the new read. A timeout on the fourth
+tick could come after only 3/4 of CPL_TIMEOUT and let that happen within
+the assumed time.
+
+Because tags are issued in order, the ages are kept as five counts from the
+head of the release order rather than as a counter in each tag, which gives
+the same result as a 3-bit age in each tag that counts ticks and times out
+at 5. After core_rst_n no tag is announced to tag_alloc for five ticks. A
+completion that is in H2 in the cycle of the tick that times out its tag is
+taken, because it reached decode first, and the release of that tag waits
+until the completion has written its rows. A later completion of a
+timed-out tag is dropped and counted in CPL_DROP, also after the tag has
+been freed, until the tag is given out again. A timed-out or failed tag
+still releases, with its status in the frame bits of its first word.
 
 In-order release: the head tag is released when it is complete, failed or
 timed out, and every host posted write that was accepted before the
@@ -405,8 +424,8 @@ requester ID from register REQ_ID, the tag number in bits 7:0 of the tag
 field, traffic class 0 and attributes 0. The MRd header is offered to
 host_tx_mux in the cycle in which tag_issue gives reassembly the new tag's
 state, and it does not wait for that state to be written (see
-*reassembly*). After core_rst_n it issues nothing for one completion
-timeout.
+*reassembly*). After core_rst_n it issues nothing until reassembly
+announces tag 0, five timeout ticks after the reset.
 
 A device read of length 1 with no byte enabled (a zero-length read) is issued
 as such and counts as one byte in reassembly, as its completion does.
@@ -843,7 +862,11 @@ alignment word.
    and repeats it every 256 link cycles with the same number until the
    round ends. The adapter sends its flush word (see below) ahead of the
    first request. A request whose number equals the last one received is a
-   repeat and is ignored.
+   repeat and is ignored. In the adapter a round started by the device's
+   request ends the repeats of an earlier request of its own, because the
+   device has started a round and will answer. The one exception is the
+   procedure after core_rst_n, where the requests go on until the round
+   ends.
 3. Once cancelled, it sends its alignment word (frame 1111). The word carries
    its round number, the last round number that it received (the echo, with
    a valid bit) and its free credits at that moment. Credits freed before the
@@ -965,6 +988,28 @@ asserted twice within one answer time of the device. The first procedure may
 then have taken a number, and the second takes the same number from a
 different first word, so a stale word can end the round. This is a known
 weakness.
+
+Resets in quick succession
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The round numbers keep stale words apart for at most two resets, of either
+side, within one answer time of the device. Three resets in that time, for
+example core_rst_n followed by two device resets, can let a word answer the
+wrong round, and a request can then be lost until the next round. This is a
+limit of the specification.
+
+In that example the adapter takes 3 from the echo-less word that the device
+sends after its first reset, and moves on to 0 when the request of the
+device's second reset arrives. Its flush word of number 0 is still on its
+way to the device, which records 0 from it and echoes 0 in its next word.
+The adapter takes that word as the answer to its own round 0, ends its
+round and forwards a configuration write. The adapter's request of number 1
+from before then reaches the device, which starts a round and drops the
+write. The adapter is out of its round, so nothing cancels the write. Its
+timer entry stays held until the next round, and the host meanwhile gets
+CRS for the write (or, for a read, its own completion timeout ends it). A
+3-bit round number or a flush word that sets no echo at the device does not
+remove the limit, since three resets then break the rounds in other ways.
 
 Ordering
 --------
@@ -1217,7 +1262,9 @@ Timers and TIMER_COUNT
 
 CRS_THRESHOLD and CPL_TIMEOUT are 24-bit counts of core cycles, up to
 15.8 ms. Their reset values give a CRS after 16,384 cycles (15.4 us) and a
-tag timeout between 46 us and 62 us (3/4 and all of 65,536 cycles).
+tag timeout between 62 us and 77 us (all and 5/4 of 65,536 cycles). Tag
+allocation after core_rst_n opens after exactly five ticks, 81,920 cycles
+(77 us).
 
 TIMER_COUNT, the number of timer entries, is a parameter of the top with a
 range of 16 to 48, planned at 32. Each entry costs about 330 cells after
