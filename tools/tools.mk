@@ -8,7 +8,7 @@ EQCHECK ?= eqcheck
 SYNTHESIZE = THREADS=$(THREADS) $(GATESYN) tools/synth.tcl
 
 # One layout stage: the stage's script, run to its end
-LAYOUT = THREADS=$(THREADS) $(LAYPNR) -exit
+LAYOUT = THREADS=$(THREADS) LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYPNR) -exit
 
 # Equivalence reference: the RTL as one flat module, with the scan outputs taken off
 EQ_REFERENCE = $(GATESYN) ref --top $(TOP) --remove-port scan_out
