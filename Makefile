@@ -262,6 +262,13 @@ check-scripts-fail:
 signoff: $(FINAL)/$(TOP).gds $(DUMPS)
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j 8 --out build/signoff/full > build/signoff-full.log 2>&1 || status=1; \
-	grep -E '^(PASS|FAIL|N/A|SIGNOFF)' build/signoff-full.log; \
+	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' build/signoff-full.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# Picture of the final layout
+PICTURE ?= $(FINAL)/$(TOP).png
+LAYER_COLOURS = $(shell echo 'source flow/settings.tcl; puts $$platform_dir/KLayout/asap7.lyp' | tclsh)
+picture: $(FINAL)/$(TOP).gds
+	python3 flow/picture.py --gds $< --layers $(LAYER_COLOURS) --width 400 -o $(PICTURE)
+.PHONY: picture

@@ -96,3 +96,52 @@ set sync_first_stage {*.stage1_q*}
 
 # Stage databases
 set build_dir build/flow
+
+# Clock tree
+# SLVT buffers keep clk_core's insertion at the slow corner well inside the
+# specification's 350 ps. Clock wires are estimated on M5, where they will run.
+set clock_wire_layer M5
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_max_skew 30
+set tree_options {}
+set clock_ndr half
+set macro_clock_pins {clk wclk rclk}
+set lane_buffer BUFx12_ASAP7_75t_L
+set sram_clock_buffer BUFx12_ASAP7_75t_SL
+set capture_buffer BUFx12_ASAP7_75t_L
+set clock_hold_margin 5
+
+# Transmit lanes
+# The forwarded clock must fall within lane_window of its data at the pins, less
+# the SDC's setup and hold uncertainty of tx_fclk.
+set lane_window 40
+set lane_setup_uncertainty 37.5
+set lane_hold_uncertainty 8
+set lane_delay_cell BUFx2_ASAP7_75t_SL
+set lane_delay_limit 12
+set lane_scan_buffer BUFx2_ASAP7_75t_L
+
+# Global and detailed route
+# Over the macro rows only M6 runs east to west, and a quarter of its tracks
+# held back left a few gcells there over by one track.
+set route_layer_adjustments {M6 0.10}
+set route_iterations 64
+
+# Final layout
+set final_dir $build_dir/final
+# Each threshold flavour has fillers of its own, and a gap takes those of its neighbours.
+set filler_cells {}
+foreach vt $vt_flavours {
+    lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds {}
+foreach vt $vt_flavours {
+    lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+
+# Options that only the installed layout tool takes, from its hook file
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
