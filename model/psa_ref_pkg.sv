@@ -90,6 +90,12 @@ package psa_ref_pkg;
   // Configuration read budget in core cycles
   localparam int CFG_READ_BUDGET = 8;
 
+  // Timer entries, the parameter's default
+  localparam int TIMER_COUNT = 16;
+
+  // Stored shadow word: data bits 31:0, check bits 38:32
+  localparam int SHADOW_BITS = 39;
+
   typedef struct {
     logic [63:0] addr;
     int          dwords;
@@ -216,6 +222,15 @@ package psa_ref_pkg;
   // The reserved code 3 is taken as 512 bytes
   function automatic int max_payload_bytes(logic [1:0] code);
     return (code == 2'd3) ? 512 : 128 << code;
+  endfunction
+
+  // Host completion status for a device answer, with the undefined status 11 taken as Completer Abort
+  function automatic logic [2:0] answer_status(logic [1:0] device_status);
+    case (device_status)
+      DEVICE_SC: return STATUS_SC;
+      DEVICE_UR: return STATUS_UR;
+      default:   return STATUS_CA;
+    endcase
   endfunction
 
   // Status of a read's data on the link. A failing completion closes the read at once, a poisoned
@@ -412,6 +427,15 @@ package psa_ref_pkg;
       return -1;
     endfunction
 
+    // Every read of the shadow, host or AHB, counts what it corrects or cannot correct
+    function void count_read(int word);
+      if (planted[word] >= 2) begin
+        ecc_uncorr++;
+        ecc_fatal = 1'b1;
+      end else if (planted[word] == 1)
+        ecc_corr++;
+    endfunction
+
     // Host configuration read: completion status and data
     function void host_read(int function_number, int register_number,
                             output logic [2:0] status, output logic [31:0] data, output bit data_known);
@@ -423,14 +447,11 @@ package psa_ref_pkg;
         status = STATUS_CRS;
         return;
       end
+      count_read(word);
       if (planted[word] >= 2) begin
         status = STATUS_CA;
-        ecc_uncorr++;
-        ecc_fatal = 1'b1;
         return;
       end
-      if (planted[word] == 1)
-        ecc_corr++;
       status = STATUS_SC;
       data = shadow[word];
       data_known = known[word];
