@@ -259,12 +259,13 @@ check-scripts-fail:
 	done
 
 # Sign-off: the whole run of the command, then the own checks; it fails where any fails
+# The command's line names no $(MAKE), so that make -n does not start a run.
 signoff: $(FINAL)/$(TOP).gds $(DUMPS)
-	@status=0; \
-	signoff run signoff/$(TOP).toml -j 8 --out build/signoff/full > build/signoff-full.log 2>&1 || status=1; \
-	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' build/signoff-full.log; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+	@signoff run signoff/$(TOP).toml -j 8 --out build/signoff/full > build/signoff-full.log 2>&1; \
+		echo $$? > build/signoff-full.status
+	@grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' build/signoff-full.log
+	@$(MAKE) --no-print-directory own-checks; checks=$$?; \
+		test $$checks -eq 0 && test "$$(cat build/signoff-full.status 2>/dev/null)" = 0
 
 # Picture of the final layout
 PICTURE ?= $(FINAL)/$(TOP).png
