@@ -34,33 +34,43 @@ pdngen -failed_via_report $build_dir/3_pdn_vias.rpt
 
 # Macro stacks
 # A stack on every M4 supply rail of a macro walls off M6 over the macro's part
-# outside the bands, where the buses cross to the pin channels. Every
-# macro_stack_step-th rail of each column keeps its stack, which still gives each
-# macro dozens of stacks per net.
+# outside the bands, where the buses cross to the pin channels. So only every
+# n-th rail of a macro keeps its stacks, n by master in macro_stack_step. The
+# rails are counted over the whole macro, so that all via levels of a stack are
+# kept or dropped together, whatever x each level is centred on.
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    set step [dict get $macro_stack_step [[$inst getMaster] getName]]
     set box [$inst getBBox]
     foreach net {VDD VSS} {
-        set columns {}
+        set shapes {}
         foreach wire [[$block findNet $net] getSWires] {
             foreach shape [$wire getWires] {
                 set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
                 set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
                 if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
                 if {![$shape isVia] && [[$shape getTechLayer] getName] ni {M5 M6 M7 M8}} continue
-                dict lappend columns $x [list $y $shape]
+                lappend shapes [list $y $shape]
             }
         }
-        dict for {x shapes} $columns {
-            set rails [lsort -integer -unique [lmap entry $shapes { lindex $entry 0 }]]
-            set kept {}
-            for {set index 0} {$index < [llength $rails]} {incr index $macro_stack_step} {
-                dict set kept [lindex $rails $index] 1
+        # Shapes within 0.1 um of a rail's centre line belong to that rail.
+        set rails {}
+        foreach y [lsort -integer -unique [lmap entry $shapes { lindex $entry 0 }]] {
+            if {[llength $rails] == 0 || $y - [lindex $rails end] > 100} {
+                lappend rails $y
             }
-            foreach entry $shapes {
-                if {![dict exists $kept [lindex $entry 0]]} {
-                    odb::dbSBox_destroy [lindex $entry 1]
-                }
+        }
+        set kept {}
+        for {set index 0} {$index < [llength $rails]} {incr index $step} {
+            lappend kept [lindex $rails $index]
+        }
+        foreach entry $shapes {
+            set keep 0
+            foreach rail $kept {
+                if {abs($rail - [lindex $entry 0]) <= 100} { set keep 1 }
+            }
+            if {!$keep} {
+                odb::dbSBox_destroy [lindex $entry 1]
             }
         }
     }

@@ -77,7 +77,9 @@ set m8_width 0.288
 set m8_row_pairs 7
 set m9_width 1.6
 set m9_pitch 5.4
-set macro_stack_step 4
+# Macro stacks are thinned on the SRAMs under the M6 buses. The tag state
+# regfile keeps a stack on every rail, since it draws 8 mW through an 8 um width.
+set macro_stack_step {fakeram_256x128 4 fakeram7_2048x39 4 fakeregfile_64x64 1}
 set bump_pitch 50.0
 set bump_pad 16.0
 
