@@ -47,6 +47,9 @@ module host_tx_mux
   // Output register and skid
   logic      out_valid;
   tlp_beat_t out_beat;
+  logic      out_sop;
+  logic      out_eop;
+  logic [7:0] out_keep;
   logic      skid_valid;
   tlp_beat_t skid_beat;
   logic      out_free;
@@ -143,10 +146,24 @@ module host_tx_mux
     end
   end
 
+  // The framing outputs are cleared while no beat is offered, so that none of
+  // them is unknown after reset, whatever the idle arbitration register holds.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_sop  <= 1'b0;
+      out_eop  <= 1'b0;
+      out_keep <= 8'd0;
+    end else if (out_free) begin
+      out_sop  <= skid_valid ? skid_beat.sop : arb_valid & arb_beat.sop;
+      out_eop  <= skid_valid ? skid_beat.eop : arb_valid & arb_beat.eop;
+      out_keep <= skid_valid ? skid_beat.keep : {8{arb_valid}} & arb_beat.keep;
+    end
+  end
+
   assign host_tx_valid = out_valid;
   assign host_tx_data  = out_beat.data;
-  assign host_tx_sop   = out_beat.sop;
-  assign host_tx_eop   = out_beat.eop;
-  assign host_tx_keep  = out_beat.keep;
+  assign host_tx_sop   = out_sop;
+  assign host_tx_eop   = out_eop;
+  assign host_tx_keep  = out_keep;
 
 endmodule
