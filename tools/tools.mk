@@ -1,4 +1,4 @@
-# Command lines of the synthesis, layout and equivalence tools, included by the Makefile
+# Command lines of the synthesis, layout, equivalence and simulation tools, included by the Makefile
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
@@ -18,3 +18,7 @@ EQ_JOB = tclsh tools/eqcheck_job.tcl
 
 # Equivalence proof of a job file; exit 0 is the only pass
 EQUIVALENCE = $(EQCHECK) --config
+
+# Four-state simulation from X: compile and run at once, then the files, top and plusargs
+POPPY ?= poppy
+FOURSTATE_SIM = $(POPPY) sim --threads $(THREADS) --build-threads $(THREADS) --seed 1
