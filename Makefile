@@ -205,7 +205,7 @@ MACRO_MASTERS = $(shell echo 'source flow/settings.tcl; puts $$macro_masters' | 
 CORNERS := slow fast
 FUNC_DUMPS := $(foreach corner,$(CORNERS),$(CHECKS)/timing_func_$(corner).txt)
 DUMPS := $(FUNC_DUMPS) $(foreach corner,$(CORNERS),$(CHECKS)/timing_shift_$(corner).txt)
-OWN_CHECKS := clock-report lane-skew clock-slew slvt-share outline-check
+OWN_CHECKS := clock-report lane-skew clock-slew slvt-share outline-check scan-shift four-state
 
 .PHONY: $(OWN_CHECKS) own-checks check-scripts-fail signoff
 
@@ -273,3 +273,31 @@ LAYER_COLOURS = $(shell echo 'source flow/settings.tcl; puts $$platform_dir/KLay
 picture: $(FINAL)/$(TOP).gds
 	python3 flow/picture.py --gds $< --layers $(LAYER_COLOURS) --width 400 -o $(PICTURE)
 .PHONY: picture
+
+# Four-state simulation from X: the workload run and the control outputs after reset
+four-state:
+	FOURSTATE_SIM="$(FOURSTATE_SIM)" scripts/four_state.sh
+
+# With host_tx_valid left undriven the monitor must report it
+four-state-fails:
+	@mkdir -p build/four_state; \
+		FOURSTATE_SIM="$(FOURSTATE_SIM)" scripts/four_state.sh UNDRIVEN_TX_VALID > build/four_state/bad_input.log 2>&1; \
+		status=$$?; cat build/four_state/bad_input.log; \
+		if [ $$status -eq 0 ]; then echo "four-state passed its bad input"; exit 1; fi; \
+		grep -q '^FAIL host_tx_valid unknown' build/four_state/bad_input.log || \
+			{ echo "four-state failed its bad input, but not on host_tx_valid"; exit 1; }
+
+# Scan shift through every chain of the final netlist, all clocks at 20 ns
+SCAN_SHIFT = python3 scripts/scan_shift.py --chains $(BUILD)/scan_chains.txt --macros sim/macros/*.v
+scan-shift: $(FINAL)/$(TOP).v
+	$(SCAN_SHIFT) --netlist $< --out build/scan_shift
+
+# With the link into one flop of chain 3 cut, that chain must fail
+scan-shift-fails: $(FINAL)/$(TOP).v
+	@$(SCAN_SHIFT) --netlist $< --out build/scan_shift_broken --break-link 3 > build/scan_shift_broken.log 2>&1; \
+		status=$$?; grep -E '^(link|chain 3|scan shift)' build/scan_shift_broken.log; \
+		if [ $$status -eq 0 ]; then echo "scan shift passed a broken chain"; exit 1; fi; \
+		grep -q '^chain 3 (clk_core, 1530 flops): FAIL' build/scan_shift_broken.log || \
+			{ echo "scan shift failed, but not in the simulation of chain 3"; exit 1; }
+
+.PHONY: four-state four-state-fails scan-shift scan-shift-fails

@@ -13,8 +13,9 @@ bank macros, whose middles lie under an M7 band, reached their stacks through
 Each attempt went through the whole flow in its own clone and was judged by
 ``signoff run --only grid,power,ir``. Grid variants were also screened by
 splicing the new grid into the r02 layout and running sign-off's own drop
-script, which gave exactly sign-off's figures on both layouts that were judged
-in full.
+script. The screen gave exactly sign-off's figures for r02 and attempt 1,
+but read VSS 2.51% for attempt 2 where sign-off read 2.93%, so it is good to
+about half a percent.
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +36,8 @@ in full.
      - 0
      - +4.0 / +0.7
    * - attempt 2: every macro rail stacked, M8 every 3 row pairs, M9 1.7 um, bumps 40 um apart
-     - 3.02% (screen)
-     - 2.51% (screen)
+     - 3.02%
+     - 2.93%
      - 81 (M6 80)
      - +4.0 / +0.7
 

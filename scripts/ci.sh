@@ -28,6 +28,7 @@ step signoff signoff run signoff/perentie_psa.toml --only "$checks" -j "$threads
 step flow make flow-ci THREADS="$threads"
 step equivalence make equivalence THREADS="$threads"
 step early make early
+step four-state make four-state
 
 echo "ci: failed steps:${failures:- none}"
 echo "ci: $passed passed, $failed failed"
