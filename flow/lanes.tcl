@@ -1,4 +1,4 @@
-# Transmit lane helpers of the clock and ECO stages: paths to the pins and the forwarded clock balance
+# Transmit lane procedures of the clock and ECO stages: paths to the pins and the forwarded clock balance
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {

@@ -57,7 +57,18 @@ at the slow corner and hold at the fast corner; TNS is over all clocks.
      - not run
      - 51,445
      - 58,285
+   * - r05
+     - 329aa9c
+     - whole sign-off
+     - +4.1 (sign-off)
+     - 0
+     - +0.8 (sign-off)
+     - 0
+     - 0
+     - 51,445
+     - 58,285
 
 r01 is ``r01_first_placement.rst``; r02 is ``r02_first_signoff.rst`` with its
 excerpts in ``r02_first_signoff/``; r03 is ``r03_signoff.rst`` with its excerpts in ``r03_signoff/``; r04
-is ``r04_ir_grid.rst``.
+is ``r04_ir_grid.rst``; r05 is ``r05_signoff.rst``, whose figures are in
+``signoff.csv``.
