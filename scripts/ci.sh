@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
-checks=${SIGNOFF_CHECKS:-lock,design,bench,mutants}
+checks=${SIGNOFF_CHECKS:-lock,design,bench,mutants,coverage}
 passed=0
 failed=0
 failures=""
