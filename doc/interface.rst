@@ -152,7 +152,7 @@ TLPs that the block accepts on host_rx:
      - Cpl with Unsupported Request, nothing forwarded
    * - MRd, 32 or 64-bit address, 1 to 1024 dwords
      - 000/001, 00000
-     - forwarded; CplD from the device's answer, cut at 128-byte boundaries
+     - forwarded; CplD from the device's answer, cut at 128-byte boundaries; Cpl with CA, not forwarded, when it arrives while the non-posted queue holds 8 requests (counted in NP_REFUSED)
    * - MWr, 32 or 64-bit address
      - 010/011, 00000
      - forwarded in pieces of at most 64 dwords, each when the device has a posted credit
@@ -424,12 +424,17 @@ corrected, with OKAY even when it holds a double-bit error.
      - LANE_DROP
      - RO
      - 0
-     - 15:0 lane words dropped in reset or misalignment, and by a full lane FIFO
+     - 15:0 lane words dropped while hunting for alignment and by a full lane FIFO, and lane words with any bit set that arrive while their lane is in reset
    * - 0x2038
      - ECC_INJECT
      - RW
      - 0
      - 5:0 bit A, 13:8 bit B, 16 flip A, 17 flip B; applied to the check and data bits of the next AHB write to the shadow, then cleared
+   * - 0x203C
+     - NP_REFUSED
+     - RO
+     - 0
+     - 15:0 host MRd answered with CA, and configuration writes answered with CRS, because the non-posted queue was full
    * - 0x2080 + 8n
      - MASK_ADDR n (n = 0..15)
      - RW
@@ -520,8 +525,14 @@ Collisions
      - the message is left unfinished and the device drops it at the adapter's alignment word; after the round every read message starts with its first row
    * - an alignment round while host posted write pieces wait
      - the queued pieces are kept and sent with the credits of the new alignment word
-   * - an alignment round while a piece of a host write is being sent
-     - the piece is left unfinished and the device drops it, while the write's queued pieces are still sent, so the device receives the write in part; what should happen to such a write is open
+   * - an alignment round while a piece of a host write is being sent, or while its last words are in the transmit FIFO at link_rst_n
+     - the piece is left unfinished and the device drops it; the piece is sent again whole after the round, ahead of the write's later pieces, so the device receives every piece once
+   * - link_rst_n in the few cycles after a piece's last word left the transmit FIFO
+     - the piece is received whole and is sent once more after the round
+   * - a host MRd while the non-posted queue holds 8 requests
+     - Cpl with CA at once, not forwarded, counted in NP_REFUSED; host_rx is not held
+   * - a configuration write that would be forwarded while the non-posted queue holds 8 requests
+     - CRS at once, not forwarded, counted in NP_REFUSED, as while link_up is low
    * - device messages arriving during an alignment round
      - dropped, complete ones included, except alignment requests and words; messages complete in the staging memory before the round are sent
    * - an alignment request from the device during a round

@@ -155,8 +155,8 @@ What each reset does alone:
   and the clk_link side of the transmit FIFO return to reset. The core side
   sees link_rst_n through a synchronizer, empties the FIFOs' core sides,
   discards any partial received message, and starts an alignment round.
-  Lane words that arrive while the link side is in reset are dropped and
-  counted in the LANE_DROP counter. Device messages that are complete in the
+  Lane words that arrive while a lane's rx_fclk side is in reset are dropped
+  and counted in the LANE_DROP counter (see *link_rx*). Device messages that are complete in the
   staging memory are kept and sent, as in an alignment round. A message that
   was only partly received is dropped, and its rows and header entry are
   free again.
@@ -208,10 +208,20 @@ the entry of the request path, which holds host MRd and the configuration
 writes that config_shadow forwards, in arrival order. A request that finds
 no free timer waits there, while completions and posted writes keep flowing.
 host_rx_ready falls only when the stage that the next TLP needs is full: the
-non-posted queue for MRd, the posted queue for MWr, the configuration stage
-for configuration TLPs, or the aligner for completions. The controller's
-non-posted credit limit must therefore be at most TIMER_COUNT plus 8 (see
-*Perentie-PSA integration notes*).
+posted queue for MWr, the configuration stage for configuration TLPs and for
+MRd that find the non-posted queue full, or the aligner for completions.
+
+A full non-posted queue never holds host_rx. An MRd that arrives while the
+queue holds 8 requests goes to config_shadow instead, which answers it with
+Completer Abort and counts it in NP_REFUSED, and a configuration write that
+config_shadow would forward while the queue is full gets CRS at once, as it
+does while link_up is low. We need this because some timer entries stay held
+for requests that the controller no longer counts: a configuration write
+that got CRS (CRS_SENT, then ANSWERED), and a read that the device has not
+answered after the host's own completion timeout ended it. Within the
+controller's non-posted credit limit of TIMER_COUNT plus 8 (see
+*Perentie-PSA integration notes*) no request is refused while no entry is
+held in this way.
 
 host_rx_ready is driven from a flop. Behind the input register there is a
 skid register for one beat, so host_rx_ready falls in the cycle after the
@@ -500,7 +510,9 @@ the entries before it is sent:
   is forwarded.
 - A write that matches no entry while link_up is low is answered with CRS at
   once and is not forwarded. The host retries it, and the retry is forwarded
-  once the link is up.
+  once the link is up. A write that matches no entry while the non-posted
+  queue holds 8 requests is treated the same way and is also counted in
+  NP_REFUSED.
 
 The device's answer to an entry in CRS_SENT, or to one whose CRS is granted
 in the same cycle, moves the entry to ANSWERED. It is not sent to the host
@@ -532,11 +544,19 @@ credit, and host_rx_ready falls for the next MWr only when the queue is
 full. A longer write is taken as its pieces drain, so it can hold host_rx
 until the device returns credits. Posted pieces are not sent while link_up
 is low or link_cancel is high, and pieces still queued at an alignment round
-are kept and sent with the credits of the new alignment word. Note that a
-piece that link_tx was sending when the round started is left unfinished
-(see *link_tx*) while the later pieces of its write are still sent, so the
-device receives that write in part. What should happen to such a write is
-still open.
+are kept and sent with the credits of the new alignment word.
+
+A piece keeps its header and rows in the queue until link_tx reports that
+its last word has left the transmit FIFO for the clk_link side. A round can
+cut the piece before that, either in link_tx (see *link_tx*) or at the pins,
+when link_rst_n empties the transmit FIFO. The piece is then sent again
+whole after the round, ahead of the later pieces, and the device, which
+drops the unfinished piece at the adapter's alignment word, receives every
+piece of the write once and in order. A piece whose last word left the FIFO
+in the few cycles before link_rst_n, while the core had not yet seen it
+leave, is received whole and then again after the round. Repeating a whole
+piece writes the same bytes to the same addresses, and the integration
+notes state it.
 
 config_shadow
 ~~~~~~~~~~~~~
@@ -711,7 +731,11 @@ middle of a message.
 
 LANE_DROP counts, at most once per core cycle, the lane words that the core
 drops while hunting (only words that are not idle) and the words that a
-lane FIFO drops because it is full.
+lane FIFO drops because it is full. It also counts every lane word that
+arrives while that lane's rx_fclk side is in reset and has its frame bit or
+any data bit set, one count for each such word of each lane. These words
+are counted in the lane's rx_fclk domain by a counter that the lane's reset
+does not clear, and the core adds them to LANE_DROP after the reset.
 
 link_tx
 ~~~~~~~
