@@ -25,7 +25,7 @@ proc find_master {name} {
 
 # Cell area with scan
 # Every flop but a synchronizer's first stage becomes the scan flop of the same
-# drive and threshold, so the outline is sized for that netlist.
+# drive and threshold, so the utilization counts that netlist.
 set cell_area 0.0
 set scan_growth 0.0
 set macro_area 0.0
@@ -46,22 +46,20 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The core holds the cells with scan and the macros at the starting utilization,
-# with height over width at the aspect ratio, on whole sites and rows.
 foreach lib [$db getLibs] {
     set site_master [$lib findSite $site]
     if {$site_master ne "NULL"} break
 }
 set site_width [expr {double([$site_master getWidth]) / $units}]
 set row_height [expr {double([$site_master getHeight]) / $units}]
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $core_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area / $core_aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
-set margin [expr {8 * $row_height}]
+set core_area [expr {$core_width * $core_height}]
+set margin $core_margin
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+set utilization [expr {100 * ($cell_area + $scan_growth + $macro_area) / $core_area}]
 puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, macros %.1f um2" $cell_area $scan_growth $macro_area]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "floorplan: utilization %.1f%% with scan and macros (starting target %.0f%%)" $utilization [expr {100 * $core_utilization}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

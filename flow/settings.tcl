@@ -55,6 +55,13 @@ set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* 
     SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL ICG*}
 
 # Floorplan
+# The outline was fixed at the RTL freeze from the synthesized cells with scan
+# and the macros at 52% of the core, height over width 1.5. It no longer
+# follows the netlist, so the pins and the M7 bands that the chip reserves
+# stay put, and the floorplan reports the utilization that results.
+set core_width 185.166
+set core_height 277.830
+set core_margin 2.16
 set core_utilization 0.52
 set core_aspect 1.5
 set site asap7sc7p5t
