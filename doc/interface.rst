@@ -152,7 +152,7 @@ TLPs that the block accepts on host_rx:
      - Cpl with Unsupported Request, nothing forwarded
    * - MRd, 32 or 64-bit address, 1 to 1024 dwords
      - 000/001, 00000
-     - forwarded; CplD from the device's answer, cut at 128-byte boundaries; Cpl with CA, not forwarded, when it arrives while the non-posted queue holds 8 requests (counted in NP_REFUSED)
+     - forwarded; CplD from the device's answer, cut at 128-byte boundaries; Cpl with CA, not forwarded, when it arrives while the non-posted queue holds 8 requests and no timer entry is free or link_up is low (counted in NP_REFUSED)
    * - MWr, 32 or 64-bit address
      - 010/011, 00000
      - forwarded in pieces of at most 64 dwords, each when the device has a posted credit
@@ -204,7 +204,7 @@ TLPs that the block sends on host_tx:
      - the device's data, cut at every 128-byte address boundary
      - Successful Completion
    * - Cpl for an MRd
-     - a device completion with UR or CA (its payload is dropped), a device completion with status 11 or with Successful Completion and no payload (both sent as CA), and a read cancelled by an alignment round (CA)
+     - a device completion with UR or CA (its payload is dropped), a device completion with status 11 or with Successful Completion and no payload (both sent as CA), a read cancelled by an alignment round (CA), and a read refused because the non-posted queue cannot move (CA)
      - byte count and lower address of the read
    * - MRd
      - a piece of a device read
@@ -529,10 +529,12 @@ Collisions
      - the piece is left unfinished and the device drops it; the piece is sent again whole after the round, ahead of the write's later pieces, so the device receives every piece once
    * - link_rst_n in the few cycles after a piece's last word left the transmit FIFO
      - the piece is received whole and is sent once more after the round
-   * - a host MRd while the non-posted queue holds 8 requests
+   * - a host MRd while the non-posted queue holds 8 requests and no timer entry is free or link_up is low
      - Cpl with CA at once, not forwarded, counted in NP_REFUSED; host_rx is not held
-   * - a configuration write that would be forwarded while the non-posted queue holds 8 requests
-     - CRS at once, not forwarded, counted in NP_REFUSED, as while link_up is low
+   * - a host MRd while the non-posted queue holds 8 requests and a timer entry is free
+     - host_rx holds it until the queue's head leaves
+   * - a configuration write that would be forwarded while the non-posted queue holds 8 requests and no timer entry is free or link_up is low
+     - the shadow is written, then CRS at once, not forwarded, counted in NP_REFUSED
    * - device messages arriving during an alignment round
      - dropped, complete ones included, except alignment requests and words; messages complete in the staging memory before the round are sent
    * - an alignment request from the device during a round

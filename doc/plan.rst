@@ -211,17 +211,23 @@ host_rx_ready falls only when the stage that the next TLP needs is full: the
 posted queue for MWr, the configuration stage for configuration TLPs and for
 MRd that find the non-posted queue full, or the aligner for completions.
 
-A full non-posted queue never holds host_rx. An MRd that arrives while the
-queue holds 8 requests goes to config_shadow instead, which answers it with
-Completer Abort and counts it in NP_REFUSED, and a configuration write that
-config_shadow would forward while the queue is full gets CRS at once, as it
-does while link_up is low. We need this because some timer entries stay held
-for requests that the controller no longer counts: a configuration write
-that got CRS (CRS_SENT, then ANSWERED), and a read that the device has not
-answered after the host's own completion timeout ended it. Within the
-controller's non-posted credit limit of TIMER_COUNT plus 8 (see
-*Perentie-PSA integration notes*) no request is refused while no entry is
-held in this way.
+A non-posted queue that cannot move never holds host_rx. The queue cannot
+move while it holds 8 requests and either no timer entry is free or link_up
+is low. An MRd that arrives then goes to config_shadow instead, which
+answers it with a Cpl with Completer Abort (the byte count and lower address
+of the read) and counts it in NP_REFUSED. A configuration write that
+config_shadow would forward then is written to the shadow as usual, gets
+CRS at once, is not forwarded, and is counted in NP_REFUSED. A full queue
+whose head can still take a timer holds the next MRd only until the head
+leaves, which takes a few link cycles.
+
+We need this because some timer entries stay held for requests that the
+controller no longer counts: a configuration write that got CRS (CRS_SENT,
+then ANSWERED), and a read that the device has not answered after the
+host's own completion timeout ended it. Within the controller's non-posted
+credit limit of TIMER_COUNT plus 8 (see *Perentie-PSA integration notes*)
+no request is refused while the link is up and no entry is held in this
+way.
 
 host_rx_ready is driven from a flop. Behind the input register there is a
 skid register for one beat, so host_rx_ready falls in the cycle after the
@@ -510,9 +516,9 @@ the entries before it is sent:
   is forwarded.
 - A write that matches no entry while link_up is low is answered with CRS at
   once and is not forwarded. The host retries it, and the retry is forwarded
-  once the link is up. A write that matches no entry while the non-posted
-  queue holds 8 requests is treated the same way and is also counted in
-  NP_REFUSED.
+  once the link is up. A write that config_shadow would forward while the
+  non-posted queue cannot move (see *host_rx_decode*) gets CRS at once in
+  the same way and is also counted in NP_REFUSED.
 
 The device's answer to an entry in CRS_SENT, or to one whose CRS is granted
 in the same cycle, moves the entry to ANSWERED. It is not sent to the host
