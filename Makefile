@@ -49,7 +49,7 @@ $(BUILD)/4_scan.md5: flow/scan_swap.tcl $(SETTINGS) $(BUILD)/3_pdn.odb FORCE
 	$(call stamp)
 $(BUILD)/5_place.md5: flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/4_scan.odb FORCE
 	$(call stamp)
-$(BUILD)/6_groute.md5: flow/groute.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/5_place.odb FORCE
+$(BUILD)/6_groute.md5: flow/groute.tcl flow/macro_rows.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/5_place.odb FORCE
 	$(call stamp)
 
 FORCE:
@@ -141,7 +141,7 @@ ci:
 
 # Clock tree, routing, ECO and the final layout
 FINAL := $(BUILD)/final
-STAGE_TCL := flow/reports.tcl tools/layout_hooks.tcl $(SETTINGS) $(SDC_FUNC)
+STAGE_TCL := flow/reports.tcl flow/macro_rows.tcl tools/layout_hooks.tcl $(SETTINGS) $(SDC_FUNC)
 LAYOUT_FILES = $(shell echo 'source flow/settings.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh)
 CELL_GDS = $(shell echo 'source flow/settings.tcl; puts $$cell_gds' | tclsh)
 KLAYOUT_TECH = $(shell echo 'source flow/settings.tcl; puts $$klayout_tech' | tclsh)
@@ -270,8 +270,10 @@ signoff: $(FINAL)/$(TOP).gds $(DUMPS)
 # Picture of the final layout
 PICTURE ?= $(FINAL)/$(TOP).png
 LAYER_COLOURS = $(shell echo 'source flow/settings.tcl; puts $$platform_dir/KLayout/asap7.lyp' | tclsh)
-picture: $(FINAL)/$(TOP).gds
-	python3 flow/picture.py --gds $< --layers $(LAYER_COLOURS) --width 400 -o $(PICTURE)
+MACRO_LEFS = $(shell echo 'source flow/settings.tcl; puts $$macro_lefs' | tclsh)
+picture: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).def
+	python3 flow/picture.py --gds $< --def $(FINAL)/$(TOP).def --lef $(MACRO_LEFS) \
+		--layers $(LAYER_COLOURS) --width 400 -o $(PICTURE)
 .PHONY: picture
 
 # Four-state simulation from X: the workload run and the control outputs after reset

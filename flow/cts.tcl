@@ -27,10 +27,11 @@ proc pin_name {iterm} {
 
 # The point in a row nearest to a place, so that a new cell is timed about where
 # it will be legalized
-proc row_point {x y} {
+proc row_point {x y {low ""} {high ""}} {
     set best ""
     foreach row [[ord::get_db_block] getRows] {
         set box [$row getBBox]
+        if {$low ne "" && ([$box yMin] < $low || [$box yMax] > $high)} continue
         set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - 1000)}]
         set row_y [$box yMin]
         set distance [expr {abs($row_x - $x) + abs($row_y - $y)}]
@@ -40,6 +41,19 @@ proc row_point {x y} {
         }
     }
     return $point
+}
+
+# Middle band between the macro rows
+set band_low 0
+set band_high [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    set box [$inst getBBox]
+    if {[string match *_lo [$inst getName]]} {
+        set band_low [expr {max($band_low, [$box yMax])}]
+    } else {
+        set band_high [expr {min($band_high, [$box yMin])}]
+    }
 }
 
 # SRAM clocks off the tree
@@ -192,7 +206,15 @@ proc hang {name sinks root master target} {
         incr x $sink_x
         incr y $sink_y
     }
-    lassign [row_point [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]] x y
+    # A row macro's buffer stands in the middle band at the mouth of its pin
+    # channel. The channel has no rows, and the nearest row beside a north or
+    # south macro lies in the fringe of the west strip or under an M7 band,
+    # where the buffer's current must reach the straps along the thin rails.
+    if {[[[[lindex $sinks 0] getInst] getMaster] getName] eq "fakeram_256x128"} {
+        lassign [row_point [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}] $::band_low $::band_high] x y
+    } else {
+        lassign [row_point [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]] x y
+    }
 
     set leaf ""
     foreach candidate [leaf_nets $root] {

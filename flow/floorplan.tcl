@@ -145,16 +145,20 @@ puts [format "floorplan: west strip %.2f um, middle band %.2f um" $west_strip [e
 
 # Tag state in the middle band
 # It stands against the west side of the M7 band over the join of banks 1 and 2,
-# so that its supply rails reach the straps outside the band. Like the row
-# macros it stands on the M4 track grid, or the router finds no way into its pins.
+# so that its supply rails reach the straps outside the band. Its centre is on
+# the row of VDD bumps nearest the middle of the band, because it draws the
+# most current per area outside the rows and its drop was the worst on VDD.
+# Like the row macros it stands on the M4 track grid, or the router finds no
+# way into its pins.
 set tag_master [$tag_state getMaster]
 set tag_width [expr {double([$tag_master getWidth]) / $units}]
 set tag_height [expr {double([$tag_master getHeight]) / $units}]
 set join_x [expr {double([[[dict get $banks 2 lo] getBBox] xMin]) / $units}]
 set band_half [expr {$core_width / 18}]
 set band_middle [expr {($core_bottom + $ram_height + $north_y) / 2}]
+set bump_row [expr {$bump_pitch / 4 + $bump_pitch * round(($band_middle - $bump_pitch / 4) / $bump_pitch)}]
 place_at $tag_state [expr {$core_left + [snap [expr {$join_x - $band_half - $tag_width - $core_left}] $site_width]}] \
-    [expr {$core_bottom + [snap [expr {$band_middle - $tag_height / 2 - $core_bottom}] 0.048]}] R0
+    [expr {$core_bottom + [snap [expr {$bump_row - $tag_height / 2 - $core_bottom}] 0.048]}] R0
 
 # Keep-outs
 # A halo around every macro, and the pin channels between macros are left to the

@@ -17,6 +17,8 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+source flow/macro_rows.tcl
+adjust_macro_rows M6 $macro_row_m6_adjustment
 
 # Route
 global_route -congestion_report_file $build_dir/8_global_route_congestion.rpt -allow_congestion

@@ -6,6 +6,8 @@ set_thread_count $threads
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+source flow/macro_rows.tcl
+adjust_macro_rows M6 $macro_row_m6_adjustment
 global_route -congestion_report_file $build_dir/6_groute_congestion.rpt -allow_congestion
 
 set block [ord::get_db_block]

@@ -15,6 +15,75 @@ set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
+# Bank strips
+# Left free, the placer pulls the aligner's row registers of the high bits
+# toward the middle of the pins, which lie along the whole 84 um of the macro
+# rows, and so into the corners of the west strip. The buses then run on M6
+# straight over the macro rows, where the macros' via stacks need the tracks.
+# Two fences hold them at the channel mouths instead.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set south_top 0
+set north_bottom [[$block getDieArea] yMax]
+set channel_west ""
+set channel_east ""
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {g_bank\\?\[(\d)\\?\]\.u_bank\.u_ram_(lo|hi)$} $name -> bank half]} continue
+    set box [$inst getBBox]
+    if {$half eq "lo"} {
+        set south_top [expr {max($south_top, [$box yMax])}]
+    } else {
+        set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    }
+    if {$bank == 0} { set channel_west [$box xMax] }
+    if {$bank == 3} { set channel_east [$box xMin] }
+}
+set halo [expr {round($macro_halo * $units)}]
+set strip [expr {round($bank_strip * $units)}]
+foreach {half y0 y1} [list \
+    hi [expr {$north_bottom - $halo - $strip}] [expr {$north_bottom - $halo}] \
+    lo [expr {$south_top + $halo}] [expr {$south_top + $halo + $strip}]] {
+    set region [odb::dbRegion_create $block bank_strip_$half]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $channel_west $y0 $channel_east $y1
+    set group [odb::dbGroup_create $region bank_strip_$half]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^u_completion\.u_aligner\.row_[ab]_q\\?\[(\d+)\\?\]} [$inst getName] -> bit]} continue
+        if {($bit >= 128) == ($half eq "hi")} {
+            $group addInst $inst
+            incr members
+        }
+    }
+
+    # The cells that drive the banks' inputs and take their read data join
+    # them. The channels have no rows, and these cells were otherwise
+    # legalized into the west strip or the north-east corner, from where the
+    # buses ran back over the macro rows.
+    set neighbours 0
+    foreach inst [$block getInsts] {
+        if {![regexp {g_bank\\?\[\d\\?\]\.u_bank\.u_ram_(lo|hi)$} [$inst getName] -> macro_half]} continue
+        if {$macro_half ne $half} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {[[$cell getMaster] isBlock] || [$cell getGroup] ne "NULL"} continue
+                if {[$iterm isOutputSignal] && [$other isInputSignal]
+                    || [$iterm isInputSignal] && [$other isOutputSignal]} {
+                    $group addInst $cell
+                    incr neighbours
+                }
+            }
+        }
+    }
+    puts [format "place: bank strip %s, %d row registers and %d cells at the macro pins, x %.1f to %.1f, y %.1f to %.1f um" $half $members $neighbours \
+        [expr {double($channel_west) / $units}] [expr {double($channel_east) / $units}] \
+        [expr {double($y0) / $units}] [expr {double($y1) / $units}]]
+}
+
 # Global placement
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 source flow/scan_stitch.tcl

@@ -64,6 +64,8 @@ proc report_cell_kinds {stage} {
             set kind port_buffer
         } elseif {[string match ANTENNA* $master]} {
             set kind antenna_diode
+        } elseif {[regexp {^(rebuffer|load_slew|split|max_cap|max_length|fanout|wire)\d} $name]} {
+            set kind repair_buffer
         } else {
             set kind logic
         }

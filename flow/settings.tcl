@@ -81,17 +81,23 @@ set route_adjustment 0.25
 # Power grid
 set rail_width 0.018
 set m8_width 0.288
-set m8_row_pairs 7
-set m9_width 1.6
+set m8_row_pairs 3
+set m9_width 1.7
 set m9_pitch 5.4
-# Macro stacks are thinned on the SRAMs under the M6 buses. The tag state
-# regfile keeps a stack on every rail, since it draws 8 mW through an 8 um width.
-set macro_stack_step {fakeram_256x128 4 fakeram7_2048x39 4 fakeregfile_64x64 1}
+# Every macro rail keeps its stack. The bank buses run in the middle band and
+# the pin channels rather than on M6 over the macro rows, so the stacks take
+# no M6 tracks that the signals need there.
+set macro_stack_step {fakeram_256x128 1 fakeram7_2048x39 1 fakeregfile_64x64 1}
 set bump_pitch 50.0
 set bump_pad 16.0
 
 # Placement
 set place_density 0.62
+# The aligner's row registers and the cells that read the banks stand in two
+# strips at the mouths of the bank pin channels, for the high halves under the
+# north row and for the low halves over the south row, from the west side of
+# the bank 0 and 1 channel to the east side of the bank 2 and 3 channel.
+set bank_strip 10.0
 set hold_margin 10
 set setup_margin 0
 set tie_cells [list TIEHIx1_ASAP7_75t_$primary_vt/H TIELOx1_ASAP7_75t_$primary_vt/L]
@@ -135,6 +141,9 @@ set lane_scan_buffer BUFx2_ASAP7_75t_L
 # Over the macro rows only M6 runs east to west, and a quarter of its tracks
 # held back left a few gcells there over by one track.
 set route_layer_adjustments {M6 0.10}
+# Over the macro rows M6 is left to the via stacks and to signals that have
+# no other way, so that the buses take the band and the channels.
+set macro_row_m6_adjustment 0.3
 set route_iterations 64
 
 # Final layout
