@@ -146,7 +146,7 @@ LAYOUT_FILES = $(shell echo 'source flow/settings.tcl; puts [concat $$tech_lef $
 CELL_GDS = $(shell echo 'source flow/settings.tcl; puts $$cell_gds' | tclsh)
 KLAYOUT_TECH = $(shell echo 'source flow/settings.tcl; puts $$klayout_tech' | tclsh)
 
-.PHONY: cts global-route route eco final gds handoff
+.PHONY: cts global-route route eco final gds
 
 cts: $(BUILD)/7_cts.odb
 global-route: $(BUILD)/8_global_route.odb
@@ -154,7 +154,6 @@ route: $(BUILD)/9_route.odb
 eco: $(BUILD)/10_eco.odb
 final: $(FINAL)/$(TOP).def
 gds: $(FINAL)/$(TOP).gds
-handoff: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(FINAL)/$(TOP).sdc $(FINAL)/$(TOP).spef
 
 $(BUILD)/7_cts.md5: flow/cts.tcl flow/lanes.tcl $(STAGE_TCL) $(BUILD)/5_place.odb FORCE
 	$(call stamp)
@@ -303,3 +302,5 @@ scan-shift-fails: $(FINAL)/$(TOP).v
 			{ echo "scan shift failed, but not in the simulation of chain 3"; exit 1; }
 
 .PHONY: four-state four-state-fails scan-shift scan-shift-fails
+
+include handoff.mk
