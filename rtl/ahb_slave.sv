@@ -39,7 +39,9 @@ module ahb_slave
   input  logic        ecc_uncorr_inc,
   input  logic        unsupported_inc,
   input  logic        unsupported_inc_cfg,
-  input  logic        lane_drop_inc
+  input  logic        lane_drop_inc,
+  input  logic [4:0]  lane_reset_drops,
+  input  logic        np_refused_inc
 );
 
   logic        req_toggle;
@@ -98,7 +100,9 @@ module ahb_slave
     .ecc_uncorr_inc      (ecc_uncorr_inc),
     .unsupported_inc     (unsupported_inc),
     .unsupported_inc_cfg (unsupported_inc_cfg),
-    .lane_drop_inc       (lane_drop_inc)
+    .lane_drop_inc       (lane_drop_inc),
+    .lane_reset_drops    (lane_reset_drops),
+    .np_refused_inc      (np_refused_inc)
   );
 
 endmodule

@@ -9,6 +9,8 @@ module async_fifo #(
   input  logic             wr_valid,
   output logic             wr_ready,
   input  logic [WIDTH-1:0] wr_data,
+  output logic [3:0]       wr_pointer,
+  output logic [3:0]       wr_read_pointer,
 
   input  logic             rd_clk,
   input  logic             rd_reset,
@@ -51,6 +53,10 @@ module async_fifo #(
       wr_gray_q <= to_gray(wr_bin_next);
     end
   end
+
+  // Both pointers as the write side sees them
+  assign wr_pointer      = wr_bin_q;
+  assign wr_read_pointer = from_gray(rd_gray_wr);
 
   // Storage, one gated clock per entry
   logic [8*WIDTH-1:0] entries;

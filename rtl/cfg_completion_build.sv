@@ -10,6 +10,8 @@ module cfg_completion_build
   input  logic [2:0]  status,
   input  logic        with_data,
   input  logic [31:0] data,
+  input  logic [11:0] byte_count,
+  input  logic [6:0]  lower_addr,
   input  logic        func,
   input  logic [15:0] requester_id,
   input  logic [9:0]  tag,
@@ -25,6 +27,8 @@ module cfg_completion_build
   logic [2:0]  status_q;
   logic        with_data_q;
   logic [31:0] data_q;
+  logic [11:0] byte_count_q;
+  logic [6:0]  lower_addr_q;
   logic [15:0] completer_id_q;
   logic [15:0] requester_id_q;
   logic [9:0]  tag_q;
@@ -50,6 +54,8 @@ module cfg_completion_build
       status_q       <= status;
       with_data_q    <= with_data;
       data_q         <= data;
+      byte_count_q   <= byte_count;
+      lower_addr_q   <= lower_addr;
       completer_id_q <= block_id + 16'(func);
       requester_id_q <= requester_id;
       tag_q          <= tag;
@@ -58,12 +64,12 @@ module cfg_completion_build
     end
   end
 
-  // Cpl or CplD, byte count 4, lower address 0
+  // Cpl or CplD, byte count 4 and lower address 0 but for a refused MRd
   assign header0 = {1'b0, with_data_q, 1'b0, 5'b01010,
                     tag_q[9], tc_q, tag_q[8], attr_q[2], 2'b00,
                     2'b00, attr_q[1:0], 2'b00, 9'd0, with_data_q};
-  assign header1 = {completer_id_q, status_q, 1'b0, 12'd4};
-  assign header2 = {requester_id_q, tag_q[7:0], 8'd0};
+  assign header1 = {completer_id_q, status_q, 1'b0, byte_count_q};
+  assign header2 = {requester_id_q, tag_q[7:0], 1'b0, lower_addr_q};
 
   assign cpl_valid          = valid_q;
   assign cpl_beat.data      = {128'd0, data_q, header2, header1, header0};

@@ -3,7 +3,9 @@
 // read passes the address register, the macro's registered read, the ECC
 // register and the completion build register, four cycles with no stall. A
 // host write reads, corrects, merges under byte enables and write mask,
-// re-encodes and writes back, then goes to the request path.
+// re-encodes and writes back, then goes to the request path. A full
+// non-posted queue is answered here at once: CRS for a write that it refuses,
+// and Completer Abort for an MRd that host_rx_decode sends this way instead.
 module config_shadow
   import psa_pkg::*;
 (
@@ -24,6 +26,7 @@ module config_shadow
 
   output logic        cfg_fwd_valid,
   input  logic        cfg_fwd_ready,
+  input  logic        cfg_fwd_refuse,
   output cfg_fwd_t    cfg_fwd,
 
   input  logic        ahb_req,
@@ -36,7 +39,8 @@ module config_shadow
 
   output logic        ecc_corr_inc,
   output logic        ecc_uncorr_inc,
-  output logic        unsupported_inc
+  output logic        unsupported_inc,
+  output logic        np_refused_inc
 );
 
   // Arbitration
@@ -52,6 +56,7 @@ module config_shadow
   logic        op_write;
   logic        op_local_pending;
   logic [2:0]  op_local_status;
+  logic        op_read_refused;
   logic [31:0] op_merge_mask;
   logic        op_devcap;
 
@@ -88,12 +93,13 @@ module config_shadow
   logic [6:0]  merged_check;
   logic        write_back;
   logic        write_abort;
+  logic        fwd_refused;
 
   // Arbitration, host first
   assign cfg_req_ready = ~busy;
   assign host_accept = cfg_req_valid & ~busy;
   assign ahb_accept  = ahb_req & ~busy & ~cfg_req_valid;
-  assign host_local  = cfg_req.unsupported | ~regs.shadow_loaded;
+  assign host_local  = cfg_req.unsupported | cfg_req.read_refused | ~regs.shadow_loaded;
 
   // Write mask lookup, entries that match are ORed together
   always_comb begin
@@ -141,7 +147,8 @@ module config_shadow
       op_req.attr         <= cfg_req.attr;
       op_host         <= 1'b1;
       op_write        <= cfg_req.write;
-      op_local_status <= cfg_req.unsupported ? CPL_UR : CPL_CRS;
+      op_local_status <= cfg_req.read_refused ? CPL_CA : cfg_req.unsupported ? CPL_UR : CPL_CRS;
+      op_read_refused <= cfg_req.read_refused;
       op_merge_mask   <= mask_bits & byte_mask;
       op_devcap       <= devcap_hit;
     end else if (ahb_accept) begin
@@ -235,6 +242,9 @@ module config_shadow
     end
   end
 
+  // A forward that the full non-posted queue refuses gets CRS instead
+  assign fwd_refused = cfg_fwd_valid & cfg_fwd_refuse;
+
   always_comb begin
     cpl_load      = 1'b0;
     cpl_status    = CPL_SC;
@@ -242,6 +252,9 @@ module config_shadow
     if (op_local_pending) begin
       cpl_load   = 1'b1;
       cpl_status = op_local_status;
+    end else if (fwd_refused) begin
+      cpl_load   = 1'b1;
+      cpl_status = CPL_CRS;
     end else if (ecc_valid && op_host) begin
       if (ecc_fatal && !op_write) begin
         cpl_load   = 1'b1;
@@ -264,6 +277,8 @@ module config_shadow
     .status       (cpl_status),
     .with_data    (cpl_with_data),
     .data         (read_data),
+    .byte_count   (op_read_refused ? op_req.data[11:0] : 12'd4),
+    .lower_addr   (op_read_refused ? op_req.data[18:12] : 7'd0),
     .func         (op_req.func),
     .requester_id (op_req.requester_id),
     .tag          (op_req.tag),
@@ -282,7 +297,7 @@ module config_shadow
     end else begin
       if (write_back) begin
         cfg_fwd_valid <= 1'b1;
-      end else if (cfg_fwd_ready) begin
+      end else if (cfg_fwd_ready || cfg_fwd_refuse) begin
         cfg_fwd_valid <= 1'b0;
       end
       ahb_ack <= ~op_host & ((ram_ce & ram_we) | (ecc_valid & ~op_write));
@@ -302,10 +317,12 @@ module config_shadow
       ecc_corr_inc    <= 1'b0;
       ecc_uncorr_inc  <= 1'b0;
       unsupported_inc <= 1'b0;
+      np_refused_inc  <= 1'b0;
     end else begin
       ecc_corr_inc    <= ecc_valid & ecc_corrected;
       ecc_uncorr_inc  <= ecc_valid & ecc_fatal;
       unsupported_inc <= op_local_pending & (op_local_status == CPL_UR);
+      np_refused_inc  <= (op_local_pending & op_read_refused) | fwd_refused;
     end
   end
 

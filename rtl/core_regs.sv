@@ -36,10 +36,12 @@ module core_regs
   input  logic        ecc_uncorr_inc,
   input  logic        unsupported_inc,
   input  logic        unsupported_inc_cfg,
-  input  logic        lane_drop_inc
+  input  logic        lane_drop_inc,
+  input  logic [4:0]  lane_reset_drops,
+  input  logic        np_refused_inc
 );
 
-  localparam int COUNTERS = 6;
+  localparam int COUNTERS = 7;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -71,7 +73,7 @@ module core_regs
   logic [5:0]  inject_bit_b;
   logic        inject_flip_a;
   logic        inject_flip_b;
-  logic [COUNTERS-1:0][1:0]  count_step;
+  logic [COUNTERS-1:0][4:0]  count_step;
   logic [COUNTERS-1:0][15:0] count;
   logic [31:0] read_value;
   logic [31:0] mask_data;
@@ -260,16 +262,20 @@ module core_regs
     assign masks[entry].bits    = bits_q;
   end
 
-  // Counters at 0x2020 to 0x2034, saturating, cleared by any write.
-  // UNSUPPORTED has two sources that can pulse in the same cycle.
-  assign count_step[0] = {1'b0, cpl_drop_inc};
-  assign count_step[1] = {1'b0, dev_cpl_drop_inc};
-  assign count_step[2] = {1'b0, ecc_corr_inc};
-  assign count_step[3] = {1'b0, ecc_uncorr_inc};
-  assign count_step[4] = 2'(unsupported_inc) + 2'(unsupported_inc_cfg);
-  assign count_step[5] = {1'b0, lane_drop_inc};
+  // Counters at 0x2020 to 0x2034 and NP_REFUSED at 0x203C, saturating,
+  // cleared by any write. UNSUPPORTED has two sources that can pulse in the
+  // same cycle, and LANE_DROP adds the lanes' words in reset to its own drops.
+  assign count_step[0] = 5'(cpl_drop_inc);
+  assign count_step[1] = 5'(dev_cpl_drop_inc);
+  assign count_step[2] = 5'(ecc_corr_inc);
+  assign count_step[3] = 5'(ecc_uncorr_inc);
+  assign count_step[4] = 5'(unsupported_inc) + 5'(unsupported_inc_cfg);
+  assign count_step[5] = 5'(lane_drop_inc) + lane_reset_drops;
+  assign count_step[6] = 5'(np_refused_inc);
 
   for (genvar counter = 0; counter < COUNTERS; counter++) begin : g_count
+    localparam logic [5:0] COUNT_WORD = (counter == 6) ? 6'h0F : 6'(8 + counter);
+
     logic [16:0] sum;
 
     assign sum = 17'(count[counter]) + 17'(count_step[counter]);
@@ -277,9 +283,9 @@ module core_regs
     always_ff @(posedge clk) begin
       if (reset) begin
         count[counter] <= 16'd0;
-      end else if (register_write && word == 6'(8 + counter)) begin
+      end else if (register_write && word == COUNT_WORD) begin
         count[counter] <= 16'd0;
-      end else if (count_step[counter] != 2'd0) begin
+      end else if (count_step[counter] != 5'd0) begin
         count[counter] <= sum[16] ? 16'hFFFF : sum[15:0];
       end
     end
@@ -310,6 +316,7 @@ module core_regs
         6'h0C: read_value = {16'd0, count[4]};
         6'h0D: read_value = {16'd0, count[5]};
         6'h0E: read_value = {14'd0, inject_flip_b, inject_flip_a, 2'd0, inject_bit_b, 2'd0, inject_bit_a};
+        6'h0F: read_value = {16'd0, count[6]};
         default: read_value = 32'd0;
       endcase
     end

@@ -44,6 +44,7 @@ module device_path
   input  logic                   fwd_valid,
   output logic                   fwd_ready,
   input  fwd_word_t              fwd_word,
+  output logic                   piece_left,
 
   output logic                   posted_credit_add,
   output logic                   posted_credit_set,
@@ -52,7 +53,8 @@ module device_path
   output logic                   link_cancel,
   input  logic                   cancel_done_timers,
   input  logic                   cancel_done_tags,
-  output logic                   lane_drop_inc
+  output logic                   lane_drop_inc,
+  output logic [4:0]             lane_reset_drops
 );
 
   // A reset of either side clears both ends of every link crossing
@@ -100,9 +102,11 @@ module device_path
   link_rx u_link_rx (
     .clk                 (clk_core),
     .reset               (link_core_reset),
+    .core_reset          (core_reset),
     .test_enable         (test_enable),
     .rx_fclk             (rx_fclk),
     .lane_reset          (lane_reset),
+    .lane_core_reset     (core_reset_lane),
     .rx_data             (rx_data),
     .rx_frame            (rx_frame),
     .drop                (rx_drop),
@@ -121,7 +125,8 @@ module device_path
     .align_word_seen     (align_word_seen),
     .posted_credit_add   (posted_credit_add),
     .posted_credit_count (posted_credit_count),
-    .lane_drop_inc       (lane_drop_inc)
+    .lane_drop_inc       (lane_drop_inc),
+    .lane_reset_drops    (lane_reset_drops)
   );
 
   // Round number and echo fields of a received alignment request or word
@@ -176,6 +181,7 @@ module device_path
     .fwd_valid        (fwd_valid),
     .fwd_ready        (fwd_ready),
     .fwd_word         (fwd_word),
+    .piece_left       (piece_left),
     .read_row_valid   (read_row_valid),
     .read_row_ready   (read_row_ready),
     .read_row         (read_row)

@@ -23,6 +23,7 @@ module host_rx_decode
   output logic         down_valid,
   input  logic         down_ready,
   output down_beat_t   down_beat,
+  input  logic         np_full,
 
   output logic         cpl_valid,
   input  logic         cpl_ready,
@@ -100,13 +101,14 @@ module host_rx_decode
   assign cfg_function_ok = dw2[18:17] == 2'b00;
 
   // Locked completions and malformed completions are dropped like messages,
-  // because a completion must never be answered.
+  // because a completion must never be answered. An MRd that would find the
+  // non-posted queue full goes to config_shadow, which answers it at once.
   logic [1:0] sop_route;
 
   always_comb begin
     if (is_prefix || is_message || is_cpl_family && !is_cpl) begin
       sop_route = ROUTE_DROP;
-    end else if (is_memory) begin
+    end else if (is_memory && (fmt[1] || !np_full)) begin
       sop_route = ROUTE_DOWN;
     end else if (is_cpl) begin
       sop_route = ROUTE_CPL;
@@ -116,15 +118,21 @@ module host_rx_decode
   end
 
   // Decoded fields
-  cfg_req_t  cfg_decoded;
-  down_hdr_t hdr_decoded;
+  cfg_req_t    cfg_decoded;
+  down_hdr_t   hdr_decoded;
+  logic [11:0] refused_byte_count;
+  logic [6:0]  refused_lower_addr;
+
+  assign refused_byte_count = 12'(read_byte_count(length, dw1[3:0], dw1[7:5]));
+  assign refused_lower_addr = read_lower_addr(hdr_decoded.addr[6:2], dw1[3:0]);
 
   assign cfg_decoded.write        = fmt[1];
-  assign cfg_decoded.unsupported  = !(is_cfg0 && cfg_function_ok);
-  assign cfg_decoded.func         = dw2[16];
+  assign cfg_decoded.unsupported  = !(is_cfg0 && cfg_function_ok) && !is_memory;
+  assign cfg_decoded.read_refused = is_memory;
+  assign cfg_decoded.func         = dw2[16] && !is_memory;
   assign cfg_decoded.reg_num      = {dw2[11:8], dw2[7:2]};
   assign cfg_decoded.first_be     = dw1[3:0];
-  assign cfg_decoded.data         = dw3;
+  assign cfg_decoded.data         = is_memory ? {13'd0, refused_lower_addr, refused_byte_count} : dw3;
   assign cfg_decoded.requester_id = dw1[31:16];
   assign cfg_decoded.tag          = tag_field;
   assign cfg_decoded.tc           = tc;

@@ -8,10 +8,12 @@ module link_rx
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         core_reset,
   input  logic         test_enable,
 
   input  logic [3:0]   rx_fclk,
   input  logic [3:0]   lane_reset,
+  input  logic [3:0]   lane_core_reset,
   input  logic [63:0]  rx_data,
   input  logic [3:0]   rx_frame,
 
@@ -34,7 +36,8 @@ module link_rx
   output logic         posted_credit_add,
   output logic [7:0]   posted_credit_count,
 
-  output logic         lane_drop_inc
+  output logic         lane_drop_inc,
+  output logic [4:0]   lane_reset_drops
 );
 
   // Lane 3 pops a stopped lane may wait for, and core cycles lane 3 may wait at its mark
@@ -48,6 +51,7 @@ module link_rx
   logic [3:0]  alive_edge;
   logic [3:0]  overflow;
   logic [16:0] head [4];
+  logic [2:0]  reset_drops [4];
 
   // Lanes
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -79,18 +83,22 @@ module link_rx
     async_fifo #(
       .WIDTH (17)
     ) u_fifo (
-      .test_enable (test_enable),
-      .wr_clk      (rx_fclk[lane]),
-      .wr_reset    (lane_reset[lane]),
-      .wr_valid    (1'b1),
-      .wr_ready    (space),
-      .wr_data     (capture_q),
-      .rd_clk      (clk),
-      .rd_reset    (reset),
-      .rd_flush    (flush[lane]),
-      .rd_valid    (valid),
-      .rd_ready    (pop[lane]),
-      .rd_data     (head[lane])
+      .test_enable     (test_enable),
+      .wr_clk          (rx_fclk[lane]),
+      .wr_reset        (lane_reset[lane]),
+      .wr_valid        (1'b1),
+      .wr_ready        (space),
+      .wr_data         (capture_q),
+      // verilator lint_off PINCONNECTEMPTY
+      .wr_pointer      (),
+      .wr_read_pointer (),
+      // verilator lint_on PINCONNECTEMPTY
+      .rd_clk          (clk),
+      .rd_reset        (reset),
+      .rd_flush        (flush[lane]),
+      .rd_valid        (valid),
+      .rd_ready        (pop[lane]),
+      .rd_data         (head[lane])
     );
 
     sync_cell u_sync_alive (
@@ -127,6 +135,52 @@ module link_rx
     // A lane's pointers are trusted only from the first sign of its clock
     assign flush[lane] = alive_edge[lane] & ~running_q[lane];
     assign avail[lane] = valid & running_q[lane];
+
+    // Words with any bit set that arrive in link reset, counted in Gray on the
+    // lane clock. Only core_rst_n clears the count on either side, so the core
+    // can go on taking the difference to what it last saw through a link reset
+    // of any length.
+    logic [2:0] reset_drop_q;
+    logic [2:0] reset_drop_gray_q;
+    logic [2:0] reset_drop_next;
+    logic [2:0] reset_drop_sync;
+    logic [2:0] reset_drop_seen;
+    logic [2:0] reset_drop_taken_q;
+
+    assign reset_drop_next = reset_drop_q + 3'd1;
+
+    always_ff @(posedge rx_fclk[lane]) begin
+      if (lane_core_reset[lane]) begin
+        reset_drop_q      <= '0;
+        reset_drop_gray_q <= '0;
+      end else if (lane_reset[lane] & (|capture_q)) begin
+        reset_drop_q      <= reset_drop_next;
+        reset_drop_gray_q <= reset_drop_next ^ (reset_drop_next >> 1);
+      end
+    end
+
+    for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_reset_drop_sync
+      sync_cell u_sync_reset_drop_gray (
+        .clk   (clk),
+        .reset (core_reset),
+        .d     (reset_drop_gray_q[bit_index]),
+        .q     (reset_drop_sync[bit_index])
+      );
+    end
+
+    assign reset_drop_seen = {reset_drop_sync[2],
+                              reset_drop_sync[2] ^ reset_drop_sync[1],
+                              reset_drop_sync[2] ^ reset_drop_sync[1] ^ reset_drop_sync[0]};
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        reset_drop_taken_q <= '0;
+      end else begin
+        reset_drop_taken_q <= reset_drop_seen;
+      end
+    end
+
+    assign reset_drops[lane] = reset_drop_seen - reset_drop_taken_q;
   end
 
   // Lane alignment
@@ -236,6 +290,15 @@ module link_rx
     end else begin
       lost <= misaligned | mark_timeout | (~hunting_q & (|overflow));
       lane_drop_inc <= (hunting_q & ~lock & (|(pop & nonidle))) | (|overflow);
+    end
+  end
+
+  // Words that the lanes counted in reset since the last cycle
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      lane_reset_drops <= '0;
+    end else begin
+      lane_reset_drops <= 5'(reset_drops[0]) + 5'(reset_drops[1]) + 5'(reset_drops[2]) + 5'(reset_drops[3]);
     end
   end
 

@@ -3,6 +3,7 @@
 // forwarded host request, read data or a credit-return word, and stays with that message to its
 // last word. Continuation words of read data carry one credit of each kind, and a late row or
 // request word is covered by filler words so that the device never takes an idle for data.
+// The request path is told when the last word of a posted piece has left the FIFO.
 module link_tx
   import psa_pkg::*;
 (
@@ -34,10 +35,8 @@ module link_tx
 
   input  logic         fwd_valid,
   output logic         fwd_ready,
-  // The posted flag is counted by the request path
-  /* verilator lint_off UNUSEDSIGNAL */
   input  fwd_word_t    fwd_word,
-  /* verilator lint_on UNUSEDSIGNAL */
+  output logic         piece_left,
 
   input  logic         read_row_valid,
   output logic         read_row_ready,
@@ -247,23 +246,56 @@ module link_tx
   // Crossing into clk_link
   logic        link_valid;
   logic [68:0] link_entry;
+  logic [3:0]  wr_pointer;
+  logic [3:0]  wr_read_pointer;
 
   async_fifo #(
     .WIDTH (69)
   ) u_fifo (
-    .test_enable (test_enable),
-    .wr_clk      (clk),
-    .wr_reset    (reset),
-    .wr_valid    (push),
-    .wr_ready    (space),
-    .wr_data     ({push_more, push_frame, push_data}),
-    .rd_clk      (clk_link),
-    .rd_reset    (link_side_reset),
-    .rd_flush    (1'b0),
-    .rd_valid    (link_valid),
-    .rd_ready    (1'b1),
-    .rd_data     (link_entry)
+    .test_enable     (test_enable),
+    .wr_clk          (clk),
+    .wr_reset        (reset),
+    .wr_valid        (push),
+    .wr_ready        (space),
+    .wr_data         ({push_more, push_frame, push_data}),
+    .wr_pointer      (wr_pointer),
+    .wr_read_pointer (wr_read_pointer),
+    .rd_clk          (clk_link),
+    .rd_reset        (link_side_reset),
+    .rd_flush        (1'b0),
+    .rd_valid        (link_valid),
+    .rd_ready        (1'b1),
+    .rd_data         (link_entry)
   );
+
+  // Posted pieces out of the FIFO. Each place of the write pointer, over both of
+  // its laps, notes whether its word ends a posted piece, and the read pointer
+  // that the write side sees is followed one place per cycle. The read side
+  // takes at most one word per link cycle, so the follower never falls a lap
+  // behind.
+  logic [15:0] piece_end_q;
+  logic [3:0]  passed_q;
+  logic        passing;
+
+  assign passing = passed_q != wr_read_pointer;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      piece_end_q[wr_pointer] <= fwd_ready & fwd_word.last & fwd_word.posted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      passed_q   <= '0;
+      piece_left <= 1'b0;
+    end else begin
+      piece_left <= passing & piece_end_q[passed_q];
+      if (passing) begin
+        passed_q <= passed_q + 4'd1;
+      end
+    end
+  end
 
   // Lane output flops, with filler while the FIFO is empty inside a message
   logic more_q;

@@ -82,6 +82,8 @@ module perentie_psa
   logic        unsupported_inc_rx;
   logic        unsupported_inc_cfg;
   logic        lane_drop_inc;
+  logic [4:0]  lane_reset_drops;
+  logic        np_refused_inc;
   logic        link_up;
 
   // AHB access to the shadow
@@ -100,6 +102,7 @@ module perentie_psa
   logic       down_valid;
   logic       down_ready;
   down_beat_t down_beat;
+  logic       np_full;
   logic [5:0] posted_accepted;
   logic [5:0] posted_sent;
 
@@ -125,6 +128,7 @@ module perentie_psa
   // Forwarded configuration writes
   logic     cfg_fwd_valid;
   logic     cfg_fwd_ready;
+  logic     cfg_fwd_refuse;
   cfg_fwd_t cfg_fwd;
 
   // Timer claims by the splitter
@@ -157,6 +161,7 @@ module perentie_psa
   logic      fwd_valid;
   logic      fwd_ready;
   fwd_word_t fwd_word;
+  logic      piece_left;
 
   // Alignment and credits
   logic       link_cancel;
@@ -188,6 +193,7 @@ module perentie_psa
     .down_valid       (down_valid),
     .down_ready       (down_ready),
     .down_beat        (down_beat),
+    .np_full          (np_full),
     .cpl_valid        (cpl_in_valid),
     .cpl_ready        (cpl_in_ready),
     .cpl_beat         (cpl_in_beat),
@@ -251,6 +257,7 @@ module perentie_psa
     .cfg_cpl_beat     (cfg_cpl_beat),
     .cfg_fwd_valid    (cfg_fwd_valid),
     .cfg_fwd_ready    (cfg_fwd_ready),
+    .cfg_fwd_refuse   (cfg_fwd_refuse),
     .cfg_fwd          (cfg_fwd),
     .ahb_req          (ahb_shadow_req),
     .ahb_write        (ahb_shadow_write),
@@ -261,7 +268,8 @@ module perentie_psa
     .ahb_rdata        (ahb_shadow_rdata),
     .ecc_corr_inc     (ecc_corr_inc),
     .ecc_uncorr_inc   (ecc_uncorr_inc),
-    .unsupported_inc  (unsupported_inc_cfg)
+    .unsupported_inc  (unsupported_inc_cfg),
+    .np_refused_inc   (np_refused_inc)
   );
 
   request_path #(
@@ -275,12 +283,15 @@ module perentie_psa
     .down_ready       (down_ready),
     .down_beat        (down_beat),
     .posted_accepted  (posted_accepted),
+    .np_full          (np_full),
     .cfg_fwd_valid    (cfg_fwd_valid),
     .cfg_fwd_ready    (cfg_fwd_ready),
+    .cfg_fwd_refuse   (cfg_fwd_refuse),
     .cfg_fwd          (cfg_fwd),
     .fwd_valid        (fwd_valid),
     .fwd_ready        (fwd_ready),
     .fwd_word         (fwd_word),
+    .piece_left       (piece_left),
     .posted_sent      (posted_sent),
     .timer_cpl_valid  (timer_cpl_valid),
     .timer_cpl_ready  (timer_cpl_ready),
@@ -339,6 +350,7 @@ module perentie_psa
     .fwd_valid        (fwd_valid),
     .fwd_ready        (fwd_ready),
     .fwd_word         (fwd_word),
+    .piece_left       (piece_left),
     .posted_credit_add   (posted_credit_add),
     .posted_credit_set   (posted_credit_set),
     .posted_credit_count (posted_credit_count),
@@ -346,7 +358,8 @@ module perentie_psa
     .link_cancel      (link_cancel),
     .cancel_done_timers (cancel_done_timers),
     .cancel_done_tags (cancel_done_tags),
-    .lane_drop_inc    (lane_drop_inc)
+    .lane_drop_inc    (lane_drop_inc),
+    .lane_reset_drops (lane_reset_drops)
   );
 
   host_tx_mux u_host_tx (
@@ -406,7 +419,9 @@ module perentie_psa
     .ecc_uncorr_inc   (ecc_uncorr_inc),
     .unsupported_inc     (unsupported_inc_rx),
     .unsupported_inc_cfg (unsupported_inc_cfg),
-    .lane_drop_inc    (lane_drop_inc)
+    .lane_drop_inc    (lane_drop_inc),
+    .lane_reset_drops (lane_reset_drops),
+    .np_refused_inc   (np_refused_inc)
   );
 
 endmodule

@@ -12,10 +12,13 @@ package psa_pkg;
     logic [7:0]   keep;
   } tlp_beat_t;
 
-  // Configuration request, host_rx_decode to config_shadow
+  // Configuration request, host_rx_decode to config_shadow. An MRd that finds
+  // the non-posted queue full comes this way too, as read_refused, with its
+  // lower address and byte count in data[18:12] and data[11:0].
   typedef struct packed {
     logic        write;
     logic        unsupported;
+    logic        read_refused;
     logic        func;
     logic [9:0]  reg_num;
     logic [3:0]  first_be;
@@ -113,6 +116,36 @@ package psa_pkg;
   } mask_entry_t;
 
   localparam int MASK_COUNT = 16;
+
+  // Byte count of a host MRd, as its completions carry it
+  function automatic logic [12:0] read_byte_count(input logic [9:0] length,
+                                                  input logic [3:0] first_be,
+                                                  input logic [3:1] last_be);
+    logic [12:0] total;
+    logic [1:0]  first_skip;
+    logic [1:0]  last_skip;
+    total = {(length == 10'd0), length, 2'b00};
+    first_skip = first_be[0] ? 2'd0 : first_be[1] ? 2'd1 : first_be[2] ? 2'd2 : 2'd3;
+    last_skip  = last_be[3]  ? 2'd0 : last_be[2]  ? 2'd1 : last_be[1]  ? 2'd2 : 2'd3;
+    if (length == 10'd1) begin
+      casez (first_be)
+        4'b1??1: return 13'd4;
+        4'b01?1: return 13'd3;
+        4'b1?10: return 13'd3;
+        4'b0011: return 13'd2;
+        4'b0110: return 13'd2;
+        4'b1100: return 13'd2;
+        default: return 13'd1;
+      endcase
+    end
+    return total - 13'(first_skip) - 13'(last_skip);
+  endfunction
+
+  // Lower address of a host MRd's completion, from address bits 6:2
+  function automatic logic [6:0] read_lower_addr(input logic [4:0] addr,
+                                                 input logic [3:0] first_be);
+    return {addr, first_be[0] ? 2'd0 : first_be[1] ? 2'd1 : first_be[2] ? 2'd2 : first_be[3] ? 2'd3 : 2'd0};
+  endfunction
 
   // Read data status in the frame bits of the first word
   localparam logic [1:0] READ_GOOD    = 2'b00;

@@ -1,7 +1,9 @@
 // Request path: host requests for the device become forwarded-request link
 // messages. Posted writes are cut into pieces of at most 256 bytes, whose
 // payload is held in 8 rows of 256 bits, and a piece leaves only when it is
-// whole and the device has given a posted credit. Reads and forwarded
+// whole and the device has given a posted credit. A piece stays queued until
+// link_tx reports that its last word has left the transmit FIFO, and a round
+// sends every piece still queued again from its header. Reads and forwarded
 // configuration writes wait in the non-posted queue for a timer entry, and
 // never pass a host write that was accepted before them.
 module request_path
@@ -20,14 +22,17 @@ module request_path
   output logic                   down_ready,
   input  down_beat_t             down_beat,
   input  logic [5:0]             posted_accepted,
+  output logic                   np_full,
 
   input  logic                   cfg_fwd_valid,
   output logic                   cfg_fwd_ready,
+  output logic                   cfg_fwd_refuse,
   input  cfg_fwd_t               cfg_fwd,
 
   output logic                   fwd_valid,
   input  logic                   fwd_ready,
   output fwd_word_t              fwd_word,
+  input  logic                   piece_left,
   output logic [5:0]             posted_sent,
 
   output logic                   timer_cpl_valid,
@@ -95,30 +100,6 @@ module request_path
     NP_DATA
   } send_state_t;
 
-  // Byte count of a read, as in its completions
-  function automatic logic [12:0] read_byte_count(input logic [9:0] length,
-                                                  input logic [3:0] first_be,
-                                                  input logic [3:1] last_be);
-    logic [12:0] total;
-    logic [1:0]  first_skip;
-    logic [1:0]  last_skip;
-    total = {(length == 10'd0), length, 2'b00};
-    first_skip = first_be[0] ? 2'd0 : first_be[1] ? 2'd1 : first_be[2] ? 2'd2 : 2'd3;
-    last_skip  = last_be[3]  ? 2'd0 : last_be[2]  ? 2'd1 : last_be[1]  ? 2'd2 : 2'd3;
-    if (length == 10'd1) begin
-      casez (first_be)
-        4'b1??1: return 13'd4;
-        4'b01?1: return 13'd3;
-        4'b1?10: return 13'd3;
-        4'b0011: return 13'd2;
-        4'b0110: return 13'd2;
-        4'b1100: return 13'd2;
-        default: return 13'd1;
-      endcase
-    end
-    return total - 13'(first_skip) - 13'(last_skip);
-  endfunction
-
   // Routing
   logic        down_is_read;
   logic        np_room;
@@ -152,7 +133,6 @@ module request_path
   logic [4:0]   read_word;
   logic [255:0] read_row_data;
   logic [63:0]  payload_word;
-  logic         row_free;
 
   // Piece header queue
   piece_t       pieces [HEADERS];
@@ -162,6 +142,19 @@ module request_path
   logic         piece_push;
   logic         piece_pop;
   piece_t       head_piece;
+
+  // Pieces sent but not yet out of the transmit FIFO
+  logic [2:0]   oldest_read;
+  logic [2:0]   oldest_row;
+  logic [3:0]   unsent_count;
+  logic [6:0]   oldest_length;
+  logic         oldest_last;
+  logic [3:0]   oldest_rows;
+  logic [2:0]   oldest_read_next;
+  logic [2:0]   oldest_row_next;
+  logic [5:0]   posted_left;
+  logic [5:0]   posted_left_next;
+  logic         rewind;
 
   // Non-posted queue
   np_request_t  np_entries [NP_ENTRIES];
@@ -200,6 +193,7 @@ module request_path
 
   // Timer interface
   logic                   free_valid;
+  logic                   np_stuck;
   logic [ENTRY_WIDTH-1:0] free_entry;
   logic                   free_gen;
   timer_info_t            alloc_info;
@@ -217,6 +211,18 @@ module request_path
   assign posted_take   = down_valid & ~down_is_read & posted_room;
   assign cfg_fwd_ready = np_room & ~read_push;
   assign cfg_push      = cfg_fwd_valid & cfg_fwd_ready;
+
+  // A full queue that cannot move refuses new requests instead of holding
+  // host_rx. It cannot move while no timer entry is free or the link is
+  // down. A full queue whose head can still leave only makes the next read
+  // wait, because a burst at line rate fills the queue before its first
+  // request has taken a timer. np_full counts the request that enters in
+  // this cycle.
+  assign np_stuck       = ~(free_valid & link_up & ~link_cancel);
+  assign np_full        = np_stuck
+                        & ((np_count == 4'(NP_ENTRIES))
+                        | ((np_count == 4'(NP_ENTRIES - 1)) & ((down_valid & down_is_read) | cfg_fwd_valid)));
+  assign cfg_fwd_refuse = ~np_room & np_stuck;
 
   // Posted write builder. Rows hold payload dwords 8r to 8r+7, so each row
   // joins the header-shifted tail of one beat with the head of the next, and
@@ -309,7 +315,7 @@ module request_path
       if (row_write) begin
         write_row <= write_row + 3'd1;
       end
-      rows_used <= rows_used + 4'(row_write) - 4'(row_free);
+      rows_used <= rows_used + 4'(row_write) - (piece_left ? oldest_rows : 4'd0);
     end
   end
 
@@ -335,23 +341,49 @@ module request_path
     assign pieces[slot] = piece_q;
   end
 
+  assign head_piece    = pieces[piece_read];
+  assign oldest_length = pieces[oldest_read].length;
+  assign oldest_last   = pieces[oldest_read].last_piece;
+  assign oldest_rows   = 4'((8'(oldest_length) + 8'd7) >> 3);
+
+  // A piece leaves the queue when link_tx reports its last word out of the
+  // transmit FIFO. While a round lasts the sender starts over from the oldest
+  // piece still queued, so a piece that the round cut goes again whole and
+  // ahead of the later ones. Pieces that did get out are reported long before
+  // the round can end, because the device answers only words behind them.
+  assign rewind           = link_cancel & out_load & (send_state == IDLE);
+  assign oldest_read_next = oldest_read + 3'(piece_left);
+  assign oldest_row_next  = oldest_row + (piece_left ? oldest_rows[2:0] : 3'd0);
+  assign posted_left_next = posted_left + 6'(piece_left & oldest_last);
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      piece_write <= 3'd0;
-      piece_read  <= 3'd0;
-      piece_count <= 4'd0;
+      piece_write  <= 3'd0;
+      piece_read   <= 3'd0;
+      piece_count  <= 4'd0;
+      unsent_count <= 4'd0;
+      oldest_read  <= 3'd0;
+      oldest_row   <= 3'd0;
+      posted_left  <= 6'd0;
     end else begin
       if (piece_push) begin
         piece_write <= piece_write + 3'd1;
       end
-      if (piece_pop) begin
-        piece_read <= piece_read + 3'd1;
+      if (rewind) begin
+        piece_read   <= oldest_read_next;
+        unsent_count <= piece_count + 4'(piece_push) - 4'(piece_left);
+      end else begin
+        if (piece_pop) begin
+          piece_read <= piece_read + 3'd1;
+        end
+        unsent_count <= unsent_count + 4'(piece_push) - 4'(piece_pop);
       end
-      piece_count <= piece_count + 4'(piece_push) - 4'(piece_pop);
+      piece_count <= piece_count + 4'(piece_push) - 4'(piece_left);
+      oldest_read <= oldest_read_next;
+      oldest_row  <= oldest_row_next;
+      posted_left <= posted_left_next;
     end
   end
-
-  assign head_piece = pieces[piece_read];
 
   // Non-posted queue. The stamp is the host write count at entry, and the
   // request waits until every write before it has been sent.
@@ -450,9 +482,7 @@ module request_path
       alloc_info.lower_addr = 7'd0;
       alloc_info.byte_count = 13'd4;
     end else begin
-      alloc_info.lower_addr = {np_head.addr[4:0],
-                               np_head.first_be[0] ? 2'd0 : np_head.first_be[1] ? 2'd1 :
-                               np_head.first_be[2] ? 2'd2 : np_head.first_be[3] ? 2'd3 : 2'd0};
+      alloc_info.lower_addr = read_lower_addr(np_head.addr[4:0], np_head.first_be);
       alloc_info.byte_count = read_byte_count(np_head.length, np_head.first_be, np_head.last_be[3:1]);
     end
   end
@@ -462,7 +492,7 @@ module request_path
                      & (send_state != NP_ADDR) & (send_state != NP_DATA) & ~np_start;
 
   // Sender: posted pieces first, then the non-posted head
-  assign posted_go = (piece_count != 4'd0) & (credits != 9'd0) & link_up & ~link_cancel;
+  assign posted_go = (unsent_count != 4'd0) & (credits != 9'd0) & link_up & ~link_cancel;
   assign np_go     = (np_count != 4'd0) & link_up & ~link_cancel & np_ordered & free_valid
                    & (~np_head.cfg | check_new);
   assign out_load  = ~fwd_valid | fwd_ready;
@@ -476,7 +506,6 @@ module request_path
     next_counts = 1'b0;
     credit_take = 1'b0;
     piece_pop   = 1'b0;
-    row_free    = 1'b0;
     case (send_state)
       IDLE: begin
         if (posted_go) begin
@@ -507,7 +536,6 @@ module request_path
         next_word   = payload_word;
         next_posted = 1'b1;
         next_last   = (words_left == 6'd1);
-        row_free    = out_load & ((read_word[1:0] == 2'd3) | next_last);
         piece_pop   = out_load & next_last;
       end
       NP_ADDR: begin
@@ -535,6 +563,9 @@ module request_path
       case (send_state)
         IDLE: begin
           fwd_valid <= posted_go | np_go;
+          if (rewind) begin
+            read_word <= {oldest_row_next, 2'b00};
+          end
           if (posted_go) begin
             send_state <= POSTED_ADDR;
           end else if (np_go) begin
@@ -589,7 +620,8 @@ module request_path
   assign fwd_word.last   = out_last;
   assign fwd_word.posted = out_posted;
 
-  // Posted credits from the device, and host writes sent
+  // Posted credits from the device, and host writes sent. A round takes back
+  // the count of every write whose last piece will go again.
   always_ff @(posedge clk) begin
     if (reset) begin
       credits     <= 9'd0;
@@ -600,7 +632,9 @@ module request_path
       end else begin
         credits <= credits + (posted_credit_add ? {1'b0, posted_credit_count} : 9'd0) - 9'(credit_take);
       end
-      if (fwd_valid && fwd_ready && out_counts) begin
+      if (rewind) begin
+        posted_sent <= posted_left_next;
+      end else if (fwd_valid && fwd_ready && out_counts) begin
         posted_sent <= posted_sent + 6'd1;
       end
     end
@@ -656,6 +690,8 @@ module request_path
         else $error("piece pushed into a full header queue");
       assert (!(np_push && np_count == 4'(NP_ENTRIES)))
         else $error("non-posted request pushed into a full queue");
+      assert (!(piece_left && !rewind && piece_count == unsent_count))
+        else $error("piece reported out of the transmit FIFO that was never sent");
       assert (np_count == 4'd0 || head_stamp_q == np_head.stamp)
         else $error("head stamp register differs from the head entry");
     end

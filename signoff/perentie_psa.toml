@@ -77,8 +77,8 @@ load_ff = 5
 # Crossings, as the specification's crossing table gives them
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.u_bus.req_toggle", "u_ahb.u_regs.ack_toggle", "u_device.u_link_rx.g_lane[*].alive_q", "u_device.u_link_rx.g_lane[*].drop_toggle_q", "u_device.u_link_rx.g_lane[*].u_fifo.rd_gray_q", "u_device.u_link_rx.g_lane[*].u_fifo.wr_gray_q", "u_device.u_link_tx.u_fifo.rd_gray_q", "u_device.u_link_tx.u_fifo.wr_gray_q"]
-reason = "Gray pointers of the lane and transmit FIFOs, the AHB request and acknowledge toggles, and the lane clock-running and drop toggles, each through a two-flop synchronizer"
+from = ["u_ahb.u_bus.req_toggle", "u_ahb.u_regs.ack_toggle", "u_device.u_link_rx.g_lane[*].alive_q", "u_device.u_link_rx.g_lane[*].drop_toggle_q", "u_device.u_link_rx.g_lane[*].reset_drop_gray_q", "u_device.u_link_rx.g_lane[*].u_fifo.rd_gray_q", "u_device.u_link_rx.g_lane[*].u_fifo.wr_gray_q", "u_device.u_link_tx.u_fifo.rd_gray_q", "u_device.u_link_tx.u_fifo.wr_gray_q"]
+reason = "Gray pointers of the lane and transmit FIFOs, the lanes' Gray counts of words in link reset, the AHB request and acknowledge toggles, and the lane clock-running and drop toggles, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"

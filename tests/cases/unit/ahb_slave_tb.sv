@@ -37,6 +37,8 @@ module ahb_slave_tb;
   logic        unsupported_inc = 1'b0;
   logic        unsupported_inc_cfg = 1'b0;
   logic        lane_drop_inc = 1'b0;
+  logic [4:0]  lane_reset_drops = '0;
+  logic        np_refused_inc = 1'b0;
 
   logic [31:0] shadow_memory [2048];
   logic [38:0] last_flip;
@@ -136,6 +138,18 @@ module ahb_slave_tb;
     end
   endtask
 
+  // Lane words in reset, several in one cycle, with or without a hunting drop
+  task automatic pulse_reset_drops(input logic [4:0] words, input bit hunting, input int count);
+    repeat (count) begin
+      @(negedge clk_core);
+      lane_reset_drops = words;
+      lane_drop_inc    = hunting;
+      @(negedge clk_core);
+      lane_reset_drops = '0;
+      lane_drop_inc    = 1'b0;
+    end
+  endtask
+
   // Both UNSUPPORTED sources in the same cycle
   task automatic pulse_unsupported_pair(input int count);
     repeat (count) begin
@@ -166,6 +180,7 @@ module ahb_slave_tb;
     read_register(14'h2014, 32'h0000_0001);
     read_register(14'h2018, 32'h0070_0070);
     read_register(14'h2038, 32'h0000_0000);
+    read_register(14'h203C, 32'h0000_0000);
     read_register(14'h20F4, 32'h0000_0000);
 
     // Read and write
@@ -191,6 +206,30 @@ module ahb_slave_tb;
     read_register(14'h2020, 32'd0);
     pulse(lane_drop_inc, 65537);
     read_register(14'h2034, 32'h0000_FFFF);
+
+    // LANE_DROP adds the lanes' words in reset, many in one cycle, to its own
+    // drop, and saturates from 0xFFFE
+    write_register(14'h2034, 32'd0);
+    pulse_reset_drops(5'd1, 1'b0, 2);
+    pulse_reset_drops(5'd28, 1'b1, 1);
+    read_register(14'h2034, 32'd31);
+    write_register(14'h2034, 32'd0);
+    pulse_reset_drops(5'd28, 1'b1, 2259);
+    pulse_reset_drops(5'd23, 1'b0, 1);
+    read_register(14'h2034, 32'h0000_FFFE);
+    pulse_reset_drops(5'd28, 1'b1, 1);
+    read_register(14'h2034, 32'h0000_FFFF);
+
+    // NP_REFUSED at 0x203C, next to ECC_INJECT
+    pulse(np_refused_inc, 4);
+    read_register(14'h203C, 32'd4);
+    read_register(14'h2038, 32'h0000_0000);
+    write_register(14'h203C, 32'h0003_2105);
+    read_register(14'h203C, 32'd0);
+    read_register(14'h2038, 32'h0000_0000);
+    pulse(np_refused_inc, 65537);
+    read_register(14'h203C, 32'h0000_FFFF);
+    write_register(14'h203C, 32'd0);
 
     // UNSUPPORTED adds both sources, and saturates from 0xFFFE
     pulse(unsupported_inc, 1);
@@ -239,6 +278,9 @@ module ahb_slave_tb;
     // hreset still holds gets ERROR and writes nothing
     @(negedge hclk);
     hreset = 1'b1;
+    hreset_core = 1'b1;
+    repeat (2) @(negedge hclk);
+    hreset_core = 1'b0;
     expect_error(1'b1, 14'h2008, 3'd2);
     @(negedge hclk);
     hreset = 1'b0;

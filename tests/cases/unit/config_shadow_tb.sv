@@ -1,4 +1,5 @@
-// Unit test of config_shadow: loading, reads, masked writes, ECC and latency
+// Unit test of config_shadow: loading, reads, masked writes, ECC and latency,
+// and the answers for a full non-posted queue
 module config_shadow_tb;
   import psa_pkg::*;
 
@@ -14,6 +15,7 @@ module config_shadow_tb;
   tlp_beat_t   cfg_cpl_beat;
   logic        cfg_fwd_valid;
   logic        cfg_fwd_ready = 1'b1;
+  logic        cfg_fwd_refuse = 1'b0;
   cfg_fwd_t    cfg_fwd;
   logic        ahb_req = 1'b0;
   logic        ahb_write = 1'b0;
@@ -25,12 +27,17 @@ module config_shadow_tb;
   logic        ecc_corr_inc;
   logic        ecc_uncorr_inc;
   logic        unsupported_inc;
+  logic        np_refused_inc;
 
   int errors = 0;
   int corr_count = 0;
   int uncorr_count = 0;
   int unsupported_count = 0;
   int fwd_count = 0;
+  int refused_count = 0;
+  logic        read_refused = 1'b0;
+  logic [11:0] cpl_byte_count;
+  logic [6:0]  cpl_lower_addr;
 
   always #1 clk = ~clk;
 
@@ -41,6 +48,7 @@ module config_shadow_tb;
     uncorr_count      <= uncorr_count + int'(ecc_uncorr_inc);
     unsupported_count <= unsupported_count + int'(unsupported_inc);
     fwd_count         <= fwd_count + int'(cfg_fwd_valid & cfg_fwd_ready);
+    refused_count     <= refused_count + int'(np_refused_inc);
   end
 
   task automatic check(input bit condition, input string what);
@@ -75,6 +83,7 @@ module config_shadow_tb;
     @(negedge clk);
     cfg_req.write        = write;
     cfg_req.unsupported  = unsupported;
+    cfg_req.read_refused = read_refused;
     cfg_req.func         = 1'b0;
     cfg_req.reg_num      = reg_num;
     cfg_req.first_be     = be;
@@ -94,6 +103,8 @@ module config_shadow_tb;
       if (cfg_cpl_valid) begin
         status  = cfg_cpl_beat.data[47:45];
         rdata   = cfg_cpl_beat.data[127:96];
+        cpl_byte_count = cfg_cpl_beat.data[43:32];
+        cpl_lower_addr = cfg_cpl_beat.data[70:64];
         latency = cycles;
         repeat (2) @(negedge clk);
         check(cfg_cpl_beat.data[95:80] == 16'h0200, "requester ID");
@@ -101,7 +112,7 @@ module config_shadow_tb;
         check(cfg_cpl_beat.data[63:48] == 16'h0100, "completer ID");
         break;
       end
-      if (cfg_fwd_valid) begin
+      if (cfg_fwd_valid && !cfg_fwd_refuse) begin
         status  = 3'd7;
         latency = cycles;
         repeat (2) @(negedge clk);
@@ -129,7 +140,17 @@ module config_shadow_tb;
 
     // Retry status until the shadow is loaded
     host_access(1'b0, 1'b0, 10'd0, 4'hF, 32'd0, status, rdata, latency);
-    check(status == CPL_CRS, "CRS before SHADOW_LOADED");
+    check(status == CPL_CRS && cpl_byte_count == 12'd4 && cpl_lower_addr == 7'd0, "CRS before SHADOW_LOADED");
+
+    // An MRd refused by the full non-posted queue gets CA with its own byte
+    // count and lower address, whether or not the shadow is loaded
+    read_refused = 1'b1;
+    host_access(1'b0, 1'b0, 10'd0, 4'hF, {13'd0, 7'h2D, 12'd0}, status, rdata, latency);
+    check(status == CPL_CA && cpl_byte_count == 12'd0 && cpl_lower_addr == 7'h2D,
+          $sformatf("refused 4 KB read: status %b, byte count %0d, lower address %h", status,
+                    cpl_byte_count, cpl_lower_addr));
+    check(refused_count == 1 && unsupported_count == 0, "refused read counted");
+    read_refused = 1'b0;
 
     // Load through AHB and read back
     ahb_access(1'b1, 11'd0, 32'h1234_5678, '0, rdata);
@@ -189,6 +210,27 @@ module config_shadow_tb;
     // Unsupported Request
     host_access(1'b0, 1'b1, 10'd0, 4'hF, 32'd0, status, rdata, latency);
     check(status == CPL_UR && unsupported_count == 1, "unsupported request");
+
+    // A refused read after loading, with a write forward waiting behind nothing
+    read_refused = 1'b1;
+    host_access(1'b0, 1'b0, 10'h3FF, 4'hF, {13'd0, 7'h05, 12'd27}, status, rdata, latency);
+    check(status == CPL_CA && cpl_byte_count == 12'd27 && cpl_lower_addr == 7'h05 && refused_count == 2
+          && unsupported_count == 1, "refused read after loading");
+    read_refused = 1'b0;
+
+    // A write that the full queue refuses is written to the shadow, gets CRS
+    // and is not forwarded
+    cfg_fwd_refuse = 1'b1;
+    cfg_fwd_ready  = 1'b0;
+    host_access(1'b1, 1'b0, 10'd0, 4'hF, 32'h0101_0202, status, rdata, latency);
+    repeat (4) @(posedge clk);
+    check(status == CPL_CRS && cpl_byte_count == 12'd4 && cpl_lower_addr == 7'd0 && refused_count == 3,
+          $sformatf("refused write: status %b, %0d refused", status, refused_count));
+    check(fwd_count == 3, $sformatf("%0d writes forwarded, expected 3", fwd_count));
+    cfg_fwd_refuse = 1'b0;
+    cfg_fwd_ready  = 1'b1;
+    host_access(1'b0, 1'b0, 10'd0, 4'hF, 32'd0, status, rdata, latency);
+    check(status == CPL_SC && rdata == 32'h1201_0202, $sformatf("refused write left %h in the shadow", rdata));
 
     repeat (4) @(posedge clk);
     if (errors == 0) begin

@@ -1,7 +1,9 @@
 `timescale 1ps/1ps
 // device_path unit test against a device model that keeps the same alignment round rules:
 // rounds after power-up and after link_rst_n, device completions and writes cut into host TLPs,
-// read ordering, the transmit lanes, and the reset cases of the link message model
+// read ordering, the transmit lanes, and the reset cases of the link message model. It also
+// checks the report of posted pieces out of the transmit FIFO and the count of lane words that
+// arrive in link reset.
 module device_path_tb;
   import psa_pkg::*;
 
@@ -65,12 +67,14 @@ module device_path_tb;
   logic        fwd_valid = 1'b0;
   logic        fwd_ready;
   fwd_word_t   fwd_word;
+  logic        piece_left;
   logic        posted_credit_add;
   logic        posted_credit_set;
   logic [7:0]  posted_credit_count;
   logic        link_up;
   logic        link_cancel;
   logic        lane_drop_inc;
+  logic [4:0]  lane_reset_drops;
 
   device_path u_dut (
     .clk_core, .core_reset, .link_reset_core, .clk_link, .link_reset, .core_reset_link,
@@ -81,9 +85,9 @@ module device_path_tb;
     .answer_done, .answer_entry,
     .dev_read_valid, .dev_read_ready, .dev_read,
     .read_row_valid, .read_row_ready, .read_row,
-    .fwd_valid, .fwd_ready, .fwd_word,
+    .fwd_valid, .fwd_ready, .fwd_word, .piece_left,
     .posted_credit_add, .posted_credit_set, .posted_credit_count, .link_up, .link_cancel,
-    .cancel_done_timers(1'b1), .cancel_done_tags(1'b1), .lane_drop_inc
+    .cancel_done_timers(1'b1), .cancel_done_tags(1'b1), .lane_drop_inc, .lane_reset_drops
   );
 
   int errors = 0;
@@ -164,6 +168,7 @@ module device_path_tb;
   tagged_word_t sent_words [$];
   link_word_t down_line [$];
   int down_epochs [$];
+  bit down_resets [$];
   int adapter_epoch = 0;
   int dev_heard_epoch = 0;
   logic [16:0] lane_queue [4][$];
@@ -202,6 +207,9 @@ module device_path_tb;
   logic [63:0] rx_header0;
   logic [63:0] rx_header1;
   int read_rows_expected [$];
+  int pieces_on_wire = 0;
+  int pieces_padded = 0;
+  bit rx_padded = 1'b0;
   logic [31:0] writes_taken [$];
   int configs_taken [64] = '{default: 0};
   int read_messages = 0;
@@ -291,7 +299,7 @@ module device_path_tb;
     device_queue.push_back('{item: {frame, word}, epoch: dev_heard_epoch});
   endfunction
 
-  function automatic void device_receive(input link_word_t item, input int epoch);
+  function automatic void device_receive(input link_word_t item, input int epoch, input bit link_side_in_reset);
     bit is_request;
     bit is_word;
     // Inside read data a frame of 0011 is a data word with two credits, so only an alignment
@@ -321,8 +329,13 @@ module device_path_tb;
       if (rx_index == 1) begin
         rx_header1 = item.word;
       end
+      rx_padded |= link_side_in_reset;
       rx_left--;
       if (rx_left == 0) begin
+        if (rx_kind == 1 && rx_header0[1:0] == 2'd1) begin
+          pieces_on_wire++;
+          pieces_padded += int'(rx_padded);
+        end
         device_message_done();
         rx_kind = 0;
       end
@@ -340,6 +353,7 @@ module device_path_tb;
       FRAME_FORWARD: begin
         int length;
         length = int'(item.word[18:9]);
+        rx_padded = 1'b0;
         rx_kind = 1;
         rx_index = 0;
         rx_header0 = item.word;
@@ -421,8 +435,9 @@ module device_path_tb;
   always @(negedge clk_link) begin
     down_line.push_back({tx_frame, tx_data});
     down_epochs.push_back(adapter_epoch);
+    down_resets.push_back(link_reset === 1'b1);
     while (down_line.size() > down_latency) begin
-      device_receive(down_line.pop_front(), down_epochs.pop_front());
+      device_receive(down_line.pop_front(), down_epochs.pop_front(), down_resets.pop_front());
     end
     device_step();
   end
@@ -588,6 +603,45 @@ module device_path_tb;
 
   logic logging = 1'b0;
   logic [255:0] row_data [2];
+
+  // Pieces that link_tx reports out of its FIFO. The device counts a piece whole that it finished
+  // with the idle words of our link reset, which link_tx does not report.
+  int pieces_left = 0;
+
+  always @(posedge clk_core) begin
+    if (piece_left) begin
+      pieces_left++;
+    end
+  end
+
+  // Lane words with any bit set that the lanes capture in link reset, each lane on its own clock,
+  // and the counts that link_rx hands to LANE_DROP
+  int reset_words [4] = '{default: 0};
+  int reset_words_taken [4] = '{default: 0};
+  int reset_drops_total = 0;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_reset_words
+    logic [16:0] captured = '0;
+
+    always @(posedge rx_fclk[lane]) begin
+      if (link_reset_lane[lane] === 1'b1 && core_reset_lane[lane] === 1'b0 && captured != '0) begin
+        reset_words[lane]++;
+      end
+      captured <= {rx_frame[lane], rx_data[16*lane +: 16]};
+    end
+
+    always @(posedge clk_core) begin
+      if (core_reset === 1'b0) begin
+        reset_words_taken[lane] += int'(u_dut.u_link_rx.reset_drops[lane]);
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (core_reset === 1'b0) begin
+      reset_drops_total += int'(lane_reset_drops);
+    end
+  end
 
   always @(negedge clk_link) begin
     if (logging) begin
@@ -935,6 +989,60 @@ module device_path_tb;
     end
     check_credits("after link_rst_n in read data");
 
+    // link_rst_n in the middle of a posted piece: the FIFO is emptied and link_tx reports no
+    // piece out, while a whole piece before it is reported once. The device takes the idle words
+    // that our lanes send in reset for the rest of the cut piece.
+    wait (adapter_credits > 0 && link_up);
+    adapter_credits--;
+    forward({37'h0, 4'hF, 4'hF, 10'd2, 7'h0, 2'd1}, {32'h0, 32'h0000_5000}, 1, 32'h7100_0000);
+    repeat (40) @(posedge clk_core);
+    if (pieces_left != pieces_on_wire || pieces_on_wire == 0) begin
+      fail($sformatf("%0d pieces reported out, %0d whole on the lanes", pieces_left, pieces_on_wire));
+    end
+    begin
+      int reported;
+      int words [4];
+      reported = pieces_left;
+      words = reset_words;
+      wait (adapter_credits > 0 && link_up);
+      adapter_credits--;
+      fork
+        forward({37'h0, 4'hF, 4'hF, 10'd64, 7'h0, 2'd1}, {32'h0, 32'h0000_6000}, 32, 32'h7200_0000);
+      join_none
+      wait (tx_frame == FRAME_FORWARD);
+      repeat (6) @(posedge clk_link);
+      // The device keeps sending words with bits set while our link side is in reset
+      for (int index = 0; index < 24; index++) begin
+        send(4'b0000, {16'(index + 1), 16'h8000, 16'h0100, 16'(index)});
+      end
+      link_rst_n = 1'b0;
+      repeat (16) @(posedge clk_link);
+      link_rst_n = 1'b1;
+      wait fork;
+      wait (!link_up);
+      wait_both_up();
+      repeat (40) @(posedge clk_core);
+      if (pieces_left != reported) begin
+        fail($sformatf("%0d pieces reported out across a link reset that cut the piece", pieces_left - reported));
+      end
+      if (pieces_padded != 1) begin
+        fail($sformatf("%0d pieces finished with idle words of the link reset, expected 1", pieces_padded));
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        if (reset_words[lane] == words[lane]) begin
+          fail($sformatf("lane %0d captured no word with a bit set in link reset", lane));
+        end
+        if (reset_words_taken[lane] != reset_words[lane]) begin
+          fail($sformatf("lane %0d: %0d words in link reset, %0d taken for LANE_DROP", lane,
+                         reset_words[lane], reset_words_taken[lane]));
+        end
+      end
+    end
+    wait (dev_posted == 0);
+    repeat (400) @(posedge clk_link);
+    check_credits("after link_rst_n in a posted piece");
+    writes_taken.delete();
+
     // Two device resets in quick succession with a host write waiting for a posted credit. The
     // second reset comes after the device's word and before ours reaches it, so a word from the
     // device's first round must not end our round nor give a credit.
@@ -1045,6 +1153,25 @@ module device_path_tb;
       fail("link down after the double core reset");
     end
     check_credits("after the double core reset");
+
+    if (pieces_left != pieces_on_wire - pieces_padded) begin
+      fail($sformatf("%0d pieces reported out of the FIFO, %0d whole on the lanes", pieces_left,
+                     pieces_on_wire - pieces_padded));
+    end
+    begin
+      int words;
+      int taken;
+      words = 0;
+      taken = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        words += reset_words[lane];
+        taken += reset_words_taken[lane];
+      end
+      if (taken != words || reset_drops_total != words) begin
+        fail($sformatf("%0d lane words in link reset, %0d taken, %0d handed to LANE_DROP", words, taken,
+                       reset_drops_total));
+      end
+    end
 
     if (errors == 0) begin
       $display("PASS device_path_tb");

@@ -1,4 +1,5 @@
-// Unit test of host_rx_decode: routing, ready after reset, configuration latency
+// Unit test of host_rx_decode: routing, ready after reset, configuration latency, and MRd
+// sent to config_shadow while the non-posted queue is full
 module host_rx_decode_tb;
   import psa_pkg::*;
 
@@ -16,6 +17,7 @@ module host_rx_decode_tb;
   logic         down_valid;
   logic         down_ready = 1'b1;
   down_beat_t   down_beat;
+  logic         np_full = 1'b0;
   logic         cpl_valid;
   logic         cpl_ready = 1'b1;
   tlp_beat_t    cpl_beat;
@@ -37,6 +39,7 @@ module host_rx_decode_tb;
     .down_valid      (down_valid),
     .down_ready      (down_ready),
     .down_beat       (down_beat),
+    .np_full         (np_full),
     .cpl_valid       (cpl_valid),
     .cpl_ready       (cpl_ready),
     .cpl_beat        (cpl_beat),
@@ -65,6 +68,33 @@ module host_rx_decode_tb;
   int         worst_cfg_latency = 0;
   bit         random_ready = 1'b0;
   bit         random_valid = 1'b0;
+  int         refused_reads = 0;
+
+  // Byte count and lower address of an MRd's completion, from the PCIe rules
+  function automatic logic [11:0] byte_count_of(input int length, input logic [3:0] first_be,
+                                                input logic [3:0] last_be);
+    int first_byte;
+    int last_byte;
+    if (length == 0) length = 1024;
+    first_byte = 0;
+    while (first_byte < 3 && !first_be[first_byte]) first_byte++;
+    if (length == 1) begin
+      last_byte = 3;
+      while (last_byte > first_byte && !first_be[last_byte]) last_byte--;
+      return 12'(last_byte - first_byte + 1);
+    end
+    last_byte = 3;
+    while (last_byte > 0 && !last_be[last_byte]) last_byte--;
+    return 12'(4 * length - first_byte - (3 - last_byte));
+  endfunction
+
+  function automatic logic [6:0] lower_addr_of(input logic [31:0] addr_dword, input logic [3:0] first_be);
+    int first_byte;
+    first_byte = 0;
+    while (first_byte < 3 && !first_be[first_byte]) first_byte++;
+    if (first_be == 4'b0000) first_byte = 0;
+    return {addr_dword[6:2], 2'(first_byte)};
+  endfunction
 
   // Build one TLP, queue its beats and what each output should see
   task automatic make_tlp(input int kind, input logic [2:0] fmt, input logic [4:0] tlp_type, input int payload);
@@ -78,6 +108,12 @@ module host_rx_decode_tb;
     tlp_beat_t   beat;
     tlp_beat_t   first_beat;
     bit          first;
+    bit          refused;
+    refused = kind == KIND_DOWN && !fmt[1] && np_full;
+    if (refused) begin
+      kind = KIND_CFG;
+      refused_reads++;
+    end
     dw0 = {fmt, tlp_type, 1'b0, 3'($urandom), 4'b0, 1'b0, 1'b0, 2'($urandom), 2'b0, 10'(payload)};
     dw1 = $urandom;
     dw2 = $urandom;
@@ -119,6 +155,13 @@ module host_rx_decode_tb;
         req.tag          = {dw0[23], dw0[19], dw1[15:8]};
         req.tc           = dw0[22:20];
         req.attr         = {dw0[18], dw0[13:12]};
+        req.read_refused = refused;
+        if (refused) begin
+          req.unsupported = 1'b0;
+          req.func        = 1'b0;
+          req.data        = {13'd0, lower_addr_of(fmt[0] ? dw3 : dw2, dw1[3:0]),
+                             byte_count_of(int'(dw0[9:0]), dw1[3:0], dw1[7:4])};
+        end
         expect_cfg.push_back(req);
       end
       KIND_DOWN: begin
@@ -273,6 +316,24 @@ module host_rx_decode_tb;
     while (send_queue.size() != 0) @(posedge clk);
     random_ready = 1'b0;
     repeat (20) @(posedge clk);
+
+    // A full non-posted queue: every MRd goes to config_shadow, and writes and
+    // completions flow on. Reads of every length and byte enables, both address sizes.
+    np_full = 1'b1;
+    random_ready = 1'b1;
+    for (int n = 0; n < 300; n++) begin
+      if (n % 3 == 0) make_tlp(KIND_DOWN, 3'($urandom_range(1)), 5'b00000, $urandom_range(0, 3) == 0 ? $urandom_range(1, 2) : $urandom_range(0, 1023));
+      else random_tlp();
+    end
+    while (send_queue.size() != 0) @(posedge clk);
+    random_ready = 1'b0;
+    random_valid = 1'b0;
+    repeat (20) @(posedge clk);
+    np_full = 1'b0;
+    if (refused_reads < 100) begin
+      $error("only %0d MRd sent to config_shadow", refused_reads);
+      errors++;
+    end
 
     if (expect_cfg.size() != 0 || expect_down.size() != 0 || expect_cpl.size() != 0) begin
       $error("beats left: cfg %0d down %0d cpl %0d", expect_cfg.size(), expect_down.size(), expect_cpl.size());

@@ -1,6 +1,6 @@
 // Unit test of request_path with its timers: posted pieces and credits,
 // ordering, forwarded reads and configuration writes, CRS and retries,
-// claims and cancellation
+// claims and cancellation, pieces cut by a round, and a full non-posted queue
 module request_path_tb;
   import psa_pkg::*;
 
@@ -11,12 +11,15 @@ module request_path_tb;
   logic                   down_ready;
   down_beat_t             down_beat;
   logic [5:0]             posted_accepted = '0;
+  logic                   np_full;
   logic                   cfg_fwd_valid = 1'b0;
   logic                   cfg_fwd_ready;
+  logic                   cfg_fwd_refuse;
   cfg_fwd_t               cfg_fwd;
   logic                   fwd_valid;
   logic                   fwd_ready = 1'b1;
   fwd_word_t              fwd_word;
+  logic                   piece_left = 1'b0;
   logic [5:0]             posted_sent;
   logic                   timer_cpl_valid;
   logic                   timer_cpl_ready = 1'b1;
@@ -58,9 +61,23 @@ module request_path_tb;
     logic [6:0]  lower_addr;
   } completion_t;
 
+  // A posted piece in the transmit FIFO, reported out after retire_delay cycles
+  typedef struct {
+    longint   due;
+    message_t message;
+  } flight_t;
+
   message_t    messages [$];
   message_t    building;
   int          building_words = 0;
+  int          message_words = 0;
+  bit          building_cut = 1'b0;
+  flight_t     in_flight [$];
+  message_t    delivered [$];
+  int          retire_delay = 6;
+  int          posted_starts = 0;
+  int          posted_ends = 0;
+  longint      cycle = 0;
   completion_t completions [$];
   int          errors = 0;
   int          drops = 0;
@@ -77,9 +94,22 @@ module request_path_tb;
     end
   endtask
 
-  // Link transmit and host transmit models
+  // Link transmit and host transmit models. Words taken while link_cancel is
+  // high are dropped, as link_tx drops them, and a posted piece that arrived
+  // whole is reported out of the FIFO some cycles later.
   always @(posedge clk) begin
+    cycle++;
     if (fwd_valid && fwd_ready) begin
+      message_words++;
+      if (fwd_word.first) begin
+        building_cut  = link_cancel;
+        message_words = 1;
+        if (fwd_word.posted) begin
+          posted_starts++;
+        end
+      end else begin
+        building_cut |= link_cancel;
+      end
       if (fwd_word.first) begin
         building.kind     = fwd_word.word[1:0];
         building.entry    = fwd_word.word[7:2];
@@ -99,7 +129,19 @@ module request_path_tb;
       end
       if (fwd_word.last) begin
         messages.push_back(building);
+        if (building.posted) begin
+          posted_ends++;
+          if (!building_cut) begin
+            in_flight.push_back('{due: cycle + longint'(retire_delay), message: building});
+          end
+        end
       end
+    end
+    piece_left <= 1'b0;
+    if (in_flight.size() != 0 && in_flight[0].due <= cycle) begin
+      delivered.push_back(in_flight[0].message);
+      void'(in_flight.pop_front());
+      piece_left <= 1'b1;
     end
     if (timer_cpl_valid && timer_cpl_ready) begin
       completions.push_back('{timer_cpl_beat.data[47:45], timer_cpl_beat.data[95:80],
@@ -113,9 +155,11 @@ module request_path_tb;
     end
   end
 
-  // Host TLPs into the request path
+  // Host TLPs into the request path. host_rx_decode sends a read here only
+  // while np_full is low, so the driver holds a read until then.
   task automatic send_beat(input down_beat_t item);
     @(negedge clk);
+    while (item.beat.sop && !item.hdr.write && np_full) @(negedge clk);
     down_beat  = item;
     down_valid = 1'b1;
     while (!down_ready) @(negedge clk);
@@ -208,6 +252,22 @@ module request_path_tb;
     repeat (cycles) @(negedge clk);
   endtask
 
+  task automatic round_start();
+    @(negedge clk);
+    link_cancel = 1'b1;
+    link_up     = 1'b0;
+  endtask
+
+  task automatic round_end(input logic [7:0] credit);
+    @(negedge clk);
+    link_cancel         = 1'b0;
+    link_up             = 1'b1;
+    posted_credit_set   = 1'b1;
+    posted_credit_count = credit;
+    @(negedge clk);
+    posted_credit_set = 1'b0;
+  endtask
+
   task automatic check_write(input message_t message, input int write, input int first_index,
                              input int length, input logic [63:0] addr,
                              input logic [3:0] first_be, input logic [3:0] last_be);
@@ -233,6 +293,8 @@ module request_path_tb;
   logic        read_gen;
   logic [5:0]  config_entry;
   logic        config_gen;
+  int          starts;
+  int          ends;
 
   initial begin
     regs               = '0;
@@ -476,6 +538,130 @@ module request_path_tb;
       check(message.kind == 2'd0 && message.second == 64'h0000_0000_7000_0000, "read behind 40 writes");
     end
 
+    // A round cuts the last piece of a write while it is being sent. The piece
+    // goes again whole after the round, ahead of the next write, and
+    // posted_sent counts the write once.
+    round_end(8'd8);
+    settle(4);
+    completions.delete();
+    messages.delete();
+    delivered.delete();
+    starts = posted_starts;
+    fork
+      begin
+        host_write(70, 64'h0000_0000_9000_0000, 100, 1'b0, 4'b1111, 4'b0011);
+        host_write(71, 64'h0000_0000_9100_0000, 10, 1'b0, 4'b0111, 4'b1111);
+      end
+    join_none
+    wait (posted_starts == starts + 2 && message_words >= 12);
+    round_start();
+    settle(150);
+    check(posted_sent == 6'd47, $sformatf("posted_sent %0d in the round, expected 47", posted_sent));
+    check(delivered.size() == 1, $sformatf("%0d pieces out before the round ends, expected 1", delivered.size()));
+    round_end(8'd8);
+    settle(200);
+    check(delivered.size() == 3, $sformatf("%0d pieces delivered around the cut, expected 3", delivered.size()));
+    if (delivered.size() == 3) begin
+      check_write(delivered[0], 70, 0, 64, 64'h0000_0000_9000_0000, 4'b1111, 4'b1111);
+      check_write(delivered[1], 70, 64, 36, 64'h0000_0000_9000_0100, 4'b1111, 4'b0011);
+      check_write(delivered[2], 71, 0, 10, 64'h0000_0000_9100_0000, 4'b0111, 4'b1111);
+    end
+    check(posted_sent == 6'd49, $sformatf("posted_sent %0d after the cut write, expected 49", posted_sent));
+
+    // A piece whole in the FIFO when the round starts gets out during the
+    // round and is not sent again
+    retire_delay = 30;
+    messages.delete();
+    delivered.delete();
+    ends = posted_ends;
+    fork
+      host_write(72, 64'h0000_0000_9200_0000, 100, 1'b0, 4'b1111, 4'b1111);
+    join_none
+    wait (posted_ends == ends + 1);
+    round_start();
+    settle(150);
+    check(delivered.size() == 1 && in_flight.size() == 0, "piece whole in the FIFO at the round");
+    round_end(8'd8);
+    settle(200);
+    check(delivered.size() == 2, $sformatf("%0d pieces delivered, expected 2", delivered.size()));
+    if (delivered.size() == 2) begin
+      check_write(delivered[0], 72, 0, 64, 64'h0000_0000_9200_0000, 4'b1111, 4'b1111);
+      check_write(delivered[1], 72, 64, 36, 64'h0000_0000_9200_0100, 4'b1111, 4'b1111);
+    end
+    check(posted_sent == 6'd50, $sformatf("posted_sent %0d, expected 50", posted_sent));
+
+    // link_rst_n empties the FIFO while a whole piece waits in it, so the
+    // piece goes again after the round
+    messages.delete();
+    delivered.delete();
+    ends = posted_ends;
+    fork
+      host_write(73, 64'h0000_0000_9300_0000, 100, 1'b0, 4'b1111, 4'b1111);
+    join_none
+    wait (posted_ends == ends + 1);
+    round_start();
+    in_flight.delete();
+    settle(150);
+    check(delivered.size() == 0, "piece reported out of an emptied FIFO");
+    check(posted_sent == 6'd50, $sformatf("posted_sent %0d in the round, expected 50", posted_sent));
+    round_end(8'd8);
+    settle(200);
+    check(delivered.size() == 2, $sformatf("%0d pieces delivered after the reset, expected 2", delivered.size()));
+    if (delivered.size() == 2) begin
+      check_write(delivered[0], 73, 0, 64, 64'h0000_0000_9300_0000, 4'b1111, 4'b1111);
+      check_write(delivered[1], 73, 64, 36, 64'h0000_0000_9300_0100, 4'b1111, 4'b1111);
+    end
+    check(posted_sent == 6'd51, $sformatf("posted_sent %0d, expected 51", posted_sent));
+    retire_delay = 6;
+
+    // A full non-posted queue refuses instead of holding host_rx. With the
+    // link down nothing leaves, so seven reads stay queued.
+    link_up = 1'b0;
+    messages.delete();
+    completions.delete();
+    for (int index = 0; index < 7; index++) begin
+      host_read(64'h0000_0000_A000_0000 + 64'(64 * index), 1, 4'b1111, 4'b0000, 10'(10'h200 + index));
+    end
+    settle(2);
+    check(!np_full && !cfg_fwd_refuse, "seven queued requests reported full");
+    @(negedge clk);
+    cfg_fwd              = '0;
+    cfg_fwd.reg_num      = 10'h077;
+    cfg_fwd.first_be     = 4'b1111;
+    cfg_fwd.requester_id = 16'h0400;
+    cfg_fwd.tag          = 10'h077;
+    cfg_fwd_valid        = 1'b1;
+    #1;
+    check(np_full && cfg_fwd_ready && !cfg_fwd_refuse, "np_full leaves out the configuration write entering");
+    @(negedge clk);
+    cfg_fwd_valid = 1'b0;
+    #1;
+    check(np_full && cfg_fwd_refuse && !cfg_fwd_ready, "eight queued requests not reported full");
+    link_up = 1'b1;
+    settle(100);
+    check(messages.size() == 8 && !np_full && !cfg_fwd_refuse, $sformatf("%0d of 8 queued requests sent",
+                                                                         messages.size()));
+    link_up = 1'b0;
+    for (int index = 0; index < 7; index++) begin
+      host_read(64'h0000_0000_A100_0000 + 64'(64 * index), 1, 4'b1111, 4'b0000, 10'(10'h210 + index));
+    end
+    @(negedge clk);
+    down_beat              = '0;
+    down_beat.hdr.addr     = 64'h0000_0000_A200_0000;
+    down_beat.hdr.length   = 10'd1;
+    down_beat.hdr.first_be = 4'b1111;
+    down_beat.beat.sop     = 1'b1;
+    down_beat.beat.eop     = 1'b1;
+    down_valid             = 1'b1;
+    #1;
+    check(np_full && down_ready, "np_full leaves out the read entering");
+    @(negedge clk);
+    down_valid = 1'b0;
+    #1;
+    check(np_full && cfg_fwd_refuse, "queue of eight reads not reported full");
+    link_up = 1'b1;
+    settle(40);
+
     if (errors == 0) begin
       $display("request_path_tb: 1 passed, 0 failed");
     end else begin
@@ -485,7 +671,7 @@ module request_path_tb;
   end
 
   initial begin
-    #100000;
+    #200000;
     $display("FAIL: watchdog");
     $display("request_path_tb: 0 passed, 1 failed");
     $finish;
