@@ -18,6 +18,7 @@ package psa_ref_pkg;
   localparam int REG_UNSUPPORTED     = 'h2030;
   localparam int REG_LANE_DROP       = 'h2034;
   localparam int REG_ECC_INJECT      = 'h2038;
+  localparam int REG_NP_REFUSED      = 'h203C;
   localparam int REG_MASK_ADDR       = 'h2080;
   localparam int REG_MASK_BITS       = 'h2084;
   localparam int MASK_COUNT          = 16;
@@ -270,7 +271,7 @@ package psa_ref_pkg;
     case (offset)
       REG_CTRL, REG_STATUS, REG_REQ_ID, REG_CPL_TIMEOUT, REG_CRS_THRESHOLD,
       REG_MAX_PAYLOAD, REG_PCIE_CAP_OFFSET, REG_CPL_DROP, REG_DEV_CPL_DROP,
-      REG_ECC_CORR, REG_ECC_UNCORR, REG_UNSUPPORTED, REG_LANE_DROP, REG_ECC_INJECT:
+      REG_ECC_CORR, REG_ECC_UNCORR, REG_UNSUPPORTED, REG_LANE_DROP, REG_ECC_INJECT, REG_NP_REFUSED:
         return 1'b1;
       default:
         return 1'b0;
@@ -279,7 +280,7 @@ package psa_ref_pkg;
 
   function automatic bit register_is_counter(int offset);
     return offset inside {REG_CPL_DROP, REG_DEV_CPL_DROP, REG_ECC_CORR, REG_ECC_UNCORR,
-                          REG_UNSUPPORTED, REG_LANE_DROP};
+                          REG_UNSUPPORTED, REG_LANE_DROP, REG_NP_REFUSED};
   endfunction
 
   function automatic logic [31:0] register_writable(int offset);
@@ -322,6 +323,8 @@ package psa_ref_pkg;
     int          ecc_corr_slack;
     int          ecc_uncorr;
     int          unsupported;
+    int          lane_drop;
+    int          np_refused;
 
     function new();
       for (int w = 0; w < SHADOW_WORDS; w++) begin
@@ -345,6 +348,8 @@ package psa_ref_pkg;
       ecc_corr_slack = 0;
       ecc_uncorr = 0;
       unsupported = 0;
+      lane_drop = 0;
+      np_refused = 0;
     endfunction
 
     function logic [31:0] get(int offset);
@@ -368,6 +373,8 @@ package psa_ref_pkg;
         REG_ECC_CORR:     return 32'(saturate(ecc_corr));
         REG_ECC_UNCORR:   return 32'(saturate(ecc_uncorr));
         REG_UNSUPPORTED:  return 32'(saturate(unsupported));
+        REG_LANE_DROP:    return 32'(saturate(lane_drop));
+        REG_NP_REFUSED:   return 32'(saturate(np_refused));
         default:          return registers[offset] & register_writable(offset);
       endcase
     endfunction
@@ -386,7 +393,8 @@ package psa_ref_pkg;
         end
         REG_ECC_UNCORR:   ecc_uncorr = 0;
         REG_UNSUPPORTED:  unsupported = 0;
-        REG_LANE_DROP:    ;
+        REG_LANE_DROP:    lane_drop = 0;
+        REG_NP_REFUSED:   np_refused = 0;
         default:          registers[offset] = data & register_writable(offset);
       endcase
     endfunction
