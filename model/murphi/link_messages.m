@@ -12,6 +12,8 @@ const
   TRAFFIC: 2;
   REPEAT_BUDGET: 1;
   ROUND_COUNT: 4;
+  PIECE_COUNT: 2;
+  WORD_COUNT: 2;
 
 type
   EntryId: 0..TIMER_COUNT-1;
@@ -24,6 +26,9 @@ type
   ReadCount: 0..TAG_COUNT;
   Round: 0..ROUND_COUNT-1;
   Echo: 0..ROUND_COUNT;
+  PieceId: 0..PIECE_COUNT-1;
+  WordId: 0..WORD_COUNT-1;
+  Keep: 0..CHANNEL_SIZE;
 
   RequestKind: enum {CONFIG_WRITE, MEMORY_READ};
   Status: enum {SUCCESS, UNSUPPORTED, ABORT, RETRY};
@@ -35,7 +40,7 @@ type
     value: Bit;
     orphan: boolean;
     stamp: Count;
-    behind_write: boolean;
+    write: Bit;
   end;
 
   AnswerState: enum {NO_ANSWER, ANSWER_DUE, ANSWER_LOST};
@@ -60,9 +65,13 @@ type
     failed: boolean;
     cancelled: boolean;
     stamp: Count;
+    write: Bit;
   end;
 
-  -- before_read, before_tag and behind_write are checker bookkeeping, not hardware
+  -- before_read and the write of a host request or tag are checker bookkeeping, not
+  -- hardware. write is the host write that was queued when the request entered the
+  -- non-posted queue or the tag closed, which the device must have whole before it
+  -- takes the request or the read data.
   StagedKind: enum {STAGED_WRITE, STAGED_COMPLETION};
   Staged: record
     kind: StagedKind;
@@ -77,9 +86,25 @@ type
     stamp: Count;
   end;
 
+  -- head is the oldest piece that link_tx has not reported gone from the transmit
+  -- FIFO, next the piece that link_tx writes, and word its next word
   PostedWrite: record
     valid: boolean;
-    before_tag: array [TagId] of boolean;
+    write: Bit;
+    head: PieceId;
+    next: 0..PIECE_COUNT;
+    word: WordId;
+  end;
+
+  -- What the device has made of each host write, as checker bookkeeping. follows
+  -- marks a write accepted while the one before it was still on its way, and lost a
+  -- write that a reset has broken, whose pieces may then be missing.
+  Delivery: record
+    accepted: boolean;
+    follows: boolean;
+    lost: boolean;
+    applied: array [PieceId] of boolean;
+    repeats: array [PieceId] of 0..RESET_BUDGET;
   end;
 
   -- alignment round of one side. seen and echo are ROUND_COUNT for none, and taking
@@ -117,6 +142,10 @@ type
     posted: PostedCount;
     number: Round;
     echo: Echo;
+    -- the write of a piece word, or the write that a request or read data follows
+    write: Bit;
+    piece: PieceId;
+    word: WordId;
   end;
 
   Channel: record
@@ -160,6 +189,11 @@ type
     read: array [0..TAG_COUNT-1] of Bit;
     reads: ReadCount;
     next_read: Bit;
+    piece_words: WordId;
+    piece_write: Bit;
+    piece: PieceId;
+    -- checker bookkeeping: the round that a device reset started is still open
+    reset_round: boolean;
     link: LinkSide;
   end;
 
@@ -174,6 +208,8 @@ var
   traffic_left: 0..TRAFFIC;
   repeats_left: 0..REPEAT_BUDGET;
   core_round: boolean;
+  next_write: Bit;
+  delivery: array [Bit] of Delivery;
 
 -- channels
 
@@ -212,6 +248,17 @@ end;
 function room(c: Channel): boolean;
 begin
   return c.count < CHANNEL_SIZE;
+end;
+
+-- the words from keep on are still in the transmit FIFO
+procedure cut(var c: Channel; keep: Keep);
+begin
+  for i := 0 to CHANNEL_SIZE - 1 do
+    if i >= keep & i < c.count then
+      undefine c.message[i];
+    end;
+  end;
+  c.count := keep;
 end;
 
 function forwarding(s: LinkSide): boolean;
@@ -337,12 +384,68 @@ begin
   undefine t.failed;
   undefine t.cancelled;
   undefine t.stamp;
+  undefine t.write;
 end;
 
 procedure clear_posted(var p: PostedWrite);
 begin
   p.valid := false;
-  undefine p.before_tag;
+  undefine p.write;
+  undefine p.head;
+  undefine p.next;
+  undefine p.word;
+end;
+
+procedure note_write(var write: Bit);
+begin
+  if adapter.posted_queue.valid then
+    write := adapter.posted_queue.write;
+  else
+    undefine write;
+  end;
+end;
+
+-- whatever link_tx sends from now on follows every word of the write
+procedure forget_write(w: Bit);
+begin
+  for k: RequestKind do
+    if !isundefined(host[k].write) & host[k].write = w then
+      undefine host[k].write;
+    end;
+  end;
+  for t: TagId do
+    if !isundefined(adapter.tag[t].write) & adapter.tag[t].write = w then
+      undefine adapter.tag[t].write;
+    end;
+  end;
+end;
+
+-- link_tx starts no other message inside a piece
+function tx_ready(): boolean;
+begin
+  return room(down) & (!adapter.posted_queue.valid | adapter.posted_queue.word = 0);
+end;
+
+function piece_gone(w: Bit; p: PieceId): boolean;
+begin
+  return !(adapter.posted_queue.valid & adapter.posted_queue.write = w
+           & p >= adapter.posted_queue.head);
+end;
+
+-- a reset can empty the transmit FIFO but never take back a word that link_tx has
+-- reported gone
+function least_kept(): Keep;
+var keep: Keep;
+begin
+  keep := 0;
+  for i := 0 to CHANNEL_SIZE - 1 do
+    if i < down.count & down.message[i].kind = FORWARD_WRITE then
+      if piece_gone(down.message[i].write, down.message[i].piece) then
+        keep := i + 1;
+      end;
+    end;
+  end;
+  return keep;
 end;
 
 procedure clear_queued(var q: QueuedRead);
@@ -380,6 +483,9 @@ end;
 procedure adapter_start_round();
 begin
   adapter_cancel();
+  if adapter.posted_queue.valid then
+    adapter.posted_queue.word := 0;
+  end;
   link_start(adapter.link);
 end;
 
@@ -493,7 +599,84 @@ begin
   end;
 end;
 
+-- host write delivery
+
+function delivered(w: Bit): boolean;
+begin
+  return forall p: PieceId do delivery[w].applied[p] end;
+end;
+
+procedure accept_write();
+begin
+  alias d: delivery[next_write] do
+    d.accepted := true;
+    d.follows := delivery[1 - next_write].accepted & !delivery[1 - next_write].lost
+                 & !delivered(1 - next_write);
+    d.lost := false;
+    for p: PieceId do
+      d.applied[p] := false;
+      d.repeats[p] := 0;
+    end;
+  end;
+end;
+
+procedure apply_piece(w: Bit; p: PieceId);
+begin
+  alias d: delivery[w] do
+    if !d.accepted then
+      error "device applied a piece of no host write";
+    end;
+    if d.applied[p] then
+      if d.repeats[p] = 0 then
+        error "device applied a piece twice";
+      end;
+      d.repeats[p] := d.repeats[p] - 1;
+    else
+      if !d.lost & exists q: PieceId do q < p & !d.applied[q] end then
+        error "device applied the pieces of a write out of order";
+      end;
+      if d.follows & !delivery[1 - w].lost & !delivered(1 - w) then
+        error "device applied a host write ahead of an earlier one";
+      end;
+      d.applied[p] := true;
+    end;
+  end;
+end;
+
+-- a piece whose last word left the FIFO before link_rst_n, but which link_tx had
+-- not yet reported gone, is sent again and may reach the device twice
+procedure allow_repeats(keep: Keep);
+var left: boolean;
+begin
+  alias q: adapter.posted_queue do
+    if q.valid then
+      for p: PieceId do
+        if p >= q.head & p < q.next then
+          left := true;
+          for i := 0 to CHANNEL_SIZE - 1 do
+            if i < down.count & down.message[i].kind = FORWARD_WRITE
+               & down.message[i].write = q.write & down.message[i].piece = p
+               & down.message[i].word = WORD_COUNT - 1 then
+              left := i < keep;
+            end;
+          end;
+          if left & delivery[q.write].repeats[p] < RESET_BUDGET then
+            delivery[q.write].repeats[p] := delivery[q.write].repeats[p] + 1;
+          end;
+        end;
+      end;
+    end;
+  end;
+end;
+
 -- device
+
+procedure drop_piece();
+begin
+  device.piece_words := 0;
+  undefine device.piece_write;
+  undefine device.piece;
+end;
 
 procedure device_cancel();
 begin
@@ -515,6 +698,16 @@ end;
 
 procedure device_receive(m: Message);
 begin
+  if device.piece_words > 0 & m.kind != FORWARD_WRITE & m.kind != ALIGN_WORD then
+    error "device received a message inside an unfinished piece";
+  end;
+
+  if (m.kind = FORWARD_REQUEST | m.kind = READ_DATA) & !isundefined(m.write) then
+    if !delivery[m.write].lost & !delivered(m.write) then
+      error "device took a request or read data ahead of an earlier host write";
+    end;
+  end;
+
   switch m.kind
   case FORWARD_REQUEST:
     if device.held[m.entry].valid then
@@ -526,10 +719,26 @@ begin
     device.held[m.entry].value := m.value;
 
   case FORWARD_WRITE:
-    if device.posted = DEVICE_POSTED_SIZE then
-      error "device posted buffer overflow";
+    if device.piece_words = 0 then
+      if m.word != 0 then
+        error "device received the tail of a piece without its header";
+      end;
+      device.piece_write := m.write;
+      device.piece := m.piece;
+    elsif m.write != device.piece_write | m.piece != device.piece
+          | m.word != device.piece_words then
+      error "device applied a piece in part";
     end;
-    device.posted := device.posted + 1;
+    if m.word = WORD_COUNT - 1 then
+      if device.posted = DEVICE_POSTED_SIZE then
+        error "device posted buffer overflow";
+      end;
+      device.posted := device.posted + 1;
+      apply_piece(m.write, m.piece);
+      drop_piece();
+    else
+      device.piece_words := m.word + 1;
+    end;
 
   case READ_DATA:
     if device.reads = 0 then
@@ -565,6 +774,7 @@ begin
     end;
 
   case ALIGN_WORD:
+    drop_piece();
     device.link.aligned := true;
     if device.link.in_round & m.echo = device.link.round then
       device.staging_credits := m.staging;
@@ -572,6 +782,9 @@ begin
     end;
     link_word(device.link, m);
     link_check(device.link);
+    if !device.link.in_round then
+      device.reset_round := false;
+    end;
 
   else
     error "device received a message it never expects";
@@ -587,7 +800,7 @@ begin
     host[k].value := 0;
     host[k].orphan := false;
     undefine host[k].stamp;
-    host[k].behind_write := false;
+    undefine host[k].write;
   end;
   for t: TagId do
     answer[t].state := NO_ANSWER;
@@ -630,6 +843,8 @@ begin
   undefine device.read;
   device.reads := 0;
   device.next_read := 0;
+  drop_piece();
+  device.reset_round := false;
   clear_link(device.link);
 
   undefine down;
@@ -640,6 +855,14 @@ begin
   traffic_left := TRAFFIC;
   repeats_left := REPEAT_BUDGET;
   core_round := false;
+  next_write := 0;
+  for w: Bit do
+    delivery[w].accepted := false;
+    undefine delivery[w].follows;
+    undefine delivery[w].lost;
+    undefine delivery[w].applied;
+    undefine delivery[w].repeats;
+  end;
 end;
 
 -- host
@@ -654,7 +877,7 @@ ruleset k: RequestKind do
     host[k].value := 1 - host[k].value;
     host[k].orphan := false;
     host[k].stamp := adapter.posted_accepted;
-    host[k].behind_write := adapter.posted_queue.valid;
+    note_write(host[k].write);
   end;
 
   rule "host retries after CRS"
@@ -663,7 +886,7 @@ ruleset k: RequestKind do
   begin
     host[k].state := HOST_QUEUED;
     host[k].stamp := adapter.posted_accepted;
-    host[k].behind_write := adapter.posted_queue.valid;
+    note_write(host[k].write);
   end;
 
   -- the host's own completion timeout, for a request lost in a core reset
@@ -674,7 +897,7 @@ ruleset k: RequestKind do
     host[k].state := HOST_IDLE;
     host[k].orphan := false;
     undefine host[k].stamp;
-    host[k].behind_write := false;
+    undefine host[k].write;
   end;
 end;
 
@@ -683,10 +906,15 @@ rule "host posted write accepted"
 ==>
 begin
   traffic_left := traffic_left - 1;
-  adapter.posted_queue.valid := true;
-  for t: TagId do
-    adapter.posted_queue.before_tag[t] := false;
+  accept_write();
+  alias q: adapter.posted_queue do
+    q.valid := true;
+    q.write := next_write;
+    q.head := 0;
+    q.next := 0;
+    q.word := 0;
   end;
+  next_write := 1 - next_write;
   adapter.posted_accepted := (adapter.posted_accepted + 1) % COUNT_SIZE;
 end;
 
@@ -703,9 +931,7 @@ ruleset t: TagId do
         tag.state := TAG_CLOSED;
         tag.failed := false;
         tag.stamp := adapter.posted_accepted;
-        if adapter.posted_queue.valid then
-          adapter.posted_queue.before_tag[t] := true;
-        end;
+        note_write(tag.write);
       end;
     end;
     answer[t].state := NO_ANSWER;
@@ -757,7 +983,7 @@ ruleset k: RequestKind do
   rule "adapter takes a host request"
     host[k].state = HOST_QUEUED & !host[k].orphan
     & ((k = CONFIG_WRITE & (config_match() < TIMER_COUNT | !forwarding(adapter.link)))
-       | (forwarding(adapter.link) & room(down) & free_entry() < TIMER_COUNT
+       | (forwarding(adapter.link) & tx_ready() & free_entry() < TIMER_COUNT
           & posted_clear(host[k].stamp)))
   ==>
   var matched: 0..TIMER_COUNT;
@@ -780,9 +1006,6 @@ ruleset k: RequestKind do
       complete_host(k, host[k].value, RETRY, RETRY);
 
     else
-      if host[k].behind_write then
-        error "host request passed an earlier host posted write";
-      end;
       chosen := free_entry();
       alias entry: adapter.entry[chosen] do
         entry.state := PENDING;
@@ -794,11 +1017,14 @@ ruleset k: RequestKind do
         m.gen := entry.gen;
         m.request := k;
         m.value := entry.value;
+        if !isundefined(host[k].write) then
+          m.write := host[k].write;
+        end;
         send(down, m);
       end;
     end;
     undefine host[k].stamp;
-    host[k].behind_write := false;
+    undefine host[k].write;
   end;
 end;
 
@@ -838,17 +1064,45 @@ ruleset e: EntryId do
   end;
 end;
 
-rule "adapter forwards a host posted write"
-  adapter.posted_queue.valid & adapter.posted_credits > 0
+-- each piece takes its posted credit at its first word
+rule "adapter sends a word of a host write piece"
+  adapter.posted_queue.valid & adapter.posted_queue.next < PIECE_COUNT
+  & (adapter.posted_queue.word > 0 | adapter.posted_credits > 0)
   & forwarding(adapter.link) & room(down)
 ==>
+var m: Message;
 begin
-  send(down, blank(FORWARD_WRITE));
-  adapter.posted_credits := adapter.posted_credits - 1;
-  adapter.posted_entered := (adapter.posted_entered + 1) % COUNT_SIZE;
-  clear_posted(adapter.posted_queue);
-  for k: RequestKind do
-    host[k].behind_write := false;
+  alias q: adapter.posted_queue do
+    m := blank(FORWARD_WRITE);
+    m.write := q.write;
+    m.piece := q.next;
+    m.word := q.word;
+    send(down, m);
+    if q.word = 0 then
+      adapter.posted_credits := adapter.posted_credits - 1;
+    end;
+    if q.word = WORD_COUNT - 1 then
+      q.word := 0;
+      q.next := q.next + 1;
+    else
+      q.word := q.word + 1;
+    end;
+  end;
+end;
+
+-- posted_entered counts the write when its last piece leaves the queue. Counted at
+-- the first word of the last piece, a request or read data could go ahead of a cut
+-- last piece that waits for its credit after the round.
+rule "link_tx reports a piece gone from the transmit FIFO"
+  adapter.posted_queue.valid & adapter.posted_queue.head < adapter.posted_queue.next
+==>
+begin
+  if adapter.posted_queue.head = PIECE_COUNT - 1 then
+    adapter.posted_entered := (adapter.posted_entered + 1) % COUNT_SIZE;
+    forget_write(adapter.posted_queue.write);
+    clear_posted(adapter.posted_queue);
+  else
+    adapter.posted_queue.head := adapter.posted_queue.head + 1;
   end;
 end;
 
@@ -932,9 +1186,7 @@ ruleset t: TagId do
     adapter.tag[t].state := TAG_CLOSED;
     adapter.tag[t].failed := true;
     adapter.tag[t].stamp := adapter.posted_accepted;
-    if adapter.posted_queue.valid then
-      adapter.posted_queue.before_tag[t] := true;
-    end;
+    note_write(adapter.tag[t].write);
     answer[t].state := NO_ANSWER;
     undefine answer[t].read;
   end;
@@ -954,16 +1206,16 @@ rule "head tag released"
   & !adapter.tag[adapter.head_tag].cancelled
   & (adapter.posted_accepted + COUNT_SIZE - adapter.posted_entered) % COUNT_SIZE
     <= (adapter.posted_accepted + COUNT_SIZE - adapter.tag[adapter.head_tag].stamp) % COUNT_SIZE
-  & forwarding(adapter.link) & room(down)
+  & forwarding(adapter.link) & tx_ready()
 ==>
 var m: Message;
 begin
-  if adapter.posted_queue.valid & adapter.posted_queue.before_tag[adapter.head_tag] then
-    error "read data passed an earlier host posted write";
-  end;
   m := blank(READ_DATA);
   m.read := adapter.tag[adapter.head_tag].read;
   m.failed := adapter.tag[adapter.head_tag].failed;
+  if !isundefined(adapter.tag[adapter.head_tag].write) then
+    m.write := adapter.tag[adapter.head_tag].write;
+  end;
   send(down, m);
   clear_tag(adapter.tag[adapter.head_tag]);
   adapter.head_tag := (adapter.head_tag + 1) % TAG_COUNT;
@@ -973,7 +1225,7 @@ end;
 
 rule "adapter returns credits"
   adapter.staging_return + adapter.request_return > 0
-  & forwarding(adapter.link) & room(down)
+  & forwarding(adapter.link) & tx_ready()
 ==>
 var m: Message;
 begin
@@ -987,7 +1239,7 @@ end;
 
 -- the flush word ends a message that the round cut short at the device
 rule "adapter sends its flush word"
-  adapter.link.flush_due & room(down)
+  adapter.link.flush_due & tx_ready()
 ==>
 var m: Message;
 begin
@@ -999,7 +1251,7 @@ begin
 end;
 
 rule "adapter sends an alignment request"
-  adapter.link.request_due & !adapter.link.flush_due & room(down)
+  adapter.link.request_due & !adapter.link.flush_due & tx_ready()
 ==>
 var m: Message;
 begin
@@ -1012,7 +1264,7 @@ end;
 -- the request is repeated every 256 link cycles until the round ends
 rule "adapter repeats its alignment request"
   adapter.link.requesting & adapter.link.in_round & repeats_left > 0
-  & !adapter.link.flush_due & !adapter.link.request_due & room(down)
+  & !adapter.link.flush_due & !adapter.link.request_due & tx_ready()
 ==>
 var m: Message;
 begin
@@ -1023,7 +1275,7 @@ begin
 end;
 
 rule "adapter sends its alignment word"
-  adapter.link.word_due & !adapter.link.request_due & !adapter.link.flush_due & room(down)
+  adapter.link.word_due & !adapter.link.request_due & !adapter.link.flush_due & tx_ready()
   & (adapter.link.in_round -> forall e: EntryId do adapter.entry[e].state = FREE end)
 ==>
 var m: Message;
@@ -1163,6 +1415,9 @@ begin
   device.link.word_due := false;
   device.link.word_sent := true;
   link_check(device.link);
+  if !device.link.in_round then
+    device.reset_round := false;
+  end;
 end;
 
 rule "device receives"
@@ -1174,23 +1429,28 @@ begin
   pop(down);
   if link_accepts(device.link, m) then
     device_receive(m);
+  elsif m.kind = FORWARD_WRITE & device.reset_round then
+    -- the adapter may have let go of the piece before it heard of the reset
+    delivery[m.write].lost := true;
   end;
 end;
 
 -- resets
 
--- a reset either loses every word that its side still has to send, or none
-ruleset lose: boolean do
+-- An adapter reset empties the transmit FIFO, which is any tail of the words that
+-- the adapter has sent and the device has not yet taken.
+ruleset keep: Keep do
   -- The specification does not cover a second core_rst_n within one answer time of
   -- the device, so the model waits for the end of the round that the first started.
   rule "adapter core reset"
-    resets_left > 0 & (lose | down.count > 0) & !core_round
+    resets_left > 0 & keep <= down.count & keep >= least_kept() & !core_round
   ==>
   begin
     resets_left := resets_left - 1;
     core_round := true;
-    if lose then
-      flush(down);
+    cut(down, keep);
+    if adapter.posted_queue.valid then
+      delivery[adapter.posted_queue.write].lost := true;
     end;
 
     for k: RequestKind do
@@ -1220,7 +1480,7 @@ ruleset lose: boolean do
     adapter.staging_return := 0;
     adapter.request_return := 0;
     for k: RequestKind do
-      host[k].behind_write := false;
+      undefine host[k].write;
     end;
 
     link_reset(adapter.link);
@@ -1231,12 +1491,14 @@ ruleset lose: boolean do
   end;
 
   rule "adapter link reset"
-    resets_left > 0 & (lose | down.count > 0)
+    resets_left > 0 & keep <= down.count & keep >= least_kept()
   ==>
   begin
     resets_left := resets_left - 1;
-    if lose then
-      flush(down);
+    allow_repeats(keep);
+    cut(down, keep);
+    if adapter.posted_queue.valid then
+      adapter.posted_queue.next := adapter.posted_queue.head;
     end;
     link_reset(adapter.link);
     if adapter.link.taking then
@@ -1245,7 +1507,10 @@ ruleset lose: boolean do
     adapter.link.flush_due := true;
     adapter_start_round();
   end;
+end;
 
+-- a device reset either loses every word that the device still has to send, or none
+ruleset lose: boolean do
   rule "device reset"
     resets_left > 0 & (lose | up.count > 0)
   ==>
@@ -1254,6 +1519,8 @@ ruleset lose: boolean do
     if lose then
       flush(up);
     end;
+    device.reset_round := true;
+    drop_piece();
     device.posted := 0;
     device.posted_return := 0;
     device.staging_credits := 0;
@@ -1279,6 +1546,18 @@ invariant "request credits within the queue"
 
 invariant "posted credits within the device buffer"
   adapter.posted_credits + device.posted <= DEVICE_POSTED_SIZE;
+
+-- a write that no reset has broken is whole at the device once the adapter has let
+-- go of it and its last words have arrived
+invariant "every host write reaches the device whole"
+  forall w: Bit do
+    (delivery[w].accepted & !delivery[w].lost
+     & !(adapter.posted_queue.valid & adapter.posted_queue.write = w)
+     & !exists i: 0..CHANNEL_SIZE-1 do
+         i < down.count & down.message[i].kind = FORWARD_WRITE & down.message[i].write = w
+       end)
+    -> delivered(w)
+  end;
 
 -- progress: every request that waits has something in hand that will end the wait
 
@@ -1358,6 +1637,7 @@ rule "all traffic settled"
   traffic_left = 0 & up.count = 0 & down.count = 0
   & forall k: RequestKind do host[k].state = HOST_IDLE end
   & device.reads = 0 & !adapter.link.in_round & !device.link.in_round
+  & !adapter.posted_queue.valid & device.piece_words = 0
 ==>
 begin
 end;
