@@ -145,20 +145,49 @@ puts [format "floorplan: west strip %.2f um, middle band %.2f um" $west_strip [e
 
 # Tag state in the middle band
 # It stands against the west side of the M7 band over the join of banks 1 and 2,
-# so that its supply rails reach the straps outside the band. Its centre is on
-# the row of VDD bumps nearest the middle of the band, because it draws the
-# most current per area outside the rows and its drop was the worst on VDD.
-# Like the row macros it stands on the M4 track grid, or the router finds no
-# way into its pins.
+# so that its supply rails reach the straps outside the band and the VSS strap
+# at the band's edge, which a bump column feeds, crosses it. Like the row
+# macros it stands on the M4 track grid, or the router finds no way into its
+# pins.
 set tag_master [$tag_state getMaster]
 set tag_width [expr {double([$tag_master getWidth]) / $units}]
 set tag_height [expr {double([$tag_master getHeight]) / $units}]
 set join_x [expr {double([[[dict get $banks 2 lo] getBBox] xMin]) / $units}]
 set band_half [expr {$core_width / 18}]
 set band_middle [expr {($core_bottom + $ram_height + $north_y) / 2}]
-set bump_row [expr {$bump_pitch / 4 + $bump_pitch * round(($band_middle - $bump_pitch / 4) / $bump_pitch)}]
 place_at $tag_state [expr {$core_left + [snap [expr {$join_x - $band_half - $tag_width - $core_left}] $site_width]}] \
-    [expr {$core_bottom + [snap [expr {$bump_row - $tag_height / 2 - $core_bottom}] 0.048]}] R0
+    [expr {$core_bottom + [snap [expr {$band_middle - $tag_height / 2 - $core_bottom}] 0.048]}] R0
+
+# Rows beside the tag state
+# The rows that the tag state cuts run east of it under the M7 band, where no
+# stack reaches their rails, and they are fed only from the band's far side.
+# They are cut back to the band's east edge, so that no cell stands there.
+set tag_box [$tag_state getBBox]
+set cut_x0 [expr {[$tag_box xMin] - round($macro_halo * $units)}]
+set cut_x1 [expr {round(($join_x + $band_half) * $units)}]
+set cut_y0 [expr {[$tag_box yMin] - round($macro_halo * $units)}]
+set cut_y1 [expr {[$tag_box yMax] + round($macro_halo * $units)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $cut_y0 || [$box yMin] >= $cut_y1 || [$box xMax] <= $cut_x0 || [$box xMin] >= $cut_x1} continue
+    set site [$row getSite]
+    set site_step [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_y [lindex [$row getOrigin] 1]
+    set row_x0 [$box xMin]
+    set row_x1 [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($cut_x0 - $row_x0) / $site_step}]
+    if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site $row_x0 $row_y $orient HORIZONTAL $west_sites $site_step
+    }
+    set east_x [expr {$row_x0 + $site_step * int(ceil(double($cut_x1 - $row_x0) / $site_step))}]
+    set east_sites [expr {($row_x1 - $east_x) / $site_step}]
+    if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $site_step
+    }
+}
 
 # Keep-outs
 # A halo around every macro, and the pin channels between macros are left to the

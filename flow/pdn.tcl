@@ -27,8 +27,13 @@ add_pdn_connect -grid core_grid -layers {M2 M9} -max_columns 2 -cut_pitch 0.078
 # Macros
 # Each macro's M4 supply rails reach the M9 straps through stacks on its part
 # outside the bands.
-define_pdn_grid -name macro_grid -voltage_domains Core -macro -cells {fake.*} -halo $macro_halo
+define_pdn_grid -name macro_grid -voltage_domains Core -macro -cells {fakeram.*} -halo $macro_halo
 add_pdn_connect -grid macro_grid -layers {M4 M9} -max_columns 2 -cut_pitch 0.078
+
+# The tag state draws about 11 mA through its 8 um width, and with two cuts a
+# level its stacks held a third of its drop. It takes wider ones.
+define_pdn_grid -name tag_state_grid -voltage_domains Core -macro -cells {fakeregfile.*} -halo $macro_halo
+add_pdn_connect -grid tag_state_grid -layers {M4 M9} -max_columns $tag_state_stack_columns -cut_pitch 0.078
 
 pdngen -failed_via_report $build_dir/3_pdn_vias.rpt
 

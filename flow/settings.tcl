@@ -88,6 +88,7 @@ set m9_pitch 5.4
 # the pin channels rather than on M6 over the macro rows, so the stacks take
 # no M6 tracks that the signals need there.
 set macro_stack_step {fakeram_256x128 1 fakeram7_2048x39 1 fakeregfile_64x64 1}
+set tag_state_stack_columns 8
 set bump_pitch 50.0
 set bump_pad 16.0
 
