@@ -124,7 +124,7 @@ was written. Weaknesses that are still open say so in the fix column.
      - Message model: the device answers a configuration write with UR after the host took its CRS, and the host's retry matches the ANSWERED entry and is told Successful Completion.
      - serious
      - An ANSWERED entry keeps the device's status in 2 bits, and a retry that matches it is completed with that status, not forwarded, and frees the entry.
-     - unit test request_path_tb (UR, CA and status 11); bench ``test=timers`` (Successful Completion only); message model
+     - unit test request_path_tb (UR, CA and status 11); bench ``test=timers`` (random device status, checked on the retry); message model
    * - DR-22
      - Message model: the device resets twice in quick succession while a host MWr waits for a posted credit. The adapter's alignment word from the first round ends the device's second round, the MWr forwarded on the first round's credit fills the device's buffer, and the device's new word then sets the adapter's posted credit to 1 against a full buffer. Nothing in a word says which round it answers, and complete messages sent before a cancellation land after it.
      - serious
@@ -173,18 +173,18 @@ was written. Weaknesses that are still open say so in the fix column.
    * - DR-31
      - Lane words that arrive while a lane's own rx_fclk side is in reset are never written to its FIFO, so the core neither drops nor counts them, although the specification has lane words that arrive in link reset dropped and counted in LANE_DROP.
      - moderate
-     - None yet (open). The specification's rule stands.
-     - bench ``test=link_reset`` checks only that LANE_DROP counts after a link reset
+     - Each lane counts such words (frame bit or any data bit set) in a 3-bit Gray counter on its own rx_fclk that only core_rst_n clears, and the core adds the counts to LANE_DROP as they cross. A lane clock stopped across core_rst_n keeps its old count, so LANE_DROP can gain up to 7 counts a lane after that reset.
+     - bench ``test=link_reset`` (two resets of 16 and 64 cycles, LANE_DROP equal to the non-zero lane words sent); unit test device_path_tb (exact count per lane)
    * - DR-32
      - An alignment round starts while a piece of a host write of several pieces is being sent. The piece is left unfinished and the device drops it, while the write's queued pieces are kept and sent after the round, so the device receives the write in part.
      - serious
-     - None yet (open). The integration notes list it.
-     - not covered; the message model sends messages whole
+     - A piece keeps its header and rows until link_tx reports that its last word has left the transmit FIFO. A round that cuts it, in link_tx or by emptying the FIFO at link_rst_n, makes it go again whole, ahead of the later pieces, and posted_sent is set back to match. A piece whose last word left in the few cycles before link_rst_n can reach the device twice (stated in the specification). The message model cuts messages at any word (see its notes).
+     - bench ``test=link_reset`` (130-dword writes cut by the device's round and by link_rst_n after 4, 24, 27, 30 and 33 words of the middle piece); unit test request_path_tb; message model
    * - DR-33
      - The controller counts a configuration write as done once it has taken its CRS, and a read once its own completion timeout has passed, but their timer entries stay held (CRS_SENT and ANSWERED, or until the next alignment round). A burst of host reads within the credit limit of TIMER_COUNT + 8 can then fill the non-posted queue and stop host_rx with completions and posted writes behind it, the DR-04 case.
      - serious
-     - None yet (open). The integration notes state the hazard.
-     - not covered
+     - A full non-posted queue that cannot move (no free timer entry, or the link down) never holds host_rx: an MRd then gets CA at once and a configuration write CRS, both counted in NP_REFUSED. A full queue whose head can still take a timer holds the next read only until the head leaves. A read that was sent toward the queue while it could move, and finds a round started before it entered, waits in host_rx_decode until the round ends.
+     - bench ``test=timers`` (six entries held, 24 requests, host_rx never held over 16 cycles, NP_REFUSED 6); unit tests host_rx_decode_tb, config_shadow_tb, request_path_tb
    * - DR-34
      - Message model: core_rst_n and then two device resets within one answer time of the device. The adapter takes 3 from the device's first word and moves on to 0 on the request of the second reset, and the device's answer to the adapter's flush word of number 0 then echoes 0 and ends the adapter's new round. The adapter forwards a configuration write, its old request of number 1 then starts a round at the device, and the device drops the write while nothing cancels it at the adapter.
      - moderate
@@ -200,3 +200,18 @@ was written. Weaknesses that are still open say so in the fix column.
      - serious
      - A tag times out on the fifth tick, between all of CPL_TIMEOUT and 5/4 of it, so a completion within CPL_TIMEOUT of its MRd is decoded before its tag's timeout. Tag allocation after core_rst_n waits five ticks as well.
      - unit test completion_path_tb (answer at 0.8 CPL_TIMEOUT with every tag in use); pipeline model
+   * - DR-37
+     - Found while fixing DR-32: while link_rst_n holds the adapter's lanes in reset they send idle words (frame 0000, data zero), and a device in the middle of a forwarded request counts them as its payload. A piece cut at the pins is therefore completed with zeros and written before the flush word arrives, and a configuration write cut after its first word becomes a write of 0 to register 0 of its function.
+     - moderate
+     - None (open). The piece is sent again whole after the round, which repairs the data, and a configuration write cut this way is answered to the host with CRS and retried. A fix needs a lane word in reset that the device skips inside a message (a filler word), which changes the link format at both ends.
+     - not covered: the bench's device model is told of the adapter's reset and drops the message
+   * - DR-38
+     - Message model, after the DR-32 fix: the device loses lane alignment and starts a round of its own, and drops the pieces that the adapter sends before the device's alignment request reaches it. The adapter has seen those pieces leave the transmit FIFO and does not send them again, so the write reaches the device in part. A device reset does the same, where the loss is expected.
+     - moderate
+     - None (open). The adapter would need the device to acknowledge each piece (for example by its posted credit return) to know which to send again, which changes the link protocol. The specification states the limit.
+     - message model (the case is left out of the checked rules, as its notes say)
+   * - DR-39
+     - Bench, after the DR-31 fix: core_rst_n falls on the last rx_fclk edge of a lane whose clock then stops. The lane's own copy of the reset is caught only when the clock returns, while the core has already reset its read side, and after the core reset its synchronizer takes the stopped lane's leftover alive level for a toggle. The two pointers then disagree, and the lane gives stale words until the next link_rst_n.
+     - moderate
+     - None (open). The lane's write side must be reset before the core counts the lane as running, for example by requiring a toggle seen after the lane's own reset ends. Until then the integration notes ask that every rx_fclk run for three of its edges after core_rst_n falls.
+     - bench ``+test=lane_stop_edge``, which fails and is kept out of the twelve runs of design.json as a listed miss

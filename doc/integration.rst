@@ -4,166 +4,429 @@ Perentie-PSA integration notes
 The chip holds four copies of ``perentie_psa``, one per host link. Each copy
 abuts the transaction layer of its PCIe controller on its west edge, meets
 the transport neighbour's lanes on its east edge, and is loaded over
-AHB-Lite from the north. The block is hardened flat and delivered as GDS,
-LEF, Liberty, netlist, SPEF and SDC. The ports, registers and link formats
-are specified in *Perentie-PSA interface*, and the design in *Perentie-PSA
-specification*.
+AHB-Lite from the north. The block is hardened flat in ASAP7, and its final
+layout gives the GDS, DEF, netlist, SPEF and SDC. The ports, registers and
+link formats are specified in *Perentie-PSA interface*, and the design in
+*Perentie-PSA specification*. Figures that come from a layout run name the
+run, and the latest ones are collected in *Status*.
 
-Ports and budgets
------------------
+Outline and pins
+----------------
+
+The outline was fixed at the RTL freeze, and the floorplan places the pins,
+the macros and the M7 bands from it, so the coordinates below hold for every
+later layout. They are in um from the lower left corner of the die and were
+read from the r05 layout.
 
 .. list-table::
    :header-rows: 1
 
-   * - interface
-     - ports
-     - edge
-     - clock
-     - budget (mode func)
-   * - host receive
-     - host_rx_valid, host_rx_ready, host_rx_data[255:0], host_rx_sop, host_rx_eop, host_rx_keep[7:0]
-     - west, south half
+   * - item
+     - value
+   * - die
+     - 189.486 x 282.150 um (53,463.5 um2)
+   * - core
+     - 185.166 x 277.830 um (51,444.7 um2), 2.160 um inside each die edge
+   * - layers
+     - signals on M1 to M7, supply rails and straps on M1, M2, M8 and M9
+   * - signal pins
+     - M4 on the west and east edges, M5 on the north edge, each 0.024 um wide and 0.084 um deep at the die edge
+   * - south edge
+     - no signal pins
+
+The pins of each group are spread evenly over their span on the routing
+grid, in the order given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 20 64
+
+   * - edge
+     - layer
+     - span (um)
+     - pins, in order
+   * - west
+     - M4
+     - y 2.412 to 140.796
+     - host_rx_valid, host_rx_ready, host_rx_sop, host_rx_eop, host_rx_keep[0] to [7], host_rx_data[0] to [255], from south to north
+   * - west
+     - M4
+     - y 141.324 to 279.708
+     - host_tx_valid, host_tx_ready, host_tx_sop, host_tx_eop, host_tx_keep[0] to [7], host_tx_data[0] to [255]
+   * - north
+     - M5
+     - x 2.364 to 47.100
+     - scan_en, scan_in[0] to [15], scan_out[0] to [15], clk_core, core_rst_n, hclk, hresetn, ahb_hsel, ahb_haddr[0] to [13], ahb_htrans[0] and [1], ahb_hwrite, ahb_hsize[0] to [2], ahb_hready, ahb_hwdata[0] to [31], ahb_hreadyout, ahb_hresp, ahb_hrdata[0] to [31], from west to east
+   * - east
+     - M4
+     - y 171.132 to 279.612
+     - the lanes from south to north, with clk_link and link_rst_n between lanes 1 and 2 (table below)
+
+On the east edge each lane has its receive pins and then its transmit pins.
+Each group of 18 is the frame pin, data bits 16i to 16i+7, the forwarded
+clock and data bits 16i+8 to 16i+15, so the clock sits in the middle of its
+17 data and frame pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - receive pins y (um)
+     - rx_fclk[i] y
+     - transmit pins y (um)
+     - tx_fclk[i] y
+   * - 0
+     - 171.132 to 183.852
+     - 177.852
+     - 184.620 to 197.340
+     - 191.340
+   * - 1
+     - 198.060 to 210.780
+     - 204.780
+     - 211.548 to 224.268
+     - 218.268
+   * - 2
+     - 226.476 to 239.196
+     - 233.244
+     - 239.964 to 252.684
+     - 246.684
+   * - 3
+     - 253.452 to 266.172
+     - 260.172
+     - 266.892 to 279.612
+     - 273.612
+
+clk_link is at y 224.988 and link_rst_n at y 225.756.
+
+The macros stand in a south and a north row with the data path in the band
+between them, and the west strip (x 2.160 to 45.3) holds the logic near the
+host and AHB pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - master
+     - origin (um)
+     - orientation
+     - size (um)
+   * - reassembly bank 0, low and high halves
+     - fakeram_256x128
+     - 47.304, 2.160 and 47.304, 195.984
+     - FN
+     - 16.720 x 84.000
+   * - reassembly bank 1
+     - fakeram_256x128
+     - 76.052, same rows
+     - N
+     - 16.720 x 84.000
+   * - reassembly bank 2
+     - fakeram_256x128
+     - 92.772, same rows
+     - FN
+     - 16.720 x 84.000
+   * - reassembly bank 3
+     - fakeram_256x128
+     - 121.520, same rows
+     - N
+     - 16.720 x 84.000
+   * - staging
+     - fakeram_256x128
+     - 138.240, same rows
+     - FN
+     - 16.720 x 84.000
+   * - tag state
+     - fakeregfile_64x64
+     - 74.088, 127.056
+     - N
+     - 8.360 x 28.000
+   * - configuration shadow
+     - fakeram7_2048x39
+     - 166.968, 2.160
+     - N
+     - 20.330 x 166.600
+
+Routing over the block
+----------------------
+
+The block routes its signals on M1 to M7 and keeps M8 and M9 for its
+supply. A third of the M7 tracks over the core is left to the top for the
+controller's buses, in three vertical bands that each take a ninth of the
+core width and run the full height of the die over the pinless sides of the
+macro columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - x (um)
+     - over
+     - whole M7 tracks
+   * - 1
+     - 37.017 to 57.591
+     - the west side of bank 0
+     - 321, x 37.072 to 57.552
+   * - 2
+     - 82.485 to 103.059
+     - the join of banks 1 and 2
+     - 321, x 82.512 to 102.992
+   * - 3
+     - 127.953 to 148.527
+     - the join of bank 3 and the staging macro
+     - 321, x 128.016 to 148.496
+
+Each band is 20.574 um wide and runs from y 0 to 282.150. Inside a band the
+block has an M7 routing blockage, with no M7 wire and no supply via stack.
+Its M8 and M9 straps cross the bands, and its signal wiring there is on M6
+and below. The top may therefore run vertical M7 wires on the 0.064 um M7 grid
+(x = 0.016 + 0.064k um) through each band, entering and leaving at the north
+and south edges. It must drop no via to M6 or M8 inside a band, since both
+belong to the block.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, at 0.7 V. Its grid has M1 and M2
+rails under the standard cells, narrow M8 straps over the rails and M9
+straps over the whole block, which reach the macros' M4 supply rails through
+via stacks outside the M7 bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - M9 straps, pins at the north and south edges
+     - M8 straps
+   * - VDD
+     - 31, 1.6 um wide, on a 5.4 um pitch from x = 3.51 um
+     - 74, 0.288 um wide, every 3.78 um from y = 2.286 um, pins at the west and east edges
+   * - VSS
+     - 32, 1.6 um wide, on a 5.4 um pitch from x = 6.21 um
+     - 37, pins on the east edge between y = 4.18 and 170.50 um
+
+A few strap positions at the band edges are empty. The IR figures assume
+that each net is fed by bumps with 16 um pads on a 50 um grid, the two nets
+offset by half a pitch in both directions. A bump feeds every M9 strap of its
+net under its pad, at the bump's height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - bump x (um)
+     - bump y (um)
+     - bumps
+     - M9 feed points
+   * - VDD
+     - 12.5, 62.5, 112.5, 162.5
+     - 12.5 to 262.5, every 50
+     - 24
+     - 66
+   * - VSS
+     - 37.5, 87.5, 137.5, 187.5
+     - 37.5 to 237.5, every 50
+     - 20
+     - 45
+
+The sign-off configuration lists the 111 feed points. A chip bump map that
+feeds the block at other points changes the drop, and the block's IR check
+then has to be run again with the chip's points.
+
+The block's share of the static drop is 3% of 0.7 V (21 mV) on each rail,
+from the feed points to every cell and macro pin. It is computed at the
+workload's power, with 6 mW for each 256x128 macro, 4 mW for the shadow and
+2 mW for the tag state macro. The top's own drop to the feed points adds to
+it. The block does not meet its share yet (see *Status*).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - relation
+   * - clk_core
+     - chip PLL
+     - 0.9412 ns (1.0625 GHz)
+     - asynchronous to every other clock
+   * - hclk
+     - fabric
+     - 2.5 ns (400 MHz)
+     - asynchronous
+   * - clk_link
+     - link PLL
+     - 1.25 ns (800 MHz)
+     - asynchronous
+   * - rx_fclk[3:0]
+     - transport neighbour, with lane i
+     - 1.25 ns, phase unknown
+     - asynchronous, also to each other
+   * - tx_fclk[3:0], outputs
+     - clk_link inverted in the block
+     - 1.25 ns
+     - generated from clk_link
+
+Mode shift runs every clock at 10 ns with scan_en high. There are 16 scan
+chains, ten on clk_core and one each on hclk, clk_link and rx_fclk[0] to [3],
+so the top must drive the four rx_fclk inputs in mode shift as well. scan_en
+is held low in functional use.
+
+The block's trees for clk_core, hclk and clk_link are held to 80 ps skew and
+350 ps insertion delay. The host and AHB budgets are taken against the mean
+arrival of clk_core and hclk at the block's flops, so the top balances the
+controller's clock to the block's insertion delay (see *Status*).
+
+Every crossing between these clocks is inside the block. Each port is
+synchronous to one clock, as the budgets below give, and the resets are
+synchronized inside, so the top needs no synchronizer at the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - scheme
+   * - rx_fclk[i]
      - clk_core
-     - 425 ps input and output delay, against the mean clock arrival
-   * - host transmit
-     - host_tx_valid, host_tx_ready, host_tx_data[255:0], host_tx_sop, host_tx_eop, host_tx_keep[7:0]
-     - west, north half
-     - clk_core
-     - 425 ps input and output delay, against the mean clock arrival
-   * - AHB-Lite
-     - ahb_hsel, ahb_haddr[13:0], ahb_htrans[1:0], ahb_hwrite, ahb_hsize[2:0], ahb_hwdata[31:0], ahb_hready, ahb_hreadyout, ahb_hrdata[31:0], ahb_hresp
-     - north, over the west strip
-     - hclk
-     - 1.25 ns input and output delay
-   * - link receive, lane i
-     - rx_fclk[i], rx_data[16i+15:16i], rx_frame[i]
-     - east, north part
-     - rx_fclk[i]
-     - data valid 280 ps either side of the rising edge of rx_fclk[i], at the pins
-   * - link transmit, lane i
-     - tx_fclk[i], tx_data[16i+15:16i], tx_frame[i]
-     - east, north part
+     - lane FIFO of 8 entries with Gray pointers
+   * - clk_core
      - clk_link
-     - tx_fclk[i] rises 625 ps plus or minus 40 ps after the data changes, at the pins
-   * - core and fabric clocks and resets
-     - clk_core, core_rst_n, hclk, hresetn
-     - north, over the west strip
-     -
-     - none, resets are asynchronous
-   * - link clock and reset
-     - clk_link, link_rst_n
-     - east, between lanes 1 and 2
-     -
-     - none, the reset is asynchronous
-   * - scan
-     - scan_en, scan_in[15:0], scan_out[15:0]
-     - north, over the west strip
-     - each chain's own clock
-     - mode shift, every clock at 10 ns
-
-The host streams have 45% of the 941 ps core period on each side because
-the controller abuts the block. The budget is taken against the mean
-arrival of clk_core at the block's flops. The block's trees for clk_core,
-hclk and clk_link are built to 80 ps skew and 350 ps insertion delay, so the
-top should balance the controller's clock to that insertion delay.
-
-The lane budgets hold at the block's pins. On the east edge the lanes are in
-pin order from south to north (lane 0 receive, lane 0 transmit, then lanes 1
-to 3), with each forwarded clock pin in the middle of its 17 data and frame
-pins. Within a lane the block matches the receive paths within 60 ps and
-the transmit pins within 40 ps, so the top must keep each lane's 18 wires
-matched from the block's pins to the neighbour. tx_fclk[i] is clk_link
-inverted, so the neighbour captures on its rising edge, half a link period
-after the data changes.
-
-There are 16 scan chains: ten on clk_core and one each on hclk, clk_link and
-the four rx_fclk lanes. The lane chains shift on rx_fclk[3:0], so the top
-must drive those clocks in mode shift as well. scan_en is held low in
-functional use.
-
-Host side
----------
-
-The controller's non-posted credit limit for the block must be at most
-TIMER_COUNT + 8. Each host request for the device holds a timer entry, and
-one that finds no free entry waits in a queue of 8. A further request would
-stop host_rx, and completions and posted writes would wait behind it.
-TIMER_COUNT is 16, so the limit is 24.
-
-Note that the limit does not cover every case, because some entries are
-held for requests that the controller no longer counts. A configuration
-write that got CRS is complete for the controller, but its entry stays in
-use until the device answers and then until a retry matches it or
-CPL_TIMEOUT runs out. A read whose answer the device never sends keeps its
-entry until the next alignment round, although the host's own completion
-timeout has ended it. With such entries held, a burst of host reads within
-the limit can fill the queue of 8 and stop host_rx. This is still open.
-
-The configuration image loaded over AHB should advertise a Max_Payload_Size
-Supported of 256 bytes or less, so that every host write fits whole in the
-block's 256-byte posted queue and waits there, rather than holding host_rx,
-while the device has no posted credit. MAX_PAYLOAD must be set to no more
-than the Max_Payload_Size that the host programs in Device Control, because
-the block cuts the device's writes to the host at that size and does not
-take it from the shadow.
-
-Host memory reads to the device never get CRS. They wait for the emulated
-device, which can take far longer than a real one, and the host's own
-completion timeout covers a lost answer. Device Capabilities 2 advertises
-every completion-timeout range and the disable, so the host can choose a
-range that covers the device. In the other direction CPL_TIMEOUT must be
-longer than the controller takes to return the completions of the block's
-own reads. A completion that comes after its tag has timed out is dropped,
-but once the tag has been given to a new read it cannot be told from one for
-that read, and with every tag in use that can be a few cycles after the
-timeout. The reset value times a read out after 62 us to 77 us.
-
-After reset the registers are at their reset values. Software loads both
-functions' configuration spaces into the shadow, sets REQ_ID to the block's
-bus and device number, MAX_PAYLOAD, PCIE_CAP_OFFSET and the write masks, and
-then sets SHADOW_LOADED. Until then every configuration request is answered
-with CRS.
+     - transmit FIFO of 8 entries with Gray pointers
+   * - hclk
+     - clk_core
+     - request toggle with held address and data
+   * - clk_core
+     - hclk
+     - acknowledge toggle with held read data, and status bits through two-flop synchronizers
+   * - each reset pin
+     - each of its domains
+     - a three-flop reset synchronizer
 
 Resets
 ------
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 16 18 54
 
    * - reset
-     - clears
+     - domains
      - minimum length
+     - alone, it
    * - core_rst_n
-     - clk_core logic and the core side of every crossing
+     - clk_core
      - 16 clk_core cycles (15.1 ns)
+     - returns all clk_core state to reset and empties timers, tags and queues without sending completions. host_rx_ready falls on the 3rd or 4th core edge after the pin falls and rises 7 to 8 cycles after it rises, so a beat taken just after the fall is lost. An AHB transfer in flight ends with ERROR. The block then starts an alignment round and issues no read to the host for 5/4 of CPL_TIMEOUT.
    * - hresetn
-     - hclk logic and the AHB handshake
+     - hclk
      - 16 hclk cycles (40 ns)
+     - returns the AHB slave to idle with hreadyout high. An access that has reached the core side is finished there, a register write included, but is not acknowledged. A transfer that a master starts within three hclk edges after the pin rises gets ERROR.
    * - link_rst_n
-     - clk_link logic, the four rx_fclk lane domains and the link side of every crossing
-     - 16 cycles of 1.25 ns (20 ns)
+     - clk_link and rx_fclk[3:0]
+     - 16 cycles of 1.25 ns (20 ns), with every rx_fclk running
+     - resets the lanes, empties both FIFOs and starts an alignment round. Device messages complete in staging are kept and sent, and a partial one is dropped. Lane words that arrive while a lane is in reset are dropped and counted in LANE_DROP.
 
-Each reset is active low and may be asserted and released at any time, alone
-or together with the others, because every domain synchronizes it. Every
-clock must run while a reset that reaches its domain is asserted, and every
-rx_fclk must run during link_rst_n. While the logic behind a port is in
-reset the port takes no transfer: host_rx_ready is low, AHB transfers get
-ERROR, and lane words are dropped. The AHB side leaves its reset up to three
-hclk edges after hresetn rises, and a transfer that a master starts in that
-time also gets ERROR. host_rx_ready follows the block's synchronized core
-reset, not the pin, so a beat that the controller offers in the first core
-cycles after core_rst_n falls can still be accepted, and it is then lost in
-the reset. The cycles are given in
-*Perentie-PSA specification*, section Resets. After core_rst_n or link_rst_n
-the block starts an alignment round with the device, and after core_rst_n it
-issues no read to the host for 5/4 of CPL_TIMEOUT.
+Each reset is active low and may be asserted and released at any time,
+alone or with the others, because every domain synchronizes it. Every clock
+must run while a reset that reaches its domain is asserted. core_rst_n also
+reaches each lane's write side through a synchronizer on that lane's
+rx_fclk, so every rx_fclk must give at least three rising edges after
+core_rst_n falls. A lane clock that stops sooner leaves its lane giving stale
+words after the reset until the next link_rst_n (review row DR-39, open). While the logic
+behind a port is in reset the port takes no transfer: host_rx_ready is low,
+AHB transfers get ERROR, and lane words are dropped. A shorter pulse than the
+minimum is not supported, and resets that come close together have the
+limit given in *Limits*.
 
-Resets that come close together have a limit. The alignment rounds keep
-stale link words apart for at most two resets, of the block or the device,
-within one answer time of the device. Three resets in that time, for example
-core_rst_n followed by two device resets, can lose a forwarded request until
-the next round, and two core_rst_n pulses in that time can do the same. The
-cases are given in *Perentie-PSA specification*, section Alignment.
+Port budgets
+------------
+
+Input and output delays are maxima, with minima of 0 unless the table gives
+one. Every input is driven by a BUFx4_ASAP7_75t_L and every output loaded
+with 5 fF in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 33 25
+
+   * - ports
+     - reference
+     - mode func
+     - mode shift
+   * - host_rx_*, host_tx_*
+     - clk_core at its mean arrival at the block's flops
+     - 425 ps input and output delay (45% of the period on each side)
+     - 425 ps
+   * - ahb_*
+     - hclk at its mean arrival
+     - 1,250 ps input and output delay
+     - 1,250 ps
+   * - rx_data, rx_frame of lane i
+     - rising edge of rx_fclk[i] at the pins
+     - valid from 280 ps before to 280 ps after the edge (input delay 280 to 970 ps)
+     - 2,500 ps against the mean arrival of rx_fclk[i]
+   * - tx_data, tx_frame of lane i
+     - tx_fclk[i] at the pins
+     - data change within 40 ps of the falling edge of tx_fclk[i], so tx_fclk[i] rises 625 ps plus or minus 40 ps after the data changes
+     - 2,500 ps against the mean arrival of clk_link
+   * - scan_in[n], scan_out[n]
+     - chain n's clock at its mean arrival
+     - 25% of its period (235 ps on clk_core)
+     - 2,500 ps
+   * - core_rst_n, hresetn, link_rst_n
+     - none
+     - asynchronous, one core period from the pin to the synchronizers inside
+     - asynchronous
+
+The lane budgets hold at the block's pins. Within a lane the block matches
+the receive paths within 60 ps and the transmit pins within 40 ps, so the
+top must keep each lane's 18 wires matched from the block's pins to the
+neighbour. The neighbour captures on the rising edge of tx_fclk[i], half a
+link period after the data changes.
+
+Host controller settings
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - setting
+     - value
+     - reason
+   * - Max_Payload_Size Supported, in Device Capabilities of both functions in the image loaded over AHB
+     - 256 bytes or less
+     - Every host write then fits whole in the block's 256-byte posted queue and waits there while the device has no posted credit, rather than holding host_rx.
+   * - MAX_PAYLOAD
+     - at most the Max_Payload_Size that the host programs in Device Control
+     - The block cuts the device's writes to the host at this size and does not take it from the shadow.
+   * - the controller's non-posted credit limit for the block
+     - at most TIMER_COUNT + 8, which is 24
+     - Each host request for the device holds a timer entry, and one that finds none waits in a queue of 8. A request that finds the queue full is answered at once, an MRd with CA and a configuration write with CRS, and counted in NP_REFUSED.
+   * - the controller's completion timeout for its reads to the block
+     - longer than the emulated device takes to answer
+     - Host reads to the device never get CRS. They wait for the device, which can take far longer than a real one, and only this timeout ends a lost answer. The shadow's Device Capabilities 2 reads with every range (A to D) and the disable advertised.
+   * - CPL_TIMEOUT
+     - longer than the controller takes to return the completions of the block's own reads, a multiple of 4 for an exact bound
+     - A completion after its tag timed out is dropped, or taken for the next read once the tag is given out again. The reset value times a read out after 62 us to 77 us.
+
+Within the credit limit no request is refused while no timer entry is held
+for a request that the controller no longer counts. There are two such
+cases. A configuration write that got CRS keeps its entry until the device
+answers and then until a retry matches it or CPL_TIMEOUT runs out. A read
+that the device never answers keeps its entry until the next alignment
+round, although the controller's own completion timeout has ended it. With
+such entries held, a burst of requests within the limit can find the queue
+full, and NP_REFUSED counts what was refused.
+
+After reset the registers are at their reset values. Software loads both
+functions' configuration spaces into the shadow, sets REQ_ID to the block's
+bus and device number, MAX_PAYLOAD, PCIE_CAP_OFFSET and the write masks, and
+then sets SHADOW_LOADED. Until then every configuration request is answered
+with CRS.
 
 Device side of the link
 -----------------------
@@ -179,11 +442,11 @@ the adapter keeps in its own direction:
   forgets every forwarded request that it has not answered and every read
   whose data it has not received, keeps the host writes that it has fully
   received, and sends an alignment word that echoes that number with its
-  free posted-write space. It ends its round, and takes its posted credits, only
-  from an adapter word whose echo equals its own round number, and it owes
-  the adapter a word that echoes each new round number that it receives.
-  While in a round it drops every message from the adapter except alignment
-  requests and words, and it sends nothing new.
+  free posted-write space. It ends its round, and takes its posted credits,
+  only from an adapter word whose echo equals its own round number, and it
+  owes the adapter a word that echoes each new round number that it
+  receives. While in a round it drops every message from the adapter except
+  alignment requests and words, and it sends nothing new.
 - Idle gap. Every alignment word follows at least 8 idle words (frame 0000).
 - Frames. In every message to the adapter each word after the first has
   frame 0000, so lane 3's frame bit is set only in an alignment word.
@@ -208,7 +471,8 @@ the adapter keeps in its own direction:
 - Rounds. The device drops a message to it that is unfinished when an
   alignment word from the adapter arrives, read data included, and it acts
   on no forwarded request or read data that reaches it while it is in a
-  round.
+  round. A piece of a host write that a round cut short is sent again whole
+  after the round, ahead of the write's later pieces.
 
 Nothing beyond these rules is asked of the device, but two things that it
 will see help to explain them. After its own reset or a loss of lane
@@ -219,40 +483,141 @@ request (frame 0011) for a data word. After core_rst_n the adapter's round
 number starts again from 0, and the adapter takes its next number from the
 echo of the first alignment word that the device sends it.
 
-Routing and the M7 reservation
-------------------------------
+Limits
+------
 
-The block routes signals on M1 to M7 and uses M8 and M9 for power only. A
-third of the M7 tracks over the block is left to the top for the
-controller's buses, in three vertical bands that each take a ninth of the
-core width and run the full height of the die over the pinless sides of the
-macro columns. The block has M7 routing blockages and no power via stacks in
-the bands. Their coordinates are given by the floorplan script
-flow/m7_bands.tcl, which prints them when it draws the bands, and are
-recorded with each layout run in runs/.
+These limits of the protocol remain, and the top and the device have to
+live with them.
 
-Power
------
+- Resets close together. The alignment rounds keep stale link words apart
+  for at most two resets within one answer time of the device, the time from
+  an alignment request leaving the block to the device's answering alignment
+  word arriving. In any such time the block and the device together may
+  reset at most twice, counting core_rst_n, link_rst_n and every reset of
+  the device, and core_rst_n at most once. With more, for example core_rst_n
+  followed by two device resets, a forwarded request can be lost until the
+  next round. Its timer entry stays held, a configuration write then gets
+  CRS on every retry, and a read ends at the controller's completion
+  timeout. The top keeps the block's own resets one answer time apart by
+  waiting for LINK_UP in STATUS after a reset of the block before it asserts
+  the next one.
+- A repeated write piece. When link_rst_n comes in the few cycles after the
+  last word of a host write piece has left the transmit FIFO, the device has
+  already received the piece whole, and the block sends it once more after
+  the round. Short pieces can leave several in those cycles, and they are
+  then repeated in order, so the device can see an earlier write's bytes
+  again after a later write's. The repeat writes the same bytes to the same
+  addresses. That is harmless to memory, but a device register whose write
+  has a side effect sees it twice.
+- A piece cut at the pins is first completed with zeros. While link_rst_n
+  holds the block's transmit lanes they send idle words, which a device in
+  the middle of a forwarded request counts as payload. The cut piece is
+  then written with zeros in its tail before the flush word arrives, and is
+  put right when the block sends it again after the round. A configuration
+  write cut after its first word becomes a write of 0 to register 0 of its
+  function, and the host gets CRS for it and retries (review row DR-37).
+- Pieces lost in a round of the device. When the device starts a round of
+  its own (its reset, or a loss of lane alignment at the device), it drops
+  the pieces that reach it before its alignment request reaches the block,
+  and the block does not send them again, so such a write reaches the
+  device in part (review row DR-38).
+- Late host completions. A completion that comes after its tag timed out
+  cannot be told from one for the next read on that tag, and with every tag
+  in use that read can start a few cycles after the timeout. CPL_TIMEOUT
+  must therefore cover the controller's completion time (see *Host
+  controller settings*).
+- Lane skew at the limit. With exactly three words of skew at the pins the
+  first lock can fail, and the block's own round that follows locks, which
+  costs one round.
 
-The block has one supply pair, VDD and VSS. Its grid has M1 and M2 rails
-under the standard cells, narrow M8 straps over the rails, and M9 straps
-over the whole block, which also reach the macros' M4 supply rails through
-via stacks outside the M7 bands. The block's static IR-drop limit is 3% per
-rail, computed with 6 mW for each 256x128 macro, 4 mW for the 2048x39
-shadow and 2 mW for the 64x64 tag state macro, and with the supply fed at
-bump points on M9. The 3% is the block's share, and the top's own drop to
-those points adds to it.
+Status
+------
 
-Open items
-----------
+The layout and sign-off figures come from run r05, and those of our own
+checks of the final layout from run r03, since they were not run again on
+r05. The final figures will come from a later run (see *Runs*).
 
-- Floorplan coordinates (outline, macro places, pin positions and the M7
-  bands), to be filled from the first layout.
-- Bump points of VDD and VSS on M9, to be filled from the first layout.
-- A host write whose piece is being sent when an alignment round starts
-  reaches the device in part, because the cut piece is dropped and the
-  write's later pieces are still sent. What should happen to such a write
-  is not yet decided.
-- Timer entries held for requests that the controller no longer counts
-  (see *Host side*) can fill the non-posted queue within the credit limit.
-  No fix is decided.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+     - run
+   * - setup slack, worst over both modes and every corner
+     - +4.1 ps
+     - 0
+     - r05
+   * - hold slack, worst
+     - +0.8 ps
+     - 0
+     - r05
+   * - static IR drop, VDD
+     - 5.53% (38.7 mV), worst at bank 3's high half
+     - 3%
+     - r05
+   * - static IR drop, VSS
+     - 6.71% (47.0 mV), worst at bank 2's high half
+     - 3%
+     - r05
+   * - power on the workload
+     - 120.7 mW
+     -
+     - r05
+   * - cells after synthesis, placed cells
+     - 46,632, 58,285
+     -
+     - r05
+   * - cell area
+     - 10,183 um2
+     -
+     - r05
+   * - DRC and LVS
+     - clean
+     -
+     - r05
+   * - clk_core skew and insertion, slow corner
+     - 31.4 ps, 310.6 ps
+     - 80 ps, 350 ps
+     - r03
+   * - clk_core skew and insertion, fast corner
+     - 26.5 ps, 209.1 ps
+     - 80 ps, 350 ps
+     - r03
+   * - hclk skew and insertion, slow corner
+     - 2.1 ps, 71.6 ps
+     - 80 ps, 350 ps
+     - r03
+   * - clk_link skew and insertion, slow corner
+     - 12.8 ps, 96.1 ps
+     - 80 ps, 350 ps
+     - r03
+   * - receive lane mismatch, worst
+     - 27.1 ps (lane 3)
+     - 60 ps
+     - r03
+   * - transmit lane pin skew, worst
+     - 18.9 ps (lane 2)
+     - 40 ps
+     - r03
+   * - SLVT share of the cells
+     - 5.8%
+     - 25%
+     - r03
+
+What is not signed off:
+
+- Static IR drop. Both rails exceed the block's share, worst at the SRAM
+  banks, whose supply rails reach M9 through a stack on one rail in four to
+  keep M6 free for the buses over the macro rows.
+- The RTL of r05 (commit 329aa9c) predates the host_tx framing change and
+  the specification's rules for a full non-posted queue, a cut host write
+  piece and lane words in reset. In the r05 views a full queue still holds
+  host_rx, a cut piece is not sent again, so the device receives that write
+  in part, and lane words in reset are not counted.
+- Our own checks of the final layout were not run on r05.
+- The flow makes no abstract LEF or Liberty views of the block yet.
+- Antenna rules are not checked, because the kit has none.
+- The macros have only typical timing views, which sign-off derates by 10%.
+- The M7 bands are checked on the placed layout only. The routed r05 layout
+  was read and has no M7 of the block and no via stack in them.

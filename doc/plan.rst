@@ -560,9 +560,19 @@ whole after the round, ahead of the later pieces, and the device, which
 drops the unfinished piece at the adapter's alignment word, receives every
 piece of the write once and in order. A piece whose last word left the FIFO
 in the few cycles before link_rst_n, while the core had not yet seen it
-leave, is received whole and then again after the round. Repeating a whole
+leave, is received whole and then again after the round. Short pieces (a
+last piece of one dword is three words) can leave several in those cycles,
+so the repeat can hold more than one piece, in order, and the device can
+see an earlier write's bytes again after a later write's. Repeating a whole
 piece writes the same bytes to the same addresses, and the integration
 notes state it.
+
+The rule covers cuts that the adapter makes. When the device starts a round
+of its own (its reset, or a loss of lane alignment at the device), it drops
+the pieces that arrive before its alignment request reaches the adapter,
+and the adapter has already seen them leave, so they are not sent again.
+The write then reaches the device in part (see *Perentie-PSA design
+review*, DR-38).
 
 config_shadow
 ~~~~~~~~~~~~~
@@ -740,8 +750,12 @@ drops while hunting (only words that are not idle) and the words that a
 lane FIFO drops because it is full. It also counts every lane word that
 arrives while that lane's rx_fclk side is in reset and has its frame bit or
 any data bit set, one count for each such word of each lane. These words
-are counted in the lane's rx_fclk domain by a counter that the lane's reset
-does not clear, and the core adds them to LANE_DROP after the reset.
+are counted in the lane's rx_fclk domain by a 3-bit Gray counter that the
+lane's reset does not clear (only core_rst_n does), and the core adds the
+counts to LANE_DROP as they cross, during the reset as well, so that a long
+reset never wraps a count that the core has not seen. Words that arrive
+while core_rst_n is asserted are not counted, because that reset clears
+LANE_DROP too.
 
 link_tx
 ~~~~~~~
@@ -1067,7 +1081,10 @@ Ordering
 
 posted_sent counts host writes, not pieces, and increments when link_tx
 accepts the first word of a write's last piece, which is when the write
-enters the transmit FIFO. posted_accepted, posted_sent and the stamps have 6
+enters the transmit FIFO. An alignment round sets it back to the writes
+whose last piece has left the transmit FIFO, because a cut last piece is
+sent again (see *request path and request_timers*), and a request or tag
+behind that write must then wait for it again. posted_accepted, posted_sent and the stamps have 6
 bits and are taken modulo 64. A waiting request or tag may go when::
 
   (posted_accepted - posted_sent) mod 64 <= (posted_accepted - stamp) mod 64
@@ -1319,3 +1336,37 @@ Floorplan
 
 The outline, the macro places, the pin order and the M7 bands are set by the
 floorplan scripts and are summarized in *Perentie-PSA integration notes*.
+
+Outline
+~~~~~~~
+
+The outline was derived once, from the synthesized netlist of the RTL
+freeze, and has been fixed since. The cells took 7,903 um2, turning every
+flop but the synchronizers' first stages into a scan flop added 1,178 um2,
+and the macros take 17,666 um2. At the starting utilization of 52% that
+asks for a core of 51,437 um2, which at a height of 1.5 times the width
+gives 185.166 um by 277.830 um on whole sites and rows. The die adds eight
+rows (2.16 um) on every side, so it is 189.486 um by 282.150 um. Later RTL
+changes leave the outline, the pins and the M7 bands where they are, and
+the floorplan stage reports the utilization that results (52.2% after the
+changes for DR-31 to DR-33).
+
+Bank strips
+~~~~~~~~~~~
+
+The aligner's row registers, and every cell that drives a bank macro's
+inputs or takes its read data, stand in two fenced strips 10 um high at the
+mouths of the bank pin channels, under the north row for the high halves and
+over the south row for the low halves, from the bank 0 and 1 channel to the
+bank 2 and 3 channel. The channels themselves have no rows. Left free, the
+placer put these cells in the corners of the west strip, level with the
+pins, and their buses then ran on M6 straight over the macro rows, where the
+macros' via stacks need the tracks (see *Runs*, r06).
+
+Tag state and the M7 band
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tag state macro stands in the middle band against the west side of the
+M7 band over the join of banks 1 and 2. The rows that it cuts would run east
+of it under the band, where no stack reaches their rails, so they are cut
+back to the band's east edge and hold no cells.
