@@ -33,7 +33,17 @@ set straps 0
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia]} continue
+            # A wide stack's via carries M8 metal of its own beyond the
+            # pieces that the grid builder draws, and the abstract must
+            # cover that too.
+            if {[$box isVia]} {
+                foreach via_box [$box getViaBoxes] {
+                    if {[[$via_box getTechLayer] getName] eq "M8"} {
+                        puts $shapes "strap $net_name M8 [microns $via_box]"
+                    }
+                }
+                continue
+            }
             set layer [[$box getTechLayer] getName]
             if {$layer ni {M8 M9}} continue
             puts $shapes "strap $net_name $layer [microns $box]"
