@@ -16,7 +16,7 @@ Outline and pins
 The outline was fixed at the RTL freeze, and the floorplan places the pins,
 the macros and the M7 bands from it, so the coordinates below hold for every
 later layout. They are in um from the lower left corner of the die and were
-read from the r05 layout.
+read from the r08 layout, where they equal those of r05.
 
 .. list-table::
    :header-rows: 1
@@ -235,8 +235,10 @@ then has to be run again with the chip's points.
 The block's share of the static drop is 3% of 0.7 V (21 mV) on each rail,
 from the feed points to every cell and macro pin. It is computed at the
 workload's power, with 6 mW for each 256x128 macro, 4 mW for the shadow and
-2 mW for the tag state macro. The top's own drop to the feed points adds to
-it. The block does not meet its share yet (see *Status*).
+2 mW for the tag state macro, each on top of the macro's own power from its
+Liberty view, as sign-off counts it. The top's own drop to the feed points
+adds to it. VSS meets the share at 2.84%, and VDD does not yet, at 3.42% at
+the tag state macro (see *Status*).
 
 Clocks
 ------
@@ -533,9 +535,10 @@ live with them.
 Status
 ------
 
-The layout and sign-off figures come from run r05, and those of our own
-checks of the final layout from run r03, since they were not run again on
-r05. The final figures will come from a later run (see *Runs*).
+Every figure below comes from run r08, the whole sign-off of the release
+(RTL of commit a6c9118, layout of commit ff9a023), which also ran our own
+checks on its final layout (see *Runs*). Its verdict is SIGNOFF OPEN, with
+static IR drop on VDD the one open item.
 
 .. list-table::
    :header-rows: 1
@@ -543,81 +546,61 @@ r05. The final figures will come from a later run (see *Runs*).
    * - figure
      - value
      - limit
-     - run
    * - setup slack, worst over both modes and every corner
-     - +4.1 ps
+     - +3.8 ps
      - 0
-     - r05
    * - hold slack, worst
-     - +0.8 ps
+     - +0.5 ps
      - 0
-     - r05
    * - static IR drop, VDD
-     - 5.53% (38.7 mV), worst at bank 3's high half
+     - 3.42% (23.9 mV), worst at the tag-state macro
      - 3%
-     - r05
    * - static IR drop, VSS
-     - 6.71% (47.0 mV), worst at bank 2's high half
+     - 2.84%
      - 3%
-     - r05
    * - power on the workload
-     - 120.7 mW
+     - 121.0 mW
      -
-     - r05
    * - cells after synthesis, placed cells
-     - 46,632, 58,285
+     - 47,491, 59,029
      -
-     - r05
    * - cell area
-     - 10,183 um2
+     - 10,289 um2
      -
-     - r05
    * - DRC and LVS
      - clean
      -
-     - r05
-   * - clk_core skew and insertion, slow corner
-     - 31.4 ps, 310.6 ps
+   * - clk_core skew and insertion, slow and fast corner
+     - 23.4 ps and 314.0 ps, 21.4 ps and 209.9 ps
      - 80 ps, 350 ps
-     - r03
-   * - clk_core skew and insertion, fast corner
-     - 26.5 ps, 209.1 ps
-     - 80 ps, 350 ps
-     - r03
    * - hclk skew and insertion, slow corner
-     - 2.1 ps, 71.6 ps
+     - 1.3 ps, 69.9 ps
      - 80 ps, 350 ps
-     - r03
    * - clk_link skew and insertion, slow corner
-     - 12.8 ps, 96.1 ps
+     - 6.0 ps, 86.7 ps
      - 80 ps, 350 ps
-     - r03
    * - receive lane mismatch, worst
-     - 27.1 ps (lane 3)
+     - 26.2 ps (lane 3, slow)
      - 60 ps
-     - r03
    * - transmit lane pin skew, worst
-     - 18.9 ps (lane 2)
+     - 19.2 ps (lane 0, slow)
      - 40 ps
-     - r03
    * - SLVT share of the cells
-     - 5.8%
+     - 6.0%
      - 25%
-     - r03
 
 What is not signed off:
 
-- Static IR drop. Both rails exceed the block's share, worst at the SRAM
-  banks, whose supply rails reach M9 through a stack on one rail in four to
-  keep M6 free for the buses over the macro rows.
-- The RTL of r05 (commit 329aa9c) predates the host_tx framing change and
-  the specification's rules for a full non-posted queue, a cut host write
-  piece and lane words in reset. In the r05 views a full queue still holds
-  host_rx, a cut piece is not sent again, so the device receives that write
-  in part, and lane words in reset are not counted.
-- Our own checks of the final layout were not run on r05.
-- The flow makes no abstract LEF or Liberty views of the block yet.
+- Static IR drop on VDD, 3.42% against the block's share of 3%, at the
+  tag-state macro, which draws about 8 mW in 8 x 28 um 15 to 21 um from the
+  nearest straps that the bumps feed. It assumes the feed above (each net
+  every 50 um on M9). A VDD bump within about 10 um of the macro (at about
+  x 78, y 141) would remove it; the block does not require that of the chip.
 - Antenna rules are not checked, because the kit has none.
-- The macros have only typical timing views, which sign-off derates by 10%.
-- The M7 bands are checked on the placed layout only. The routed r05 layout
-  was read and has no M7 of the block and no via stack in them.
+- The macros have only typical timing views, which sign-off derates by 10%,
+  so their timing and power are estimates.
+- The review rows that remain open (DR-34, DR-37, DR-38, DR-39) are limits of
+  the protocol or of the design given in *Limits* and in *Resets*.
+
+The hand-off views (``make handoff``) are described in the folder's own
+README.txt and were read back against the routed block before the release.

@@ -1331,6 +1331,47 @@ after placement, before the clock tree and its hold repair, so g is 1.14 and
 the rule gives 9. TIMER_COUNT is therefore 16, the bottom of the range,
 which puts the block at about 53,000 placed cells before the clock tree.
 
+Planned size
+~~~~~~~~~~~~
+
+The placed-cell estimate of about 50,000 counts every cell that the layout
+places, standard cells of logic, flops and buffers, and leaves out the
+macros, the tap cells and the fillers, which is how the flow's cell reports
+count too. The whole sign-off run r08 breaks down as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - synthesized logic, after sizing and restructuring in layout
+     - 30,918
+   * - scan flops (every synthesized flop but the synchronizers' first stages)
+     - 16,281
+   * - synchronizer first stages
+     - 77
+   * - repair buffers (slew, capacitance, fanout and setup)
+     - 5,299
+   * - hold buffers, mostly at the SRAM inputs
+     - 4,451
+   * - clock tree, clock gates and the SRAM and lane clock buffers
+     - 1,137
+   * - port buffers
+     - 798
+   * - scan shift buffers of the transmit lanes
+     - 68
+   * - placed cells, the figure that the estimate compares with
+     - 59,029
+   * - tap cells, not counted
+     - 4,527
+
+Synthesis gave 47,503 cells, 16,358 of them flops, so placement adds 11,526
+cells, 24%, where the plan assumed 6,000 to 11,000 on 43,000. TIMER_COUNT is
+already at the bottom of its range, so the planned size is corrected rather
+than the design: about 59,000 placed cells at TIMER_COUNT 16. The hold
+buffers were not cut by the kit's delay cells, which cost the setup margin
+(see *Runs*, r07).
+
 Floorplan
 ---------
 

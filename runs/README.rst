@@ -68,7 +68,49 @@ at the slow corner and hold at the fast corner; TNS is over all clocks.
      - 51,445
      - 58,285
 
-r01 is ``r01_first_placement.rst``; r02 is ``r02_first_signoff.rst`` with its
-excerpts in ``r02_first_signoff/``; r03 is ``r03_signoff.rst`` with its excerpts in ``r03_signoff/``; r04
-is ``r04_ir_grid.rst``; r05 is ``r05_signoff.rst``, whose figures are in
-``signoff.csv``.
+   * - r06 (grid attempt 3, first form)
+     - 329aa9c
+     - sign-off grid, power, IR, DRC, LVS, routing, slack
+     - +4.0 (sign-off)
+     - 0
+     - +0.5 (sign-off)
+     - 33 tracks at global route, router clean
+     - 0
+     - 51,445
+     - 58,695
+   * - r06 (grid attempt 3, last form)
+     - a6c9118
+     - sign-off grid, power, IR
+     - +35.8 (flow, route)
+     - 0
+     - +9.7 (flow, route)
+     - 4 tracks at global route, router clean
+     - not run
+     - 51,445
+     - 59,029
+   * - r07 (delay cells for hold, two trials)
+     - 329aa9c
+     - clock tree
+     - +4.3 (flow, with delay cells)
+     - 0
+     - +6.8 (flow)
+     - not run
+     - not run
+     - 51,445
+     - 56,881
+   * - r08
+     - a6c9118 (layout of ff9a023)
+     - whole sign-off
+     - +3.8 (sign-off)
+     - 0
+     - +0.5 (sign-off)
+     - 4 tracks at global route, router clean
+     - 0
+     - 51,445
+     - 59,029
+
+Each run has a record here: r01 (first placement), r02 and r03 (first whole
+sign-offs, with their report excerpts), r04 (grid attempts 1 and 2), r05
+(whole sign-off), r06 (grid attempt 3), r07 (delay cells for hold) and r08
+(whole sign-off of the release, with its excerpts and the layout picture).
+``signoff.csv`` holds the figures recorded by r08's closing run.
