@@ -39,7 +39,7 @@ foreach net_name {VDD VSS} {
             if {[$box isVia]} {
                 foreach via_box [$box getViaBoxes] {
                     if {[[$via_box getTechLayer] getName] eq "M8"} {
-                        puts $shapes "strap $net_name M8 [microns $via_box]"
+                        puts $shapes "via $net_name M8 [microns $via_box]"
                     }
                 }
                 continue

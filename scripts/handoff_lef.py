@@ -52,7 +52,7 @@ def read_abstract(path):
 
 
 def read_shapes(path):
-    shapes = {"band": [], "strap": collections.defaultdict(list), "spacing": {}}
+    shapes = {"band": [], "strap": collections.defaultdict(list), "via": collections.defaultdict(list), "spacing": {}}
     for line in open(path):
         words = line.split()
         if words[0] == "die":
@@ -61,8 +61,10 @@ def read_shapes(path):
             shapes["spacing"][words[1]] = float(words[2])
         elif words[0] == "band":
             shapes["band"].append((words[1], tuple(map(float, words[2:6]))))
-        elif words[0] == "strap":
-            shapes["strap"][(words[1], words[2])].append(tuple(map(float, words[3:7])))
+        elif words[0] in ("strap", "via"):
+            shapes[words[0]][(words[1], words[2])].append(tuple(map(float, words[3:7])))
+        else:
+            raise ValueError(f"{path}: line of unknown kind: {line.strip()}")
     return shapes
 
 
@@ -207,8 +209,10 @@ def main():
             rects = shapes["strap"].get((net, layer), [])
             straps = [rect for rect in rects if max(rect[2] - rect[0], rect[3] - rect[1]) > 1.0]
             pieces = [rect for rect in rects if rect not in straps and not any(inside(rect, strap) for strap in straps)]
+            vias = [rect for rect in shapes["via"].get((net, layer), [])
+                    if not any(inside(rect, strap) for strap in straps)]
             supply[net][layer] = straps
-            stacks += pieces
+            stacks += pieces + vias
         if not supply[net]["M8"] or not supply[net]["M9"]:
             print(f"FAIL {net} has no straps on M8 or M9")
             return 1
