@@ -112,5 +112,6 @@ at the slow corner and hold at the fast corner; TNS is over all clocks.
 Each run has a record here: r01 (first placement), r02 and r03 (first whole
 sign-offs, with their report excerpts), r04 (grid attempts 1 and 2), r05
 (whole sign-off), r06 (grid attempt 3), r07 (delay cells for hold) and r08
-(whole sign-off of the release, with its excerpts and the layout picture).
+(whole sign-off of the release, with its excerpts and the layout picture),
+and the release record of 1.0 with the hand-off read-back.
 ``signoff.csv`` holds the figures recorded by r08's closing run.
