@@ -11,6 +11,7 @@ module config_shadow
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        test_enable,
   // verilator lint_off UNUSEDSIGNAL
   input  ctrl_regs_t  regs,
   // verilator lint_on UNUSEDSIGNAL
@@ -187,12 +188,13 @@ module config_shadow
   end
 
   shadow_ram u_shadow_ram (
-    .clk     (clk),
-    .ce_in   (ram_ce),
-    .we_in   (ram_we),
-    .addr_in (ram_addr),
-    .wd_in   (ram_wd),
-    .rd_out  (ram_rd)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .ce_in       (ram_ce),
+    .we_in       (ram_we),
+    .addr_in     (ram_addr),
+    .wd_in       (ram_wd),
+    .rd_out      (ram_rd)
   );
 
   // ECC register, loaded in the only cycle in which the macro output is valid

@@ -247,6 +247,7 @@ module perentie_psa
   config_shadow u_config (
     .clk              (clk_core),
     .reset            (core_reset),
+    .test_enable      (test_enable),
     .regs             (regs),
     .masks            (masks),
     .cfg_req_valid    (cfg_req_valid),

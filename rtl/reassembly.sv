@@ -134,6 +134,7 @@ module reassembly
 
   tag_state_ram u_tag_state (
     .clk          (clk),
+    .test_enable  (test_enable),
     .read_enable  (state_read_enable),
     .read_addr    (state_read_addr),
     .read_data    (state_read_data),
@@ -326,12 +327,13 @@ module reassembly
     end
 
     reassembly_bank u_bank (
-      .clk    (clk),
-      .enable (bank_write[b] || read_here),
-      .write  (bank_write[b]),
-      .addr   (addr),
-      .wdata  (wdata),
-      .rdata  (bank_data[b])
+      .clk         (clk),
+      .test_enable (test_enable),
+      .enable      (bank_write[b] || read_here),
+      .write       (bank_write[b]),
+      .addr        (addr),
+      .wdata       (wdata),
+      .rdata       (bank_data[b])
     );
   end
 

@@ -54,12 +54,13 @@ module splitter
   logic [255:0] ram_rdata;
 
   staging_ram u_staging (
-    .clk    (clk),
-    .enable (ram_write | ram_fetch),
-    .write  (ram_write),
-    .addr   (ram_write ? write_row_q[7:0] : read_row_q[7:0]),
-    .wdata  (ram_wdata),
-    .rdata  (ram_rdata)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (ram_write | ram_fetch),
+    .write       (ram_write),
+    .addr        (ram_write ? write_row_q[7:0] : read_row_q[7:0]),
+    .wdata       (ram_wdata),
+    .rdata       (ram_rdata)
   );
 
   // Ingest

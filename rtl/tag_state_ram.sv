@@ -1,6 +1,7 @@
 // Tag state, one 64-bit word per tag, separate read and write ports
 module tag_state_ram (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        read_enable,
   input  logic [5:0]  read_addr,
   output logic [63:0] read_data,
@@ -9,13 +10,31 @@ module tag_state_ram (
   input  logic [63:0] write_data
 );
 
+  // Port clocks, each running only when its port is enabled
+  logic read_clk;
+  logic write_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
   // Every write replaces the whole word
   fakeregfile_64x64 u_ram (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_addr),
     .rdata_out (read_data),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_addr),
     .wdata_in  (write_data),

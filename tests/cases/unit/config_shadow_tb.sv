@@ -5,6 +5,7 @@ module config_shadow_tb;
 
   logic        clk = 1'b0;
   logic        reset = 1'b1;
+  logic        test_enable = 1'b0;
   ctrl_regs_t  regs;
   mask_entry_t [MASK_COUNT-1:0] masks;
   logic        cfg_req_valid = 1'b0;

@@ -50,7 +50,7 @@ module macro_models_tb;
   logic [255:0] stage_rdata;
 
   staging_ram u_staging (
-    .clk(clk), .enable(stage_enable), .write(stage_write), .addr(stage_addr), .wdata(stage_wdata), .rdata(stage_rdata)
+    .clk(clk), .test_enable(1'b0), .enable(stage_enable), .write(stage_write), .addr(stage_addr), .wdata(stage_wdata), .rdata(stage_rdata)
   );
 
   task automatic check(input string name, input logic [255:0] got, input logic [255:0] want);
