@@ -56,20 +56,30 @@ foreach inst [$block getInsts] {
     }
 }
 
-# SRAM clocks off the tree
-# The tree builder puts macros on a tree of their own, clocked well before the
-# registers that talk to them. Their clock pins come off here and go onto the
-# register tree once it stands.
-set macro_sinks {}
+# SRAM clock gates off the tree
+# Each macro clock pin is driven by a clock gate of its own, enabled with that
+# port. The tree builder puts such gates on a tree of their own, clocked well
+# before the registers that talk to the macros. Their clock inputs come off here,
+# and each gate goes onto the register tree once it stands, as that macro's
+# clock buffer.
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni $macro_clock_pins} continue
-        dict lappend macro_sinks "[$inst getName] [[$iterm getNet] getName]" $iterm
-        $iterm disconnect
+        set gate [driver_of [$iterm getNet]]
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "[pin_name $iterm] is not driven by a clock gate"
+        }
+        if {[dict exists $macro_gates [$gate getName]]} {
+            error "clock gate [$gate getName] drives more than one macro clock pin"
+        }
+        set clock [$gate findITerm CLK]
+        dict set macro_gates [$gate getName] [list $gate [[$clock getNet] getName] $iterm]
+        $clock disconnect
     }
 }
-puts "cts: [dict size $macro_sinks] macros taken off the tree"
+puts "cts: [dict size $macro_gates] macro clock gates taken off the tree"
 
 # Transmit lane registers off the tree
 # Each lane's 17 output flops and its forwarded-clock inverter get one buffer of
@@ -192,7 +202,7 @@ proc mean_latency {root} {
 # latency at the slow corner nearest to the target. The north SRAMs have their
 # clock pin at the far end of an 84 um channel, and the wire there costs as much
 # as a tree level.
-proc hang {name sinks root master target} {
+proc hang {name sinks root master target {gate ""}} {
     set block [ord::get_db_block]
     set x 0
     set y 0
@@ -230,14 +240,25 @@ proc hang {name sinks root master target} {
     }
     lassign $leaf leaf_net leaf_pin
 
-    set buffer [odb::dbInst_create $block [find_master $master] "${name}_clock_buffer"]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "${name}_clock"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    foreach iterm $sinks {
-        $iterm connect $net
+    # A macro's clock gate is resized and moved there, and keeps its output net.
+    if {$gate ne ""} {
+        set buffer $gate
+        $buffer swapMaster [find_master $master]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [[$buffer findITerm GCLK] getNet] setSigType CLOCK
+        set input [$buffer findITerm CLK]
+    } else {
+        set buffer [odb::dbInst_create $block [find_master $master] "${name}_clock_buffer"]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "${name}_clock"]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        foreach iterm $sinks {
+            $iterm connect $net
+        }
+        set input [$buffer findITerm A]
     }
 
     set feeds [list $leaf_net]
@@ -249,8 +270,8 @@ proc hang {name sinks root master target} {
     }
     set best ""
     foreach feed $feeds {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $feed
+        $input disconnect
+        $input connect $feed
         estimate_parasitics -placement
         set latency [lindex [clock_arrival [pin_name [lindex $sinks 0]] slow] 1]
         set gap [expr {abs($latency - $target)}]
@@ -260,23 +281,22 @@ proc hang {name sinks root master target} {
             set chosen_latency $latency
         }
     }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $chosen
+    $input disconnect
+    $input connect $chosen
     puts [format "cts: %s on %s, %.1f ps at the slow corner for %.1f ps" \
         $name [$chosen getName] $chosen_latency $target]
     return $buffer
 }
 
-# SRAM clocks onto the register tree
-# Each macro is clocked at the mean latency of its clock's registers.
+# SRAM clock gates onto the register tree
+# Each macro clock pin is clocked at the mean latency of its clock's registers.
 set means {}
-dict for {key sinks} $macro_sinks {
-    lassign $key macro root
+dict for {name entry} $macro_gates {
+    lassign $entry gate root sink
     if {![dict exists $means $root]} {
         dict set means $root [mean_latency $root]
     }
-    regsub -all {[^A-Za-z0-9]+} $macro _ name
-    hang sram_$name $sinks $root $sram_clock_buffer [dict get $means $root]
+    hang $name [list $sink] $root $sram_clock_gate [dict get $means $root] $gate
 }
 
 # Transmit lane trees

@@ -124,7 +124,7 @@ set tree_options {}
 set clock_ndr half
 set macro_clock_pins {clk wclk rclk}
 set lane_buffer BUFx12_ASAP7_75t_L
-set sram_clock_buffer BUFx12_ASAP7_75t_SL
+set sram_clock_gate ICGx4_ASAP7_75t_SL
 set capture_buffer BUFx12_ASAP7_75t_L
 set clock_hold_margin 5
 
