@@ -245,6 +245,7 @@ check-scripts-fail:
 	@mkdir -p $(CHECKS)
 	@for test in \
 		"clock_report.py $(BAD)/clock_report/unbalanced_slow.txt $(BAD)/clock_report/unbalanced_fast.txt|FAIL clk_core at slow: skew" \
+		"clock_report.py $(BAD)/clock_report/late_macro_slow.txt $(BAD)/clock_report/late_macro_fast.txt|FAIL clk_core at slow: insertion 400.0 ps over 350 ps at u_ram/clk" \
 		"lane_skew.py --lanes 1 $(BAD)/lane_skew/late_bit_slow.txt $(BAD)/lane_skew/late_bit_fast.txt|FAIL tx lane 0 at slow: pin skew" \
 		"clock_slew.py $(BAD)/clock_slew/slow_leaf_slow.txt $(BAD)/clock_slew/slow_leaf_fast.txt|FAIL func slow: 75.0 ps at u_reg_1/CLK" \
 		"slvt_share.py --def $(BAD)/slvt_share/mostly_slvt.def|slvt share: FAIL" \
