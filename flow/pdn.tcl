@@ -99,6 +99,111 @@ add_pdn_stripe -grid strap_grid -layer M9 -width $m9_width -pitch $m9_pitch -off
     -extend_to_boundary
 add_pdn_connect -grid strap_grid -layers {M8 M9} -cut_pitch 0.114
 pdngen
+
+# Straps at the band edges
+# The grid builder leaves out every M9 strap whose stacks would reach into an
+# M7 band, and in its second pass it does not draw those straps over the band
+# either. Each such strap is drawn here at its place in the pattern and joined
+# to the M8 straps of its net in the band, whose ends are carried out to it.
+set m9 [[ord::get_db_tech] findLayer M9]
+set m8 [[ord::get_db_tech] findLayer M8]
+set strap_via [$block findVia via8_9_1700_288_2_15_114_114]
+if {$strap_via eq "NULL"} {
+    error "no M8 to M9 strap via in the grid"
+}
+set strap_half [expr {round($m9_width / 2 * $units)}]
+set strap_step [expr {round($m9_pitch / 2 * $units)}]
+set m8_half [expr {round($m8_width / 2 * $units)}]
+set clearance [expr {round(0.2 * $units)}]
+set bands {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M7"} {
+        lappend bands [list [$box xMin] [$box xMax]]
+    }
+}
+
+set straps {}
+set segments {}
+foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} continue
+            set layer [[$box getTechLayer] getName]
+            if {$layer eq "M9"} {
+                dict set straps [expr {([$box xMin] + [$box xMax]) / 2}] [list $net [$box yMin] [$box yMax]]
+            } elseif {$layer eq "M8" && [$box yMax] - [$box yMin] == 2 * $m8_half} {
+                lappend segments [list $net [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+    }
+}
+set centres [lsort -integer [dict keys $straps]]
+set first [lindex $centres 0]
+lassign [dict get $straps $first] first_net strap_bottom strap_top
+
+proc m8_clear {net x0 x1 y} {
+    foreach segment $::segments {
+        lassign $segment other low high other_y
+        if {$other eq $net} continue
+        if {abs($other_y - $y) < 2 * $::m8_half + $::clearance && $low < $x1 + $::clearance && $high > $x0 - $::clearance} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set drawn 0
+for {set x $first} {$x <= [lindex $centres end]} {incr x $strap_step} {
+    if {[dict exists $straps $x]} continue
+    set net [expr {(($x - $first) / $strap_step) % 2 == 0 ? $first_net : ($first_net eq "VDD" ? "VSS" : "VDD")}]
+    set x0 [expr {$x - $strap_half}]
+    set x1 [expr {$x + $strap_half}]
+    set band ""
+    foreach entry $bands {
+        if {$x1 > [lindex $entry 0] && $x0 < [lindex $entry 1]} {
+            set band $entry
+        }
+    }
+    if {$band eq ""} {
+        error "M9 strap at [expr {double($x) / $units}] um is missing outside the bands"
+    }
+    lassign $band band_west band_east
+    set wire [lindex [[$block findNet $net] getSWires] 0]
+    odb::dbSBox_create $wire $m9 $x0 $strap_bottom $x1 $strap_top STRIPE
+
+    # Each M8 strap of the net in this band reaches across the new strap
+    set joins 0
+    foreach y [lsort -integer -unique [lmap segment $segments { lindex $segment 3 }]] {
+        set nearest ""
+        foreach segment $segments {
+            lassign $segment other low high segment_y
+            if {$other ne $net || $segment_y != $y} continue
+            if {$high <= $band_west || $low >= $band_east} continue
+            set gap [expr {$low > $x1 ? $low - $x1 : ($high < $x0 ? $x0 - $high : 0)}]
+            if {$nearest eq "" || $gap < [lindex $nearest 0]} {
+                set nearest [list $gap $low $high]
+            }
+        }
+        if {$nearest eq ""} continue
+        lassign $nearest gap low high
+        set from [expr {min($low, $x0)}]
+        set to [expr {max($high, $x1)}]
+        if {$gap > 0} {
+            if {![m8_clear $net $from $to $y]} continue
+            odb::dbSBox_create $wire $m8 $from [expr {$y - $m8_half}] $to [expr {$y + $m8_half}] STRIPE
+        }
+        odb::dbSBox_create $wire $strap_via $x $y STRIPE
+        incr joins
+    }
+    if {$joins == 0} {
+        error "M9 strap at [expr {double($x) / $units}] um reaches no M8 strap of $net"
+    }
+    puts [format "pdn: %s strap at %.2f um drawn at the band edge, joined to %d M8 straps" $net [expr {double($x) / $units}] $joins]
+    incr drawn
+}
+puts "pdn: $drawn straps drawn at the band edges"
+
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
