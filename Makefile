@@ -93,14 +93,21 @@ check-constraints: $(BUILD)/5_place.odb
 
 check-floorplan: $(BUILD)/5_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/5_place.def --chains $(BUILD)/scan_chains.txt \
-		--settings flow/settings.tcl --floorplan-def $(BUILD)/1_floorplan.def
+		--settings flow/settings.tcl --floorplan-def $(BUILD)/1_floorplan.def \
+		--grid-sources $(BUILD)/power_sources.toml --signoff-config signoff/$(TOP).toml
 
-# The check must reject a floorplan with a turned macro.
+# The check must reject a floorplan with a turned macro, and supply sources
+# that are not the grid's bumps.
 check-floorplan-fails:
 	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan/rotated_macro.def \
 		--settings flow/settings.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; then \
 		echo "check_floorplan passed a rotated macro"; exit 1; \
 	else grep "FAIL macro orientation" $(BUILD)/check_floorplan_bad.log || { echo "check_floorplan failed, but not on the orientation"; exit 1; }; fi
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan/rotated_macro.def --settings flow/settings.tcl \
+		--grid-sources tests/cases/floorplan/grid_sources.toml --signoff-config tests/cases/floorplan/stale_sources.toml \
+		> $(BUILD)/check_sources_bad.log 2>&1; then \
+		echo "check_floorplan passed stale supply sources"; exit 1; \
+	else grep "FAIL supply sources VSS" $(BUILD)/check_sources_bad.log || { echo "check_floorplan failed, but not on the sources"; exit 1; }; fi
 
 flow-ci: check-constraints check-floorplan check-floorplan-fails
 

@@ -144,27 +144,41 @@ set west_strip [expr {$right - $core_left}]
 puts [format "floorplan: west strip %.2f um, middle band %.2f um" $west_strip [expr {$north_y - $core_bottom - $ram_height}]]
 
 # Tag state in the middle band
-# It stands against the west side of the M7 band over the join of banks 1 and 2,
-# so that its supply rails reach the straps outside the band and the VSS strap
-# at the band's edge, which a bump column feeds, crosses it. Like the row
-# macros it stands on the M4 track grid, or the router finds no way into its
-# pins.
+# It stands against one side of the M7 band over the join of banks 1 and 2, at
+# the band's middle, so that its supply rails reach the straps outside the band.
+# On the west side the VSS strap at the band's edge, which a bump column feeds,
+# crosses it. On the east side it stands between a VSS and a VDD bump column,
+# under the VDD one's straps, and clear of the band by enough for its stacks.
+# Like the row macros it stands on the M4 track grid, or the router finds no
+# way into its pins.
 set tag_master [$tag_state getMaster]
 set tag_width [expr {double([$tag_master getWidth]) / $units}]
 set tag_height [expr {double([$tag_master getHeight]) / $units}]
 set join_x [expr {double([[[dict get $banks 2 lo] getBBox] xMin]) / $units}]
 set band_half [expr {$core_width / 18}]
 set band_middle [expr {($core_bottom + $ram_height + $north_y) / 2}]
-place_at $tag_state [expr {$core_left + [snap [expr {$join_x - $band_half - $tag_width - $core_left}] $site_width]}] \
-    [expr {$core_bottom + [snap [expr {$band_middle - $tag_height / 2 - $core_bottom}] 0.048]}] R0
+if {$tag_state_side eq "west"} {
+    set tag_x [expr {$core_left + [snap [expr {$join_x - $band_half - $tag_width - $core_left}] $site_width]}]
+} elseif {$tag_state_side eq "east"} {
+    set tag_x [expr {$core_left + $site_width + [snap [expr {$join_x + $band_half + $tag_band_clearance - $core_left}] $site_width]}]
+} else {
+    error "tag_state_side is $tag_state_side, not west or east"
+}
+place_at $tag_state $tag_x [expr {$core_bottom + [snap [expr {$band_middle - $tag_height / 2 - $core_bottom}] 0.048]}] R0
+puts [format "floorplan: tag state at x %.3f um, %s of the band over banks 1 and 2" $tag_x $tag_state_side]
 
 # Rows beside the tag state
-# The rows that the tag state cuts run east of it under the M7 band, where no
+# The rows that the tag state cuts run on under the M7 band beside it, where no
 # stack reaches their rails, and they are fed only from the band's far side.
-# They are cut back to the band's east edge, so that no cell stands there.
+# They are cut back to the band's far edge, so that no cell stands there.
 set tag_box [$tag_state getBBox]
-set cut_x0 [expr {[$tag_box xMin] - round($macro_halo * $units)}]
-set cut_x1 [expr {round(($join_x + $band_half) * $units)}]
+if {$tag_state_side eq "west"} {
+    set cut_x0 [expr {[$tag_box xMin] - round($macro_halo * $units)}]
+    set cut_x1 [expr {round(($join_x + $band_half) * $units)}]
+} else {
+    set cut_x0 [expr {round(($join_x - $band_half) * $units)}]
+    set cut_x1 [expr {[$tag_box xMax] + round($macro_halo * $units)}]
+}
 set cut_y0 [expr {[$tag_box yMin] - round($macro_halo * $units)}]
 set cut_y1 [expr {[$tag_box yMax] + round($macro_halo * $units)}]
 foreach row [$block getRows] {

@@ -72,6 +72,8 @@ set pin_channel 12.0
 set row_min_width 14.0
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set tag_state_side west
+set tag_band_clearance 0.3
 
 # Routing
 set signal_layers M2-M7

@@ -11,6 +11,7 @@ import math
 import os
 import re
 import sys
+import tomllib
 
 TARGET_UTILIZATION_TOLERANCE = 0.02
 ASPECT_TOLERANCE = 0.05
@@ -336,12 +337,36 @@ def check_layers(report, settings):
                  if not outside else f"signal layers outside M1 to M7: {outside}")
 
 
+def check_sources(report, grid_path, signoff_path):
+    # Sign-off's supply sources must be the bump points that the grid stage wrote
+    # for this grid, or the drop is judged on another feed.
+    try:
+        with open(grid_path, "rb") as file:
+            grid = tomllib.load(file)["power"]
+        with open(signoff_path, "rb") as file:
+            signoff = tomllib.load(file)["power"]
+    except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
+        report.check("supply sources", False, f"cannot read the sources: {error}")
+        return
+    for net in ("VDD", "VSS"):
+        drawn = {tuple(point) for point in grid.get("sources", {}).get(net, [])}
+        given = {tuple(point) for point in signoff.get("sources", {}).get(net, [])}
+        missing = sorted(drawn - given)
+        extra = sorted(given - drawn)
+        report.check(f"supply sources {net}", drawn and not missing and not extra,
+                     f"{len(given)} points, as the grid's bumps" if drawn and not missing and not extra else
+                     f"{len(drawn)} bump points in the grid, {len(given)} in sign-off; "
+                     f"missing {missing[:3]}, not in the grid {extra[:3]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="layout", required=True, help="DEF of the placed design")
     parser.add_argument("--floorplan-def", help="DEF of the floorplan, for its utilization")
     parser.add_argument("--settings", required=True, help="flow settings")
     parser.add_argument("--chains", help="the stitcher's chain list, printed for reference")
+    parser.add_argument("--grid-sources", help="bump points written by the grid stage")
+    parser.add_argument("--signoff-config", help="sign-off configuration whose power.sources must equal them")
     arguments = parser.parse_args()
 
     report = Report()
@@ -356,6 +381,8 @@ def main():
     check_bands(report, layout, boxes, core)
     check_scan(report, layout, settings)
     check_layers(report, settings)
+    if arguments.grid_sources or arguments.signoff_config:
+        check_sources(report, arguments.grid_sources, arguments.signoff_config)
     if arguments.chains and os.path.exists(arguments.chains):
         print(open(arguments.chains).read().rstrip())
     print(f"check_floorplan: {report.failed} failed")
