@@ -198,13 +198,15 @@ via stacks outside the M7 bands.
      - M9 straps, pins at the north and south edges
      - M8 straps
    * - VDD
-     - 31, 1.6 um wide, on a 5.4 um pitch from x = 3.51 um
+     - 35, 1.7 um wide, on a 5.4 um pitch from x = 3.51 um
      - 74, 0.288 um wide, every 3.78 um from y = 2.286 um, pins at the west and east edges
    * - VSS
-     - 32, 1.6 um wide, on a 5.4 um pitch from x = 6.21 um
+     - 34, 1.7 um wide, on a 5.4 um pitch from x = 6.21 um
      - 37, pins on the east edge between y = 4.18 and 170.50 um
 
-A few strap positions at the band edges are empty. The IR figures assume
+The straps at the band edges have no via stacks, since those would reach
+into a band, and join the M8 straps of their net inside the band. The IR
+figures assume
 that each net is fed by bumps with 16 um pads on a 50 um grid, the two nets
 offset by half a pitch in both directions. A bump feeds every M9 strap of its
 net under its pad, at the bump's height.
@@ -221,14 +223,15 @@ net under its pad, at the bump's height.
      - 12.5, 62.5, 112.5, 162.5
      - 12.5 to 262.5, every 50
      - 24
-     - 66
+     - 72
    * - VSS
      - 37.5, 87.5, 137.5, 187.5
      - 37.5 to 237.5, every 50
      - 20
-     - 45
+     - 50
 
-The sign-off configuration lists the 111 feed points. A chip bump map that
+The sign-off configuration lists the 122 feed points, and the floorplan check
+fails if they are not the bump points that the grid stage wrote. A chip bump map that
 feeds the block at other points changes the drop, and the block's IR check
 then has to be run again with the chip's points.
 
@@ -237,8 +240,28 @@ from the feed points to every cell and macro pin. It is computed at the
 workload's power, with 6 mW for each 256x128 macro, 4 mW for the shadow and
 2 mW for the tag state macro, each on top of the macro's own power from its
 Liberty view, as sign-off counts it. The top's own drop to the feed points
-adds to it. VSS meets the share at 2.84%, and VDD does not yet, at 3.42% at
-the tag state macro (see *Status*).
+adds to it. Run r09 reads VDD 1.40% and VSS 1.88%.
+
+Every macro port's clock is gated by that port's enable, so the block's power
+follows the macro traffic. The workload (see *Perentie-PSA specification*,
+section Power workload) enables each bank half in 7.5% of the cycles and the
+tag state's ports in 5.5% and 4.5%. For a grid sized to the worst case, the
+table also gives the block with every macro port enabled in every cycle. That
+figure is the workload's power with each macro's Liberty power taken at an
+ungated clock, as run r08 measured it, and the clock gates at full activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - block
+     - macros
+   * - workload (sign-off power, run r09)
+     - 85.3 mW
+     - 69.7 mW
+   * - every macro port enabled in every cycle (estimate)
+     - 120.7 mW
+     - 104.8 mW
 
 Clocks
 ------

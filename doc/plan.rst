@@ -1144,6 +1144,42 @@ same cycle returns the old word. In fakeregfile_64x64 a set bit of wmask_in
 writes that bit, and a clear bit keeps the old value. Every macro has only a
 typical timing view, which sign-off derates by 10%.
 
+Each macro port's clock runs through a clock gate of its own (the clock_gate
+wrapper), enabled by the same signal as the port's enable pin and with
+scan_en as its test enable. The macro views charge a clock edge whether the
+port is enabled or not, and the ports are idle in most cycles, so this is
+most of the block's power saving. The enable pins stay as they were, so the
+gates change no function. There are 13 gates: one for each bank half, one
+for each staging half, one for the shadow, and one each for the tag state's
+read and write clocks.
+
+Power workload
+~~~~~~~~~~~~~~
+
+Power and static IR drop are judged on the testbench's ``+test=workload`` run,
+simulated on the final netlist from its start to its end: 31.95 us, 33,912
+clk_core cycles at 0.9412 ns, with hclk, clk_link and the four rx_fclk
+running at their own periods. The run is a sustained completion stream with
+configuration traffic, and it measures the ingress and transmit throughput.
+In this window the macro ports are enabled in these shares of the clk_core
+cycles (from sign-off's activity of run r09):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - enabled
+   * - tag state read
+     - 5.5%
+   * - tag state write
+     - 4.5%
+   * - each bank half (all four banks alike)
+     - 7.5%
+   * - configuration shadow
+     - 0.2%
+   * - staging, both halves
+     - 0 (the workload sends no device completion)
+
 Crossings
 ---------
 
@@ -1337,7 +1373,7 @@ Planned size
 The placed-cell estimate of about 50,000 counts every cell that the layout
 places, standard cells of logic, flops and buffers, and leaves out the
 macros, the tap cells and the fillers, which is how the flow's cell reports
-count too. The whole sign-off run r08 breaks down as follows.
+count too. The whole sign-off run r09 breaks down as follows.
 
 .. list-table::
    :header-rows: 1
@@ -1345,30 +1381,32 @@ count too. The whole sign-off run r08 breaks down as follows.
    * - cells
      - count
    * - synthesized logic, after sizing and restructuring in layout
-     - 30,918
+     - 30,730
    * - scan flops (every synthesized flop but the synchronizers' first stages)
      - 16,281
    * - synchronizer first stages
      - 77
    * - repair buffers (slew, capacitance, fanout and setup)
-     - 5,299
+     - 5,080
    * - hold buffers, mostly at the SRAM inputs
-     - 4,451
-   * - clock tree, clock gates and the SRAM and lane clock buffers
-     - 1,137
+     - 3,280
+   * - clock tree, clock gates (the macros' gates among them) and the lane clock buffers
+     - 1,129
    * - port buffers
      - 798
    * - scan shift buffers of the transmit lanes
      - 68
    * - placed cells, the figure that the estimate compares with
-     - 59,029
+     - 57,443
    * - tap cells, not counted
      - 4,527
 
-Synthesis gave 47,503 cells, 16,358 of them flops, so placement adds 11,526
-cells, 24%, where the plan assumed 6,000 to 11,000 on 43,000. TIMER_COUNT is
+Synthesis gave 47,312 cells, 16,358 of them flops, so placement adds 10,131
+cells, 21%, where the plan assumed 6,000 to 11,000 on 43,000. TIMER_COUNT is
 already at the bottom of its range, so the planned size is corrected rather
-than the design: about 59,000 placed cells at TIMER_COUNT 16. The hold
+than the design: about 57,000 to 59,000 placed cells at TIMER_COUNT 16 (59,029
+in r08, 57,443 in r09, where the macros' clocks come from gates and need
+fewer hold buffers at the SRAM inputs). The hold
 buffers were not cut by the kit's delay cells, which cost the setup margin
 (see *Runs*, r07).
 
@@ -1411,3 +1449,23 @@ The tag state macro stands in the middle band against the west side of the
 M7 band over the join of banks 1 and 2. The rows that it cuts would run east
 of it under the band, where no stack reaches their rails, so they are cut
 back to the band's east edge and hold no cells.
+
+With the macro clocks gated, the other side of that band was tried as well
+(``tag_state_side east``), between a VSS and a VDD bump column. It read VDD
+1.52% and VSS 2.65%, against 1.40% and 1.88% on the west side, so the west
+side stays (see *Runs*, r09).
+
+Macro clocks
+~~~~~~~~~~~~
+
+The tree builder would give the macros a tree of their own, clocked well
+ahead of the registers that talk to them. So the clock stage takes the
+macros' clock gates off the clock net before the tree is built. Once the
+register tree stands, each gate is sized to ICGx4 (SLVT), moved to a row at
+the mouth of its macro's pin channel in the middle band (beside the tag
+state for its two gates), and fed from the leaf net, or a net further up
+that leaf's branch, that brings its macro clock pin nearest the mean latency
+of the clk_core registers. Each gate drives one macro clock pin. In r09 the
+macro clock pins arrive within the clk_core skew and insertion targets with
+the registers, and the gates' enables keep more than 200 ps of setup slack
+at the clock tree stage, so no enable had to be restructured.
