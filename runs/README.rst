@@ -108,10 +108,22 @@ at the slow corner and hold at the fast corner; TNS is over all clocks.
      - 0
      - 51,445
      - 59,029
+   * - r09 (gated macro clocks)
+     - 200268a (layout of 4a0216b)
+     - whole sign-off
+     - +4.1 (sign-off)
+     - 0
+     - +0.7 (sign-off)
+     - 6 tracks at global route, router clean
+     - 0
+     - 51,445
+     - 57,443
 
 Each run has a record here: r01 (first placement), r02 and r03 (first whole
 sign-offs, with their report excerpts), r04 (grid attempts 1 and 2), r05
 (whole sign-off), r06 (grid attempt 3), r07 (delay cells for hold) and r08
 (whole sign-off of the release, with its excerpts and the layout picture),
-and the release record of 1.0 with the hand-off read-back.
-``signoff.csv`` holds the figures recorded by r08's closing run.
+the release record of 1.0 with the hand-off read-back, and r09 (gated macro
+clocks, band-edge straps and the IR forms in ``r09_gated_macro_clocks.rst``,
+the whole sign-off in ``r09_signoff.rst`` with its excerpts).
+``signoff.csv`` still holds the figures recorded by r08's closing run.

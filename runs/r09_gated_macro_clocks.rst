@@ -101,3 +101,69 @@ Power before and after, from sign-off's power report:
    * - each bank half, view and 6 mW
      - 9.0 mW
      - 6.36 mW
+
+Whole sign-off
+--------------
+
+``make signoff THREADS=8`` ran from a clean checkout of commit 4a0216b with
+an empty build folder and an empty HOME. Its layout is the taken form above,
+and it gave::
+
+    SIGNOFF FAIL perentie_psa (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+    fail power_mw: 85.318, recorded as 120.96 (within 2.42)
+
+Every other check passed, the IR check with VDD 1.40% and VSS 1.88%, and
+slack with setup +4.1 ps and hold +0.7 ps. The record check fails because
+the power that the change was made to lower has moved, so the figures must
+be recorded again with ``--record`` on this layout, and a release run on it
+must then pass before release 1.1. Neither had finished at this record.
+The own checks passed on the same layout (``r09_signoff/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r08
+     - r09
+   * - sign-off setup / hold slack (ps)
+     - +3.8 / +0.5
+     - +4.1 / +0.7
+   * - static IR drop VDD / VSS
+     - 3.42% / 2.84%
+     - 1.40% / 1.88%
+   * - power, block / macros (mW)
+     - 121.0 / 104.9
+     - 85.3 / 69.7
+   * - global route overflow (tracks)
+     - 4, router clean
+     - 6, router clean
+   * - placed cells (repair, hold, clock)
+     - 59,029 (5,299, 4,451, 1,137)
+     - 57,443 (5,080, 3,280, 1,129)
+   * - clk_core skew / insertion, slow (ps)
+     - 23.4 / 314.0, registers only
+     - 61.5 / 309.4 with the macro pins, 25.3 registers only
+   * - worst lane receive mismatch / transmit skew (ps)
+     - 26.2 / 19.2
+     - 29.4 / 19.3
+   * - SLVT share
+     - 6.0%
+     - 6.1%
+   * - scan shift, four-state
+     - 16 of 16, 9 of 9
+     - 16 of 16, 9 of 9
+
+What the checks show and leave out
+----------------------------------
+
+The clock stage places each macro gate by latencies estimated from
+placement, and those overrate the wire down the north pin channels. On the
+routed layout the north macros' clock pins arrive up to 28 ps before the
+earliest register, which takes clk_core's skew with the macro pins to
+61.5 ps against 25.3 ps for the registers alone, inside the 80 ps target.
+Tuning the gates' feeds on routed parasitics would close that gap.
+
+The tag state's write clock pin has no timing check in its Liberty view,
+so the timer lists it under no clock, and the clock report judges 12 of the
+13 macro clock pins. Its gate, feed and wire match those of the read clock,
+which is judged at 277.7 ps late.
