@@ -558,10 +558,11 @@ live with them.
 Status
 ------
 
-Every figure below comes from run r08, the whole sign-off of the release
-(RTL of commit a6c9118, layout of commit ff9a023), which also ran our own
-checks on its final layout (see *Runs*). Its verdict is SIGNOFF OPEN, with
-static IR drop on VDD the one open item.
+Every figure below comes from run r09, a whole sign-off from a clean
+checkout of commit 4a0216b (RTL of commit 200268a, with the macro clocks
+gated), which also ran our own checks on its final layout (see *Runs*).
+Every sign-off check passed but the record of figures, whose power was
+still that of release 1.0. The release of this layout has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -570,55 +571,52 @@ static IR drop on VDD the one open item.
      - value
      - limit
    * - setup slack, worst over both modes and every corner
-     - +3.8 ps
+     - +4.1 ps
      - 0
    * - hold slack, worst
-     - +0.5 ps
+     - +0.7 ps
      - 0
    * - static IR drop, VDD
-     - 3.42% (23.9 mV), worst at the tag-state macro
+     - 1.40% (9.8 mV), worst at bank 1's low half
      - 3%
    * - static IR drop, VSS
-     - 2.84%
+     - 1.88% (13.2 mV), worst at bank 2's high half
      - 3%
    * - power on the workload
-     - 121.0 mW
+     - 85.3 mW
      -
    * - cells after synthesis, placed cells
-     - 47,491, 59,029
+     - 47,300, 57,443
      -
    * - cell area
-     - 10,289 um2
+     - 10,166 um2
      -
    * - DRC and LVS
      - clean
      -
-   * - clk_core skew and insertion, slow and fast corner
-     - 23.4 ps and 314.0 ps, 21.4 ps and 209.9 ps
+   * - clk_core skew and insertion with the macro clock pins, slow and fast corner
+     - 61.5 ps and 309.4 ps, 33.5 ps and 203.5 ps
      - 80 ps, 350 ps
    * - hclk skew and insertion, slow corner
-     - 1.3 ps, 69.9 ps
+     - 1.4 ps, 62.6 ps
      - 80 ps, 350 ps
    * - clk_link skew and insertion, slow corner
-     - 6.0 ps, 86.7 ps
+     - 30.1 ps, 103.6 ps
      - 80 ps, 350 ps
    * - receive lane mismatch, worst
-     - 26.2 ps (lane 3, slow)
+     - 29.4 ps (lane 3, slow)
      - 60 ps
    * - transmit lane pin skew, worst
-     - 19.2 ps (lane 0, slow)
+     - 19.3 ps (lane 1, slow)
      - 40 ps
    * - SLVT share of the cells
-     - 6.0%
+     - 6.1%
      - 25%
 
 What is not signed off:
 
-- Static IR drop on VDD, 3.42% against the block's share of 3%, at the
-  tag-state macro, which draws about 8 mW in 8 x 28 um 15 to 21 um from the
-  nearest straps that the bumps feed. It assumes the feed above (each net
-  every 50 um on M9). A VDD bump within about 10 um of the macro (at about
-  x 78, y 141) would remove it; the block does not require that of the chip.
+- The record of figures and the release run on this layout are still to be
+  run, and the hand-off views of release 1.0 come from the r08 layout.
 - Antenna rules are not checked, because the kit has none.
 - The macros have only typical timing views, which sign-off derates by 10%,
   so their timing and power are estimates.
