@@ -615,8 +615,8 @@ still that of release 1.0. The release of this layout has not been run yet.
 
 What is not signed off:
 
-- The record of figures and the release run on this layout are still to be
-  run, and the hand-off views of release 1.0 come from the r08 layout.
+- The release run on this layout is still to be run, and the hand-off
+  views of release 1.0 come from the r08 layout.
 - Antenna rules are not checked, because the kit has none.
 - The macros have only typical timing views, which sign-off derates by 10%,
   so their timing and power are estimates.

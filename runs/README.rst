@@ -126,4 +126,5 @@ sign-offs, with their report excerpts), r04 (grid attempts 1 and 2), r05
 the release record of 1.0 with the hand-off read-back, and r09 (gated macro
 clocks, band-edge straps and the IR forms in ``r09_gated_macro_clocks.rst``,
 the whole sign-off in ``r09_signoff.rst`` with its excerpts).
-``signoff.csv`` still holds the figures recorded by r08's closing run.
+``signoff.csv`` holds the figures recorded by r08's closing run, with the power
+recorded again on r09's layout (``--record --only power``).

@@ -116,7 +116,9 @@ Every other check passed, the IR check with VDD 1.40% and VSS 1.88%, and
 slack with setup +4.1 ps and hold +0.7 ps. The record check fails because
 the power that the change was made to lower has moved, so the figures must
 be recorded again with ``--record`` on this layout, and a release run on it
-must then pass before release 1.1. Neither had finished at this record.
+must then pass before release 1.1. ``signoff run --record --only power``
+on the same layout renewed the power figure (85.318 mW) in ``signoff.csv``;
+the release run had not finished at this record.
 The own checks passed on the same layout (``r09_signoff/``):
 
 .. list-table::

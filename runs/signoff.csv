@@ -11,7 +11,7 @@ perentie_psa,hold_slack_ns,0.000469
 perentie_psa,max_delays_ns,23.4442
 perentie_psa,multicycles,-1
 perentie_psa,period_ns,0.9412
-perentie_psa,power_mw,120.957
+perentie_psa,power_mw,85.3183
 perentie_psa,setup_slack_ns,0.003815
 perentie_psa,synth_cells,47491
 perentie_psa,timed_endpoints,69326
