@@ -558,11 +558,12 @@ live with them.
 Status
 ------
 
-Every figure below comes from run r09, a whole sign-off from a clean
-checkout of commit 4a0216b (RTL of commit 200268a, with the macro clocks
-gated), which also ran our own checks on its final layout (see *Runs*).
-Every sign-off check passed but the record of figures, whose power was
-still that of release 1.0. The release of this layout has not been run yet.
+Release 1.1 is signed off. Every figure below comes from run r09, a whole
+sign-off from a clean checkout of commit 4a0216b (RTL of commit 200268a,
+with the macro clocks gated), which also ran our own checks on its final
+layout (see *Runs*). The release run on that layout gave SIGNOFF PASS, and
+the hand-off views of release 1.1 were built and read back from the same
+database.
 
 .. list-table::
    :header-rows: 1
@@ -613,10 +614,8 @@ still that of release 1.0. The release of this layout has not been run yet.
      - 6.1%
      - 25%
 
-What is not signed off:
+What sign-off leaves out or estimates:
 
-- The release run on this layout is still to be run, and the hand-off
-  views of release 1.0 come from the r08 layout.
 - Antenna rules are not checked, because the kit has none.
 - The macros have only typical timing views, which sign-off derates by 10%,
   so their timing and power are estimates.

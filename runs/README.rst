@@ -123,8 +123,10 @@ Each run has a record here: r01 (first placement), r02 and r03 (first whole
 sign-offs, with their report excerpts), r04 (grid attempts 1 and 2), r05
 (whole sign-off), r06 (grid attempt 3), r07 (delay cells for hold) and r08
 (whole sign-off of the release, with its excerpts and the layout picture),
-the release record of 1.0 with the hand-off read-back, and r09 (gated macro
-clocks, band-edge straps and the IR forms in ``r09_gated_macro_clocks.rst``,
-the whole sign-off in ``r09_signoff.rst`` with its excerpts).
-``signoff.csv`` holds the figures recorded by r08's closing run, with the power
-recorded again on r09's layout (``--record --only power``).
+the release record of 1.0 with the hand-off read-back, r09 (gated macro
+clocks, band-edge straps, the IR forms and the whole sign-off in
+``r09_gated_macro_clocks.rst``, with its excerpts in ``r09_signoff/``), and
+the release record of 1.1 (``release_1.1.rst``), whose release run on r09's
+layout gave SIGNOFF PASS, with the hand-off read-back.
+``signoff.csv`` holds the figures recorded by a whole ``--record`` run on
+r09's layout.

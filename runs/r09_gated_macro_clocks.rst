@@ -117,8 +117,9 @@ slack with setup +4.1 ps and hold +0.7 ps. The record check fails because
 the power that the change was made to lower has moved, so the figures must
 be recorded again with ``--record`` on this layout, and a release run on it
 must then pass before release 1.1. ``signoff run --record --only power``
-on the same layout renewed the power figure (85.318 mW) in ``signoff.csv``;
-the release run had not finished at this record.
+on the same layout renewed the power figure (85.318 mW) in ``signoff.csv``,
+and the release run on this layout then gave SIGNOFF PASS (see the release
+record of 1.1).
 The own checks passed on the same layout (``r09_signoff/``):
 
 .. list-table::
