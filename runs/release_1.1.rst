@@ -14,7 +14,11 @@ ended::
 
     SIGNOFF PASS perentie_psa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The pending list was empty, and the record of figures passed 19 of 19 items.
+The pending list was empty, and the record of figures passed 19 of 19 items
+against ``runs/signoff.csv``, which then held r08's figures with the power
+recorded again on this layout. A whole ``--record`` run on the same layout
+(SIGNOFF PASS, 28 checks passed) then wrote all 17 figures of this layout
+into that file.
 The whole log is ``release_1.1/signoff_release.txt``. The five checks that
 do not apply are the same as in r09: nothing is frozen or rebuilt, the kit
 has no antenna rules, the block has no hardened level, and no fault is
