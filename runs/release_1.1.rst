@@ -51,14 +51,14 @@ The release run read these from the r09 layout, and they equal r09's.
      - 121.0 mW
      - 85.3 mW
    * - cells after synthesis
-     - 47,300
+     - 47,491
      - 47,300
    * - cell area
-     - 10,163 um2
+     - 10,289 um2
      - 10,166 um2
    * - wire length
-     - not recorded here
-     - 737,860 um
+     - 735,497 um
+     - 737,861 um
 
 Views
 -----
