@@ -647,7 +647,7 @@ Own checks
      - skew and insertion of clk_core, hclk and clk_link at both corners
      - an unbalanced tree
    * - lane-skew
-     - transmit pin skew and receive data-to-clock mismatch of each lane at both corners
+     - transmit pin skew and receive data-to-clock mismatch of each lane at both corners. It measures at the pins what the two multicycle lines of the transmit lanes constrain (data and tx_fclk[i] from one clk_link edge), so it stands as their proof, which sign-off's exceptions check leaves to the project
      - a late bit
    * - clock-slew
      - clock pin slews against the constraints' clock-path limit, which none sets
