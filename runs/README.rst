@@ -118,6 +118,16 @@ at the slow corner and hold at the fast corner; TNS is over all clocks.
      - 0
      - 51,445
      - 57,443
+   * - r10 (confirming run of release 1.1)
+     - 200268a (layout of 050fa97)
+     - whole sign-off, SIGNOFF PASS
+     - +4.1 (sign-off)
+     - 0
+     - +0.7 (sign-off)
+     - 6 tracks at global route, router clean
+     - 0
+     - 51,445
+     - 57,443
 
 Each run has a record here: r01 (first placement), r02 and r03 (first whole
 sign-offs, with their report excerpts), r04 (grid attempts 1 and 2), r05
@@ -127,6 +137,7 @@ the release record of 1.0 with the hand-off read-back, r09 (gated macro
 clocks, band-edge straps, the IR forms and the whole sign-off in
 ``r09_gated_macro_clocks.rst``, with its excerpts in ``r09_signoff/``), and
 the release record of 1.1 (``release_1.1.rst``), whose release run on r09's
-layout gave SIGNOFF PASS, with the hand-off read-back.
+layout gave SIGNOFF PASS, with the hand-off read-back and the confirming
+run r10 from a clean checkout (log in ``r10_signoff/``).
 ``signoff.csv`` holds the figures recorded by a whole ``--record`` run on
 r09's layout.

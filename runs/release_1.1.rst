@@ -24,6 +24,23 @@ do not apply are the same as in r09: nothing is frozen or rebuilt, the kit
 has no antenna rules, the block has no hardened level, and no fault is
 listed for the run.
 
+Confirming run r10
+------------------
+
+``make signoff THREADS=8`` then ran from a clean checkout of commit 050fa97,
+with an empty build folder and an empty HOME, as a new user would. It
+rebuilt the block from the RTL and gave::
+
+    SIGNOFF PASS perentie_psa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record of figures passing 19 of 19 items against the renewed
+``runs/signoff.csv``, and every own check passed. Its final netlist is the
+same file as r09's (equal checksum), and the clock, lane skew, clock slew,
+SLVT and outline reports are the same as r09's to the character, so the
+released views stand for this run too. The GDS files differ in their
+checksum only, which was not traced further. Its log is
+``r10_signoff/signoff.txt``.
+
 Figures
 -------
 
