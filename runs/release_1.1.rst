@@ -37,8 +37,9 @@ with the record of figures passing 19 of 19 items against the renewed
 ``runs/signoff.csv``, and every own check passed. Its final netlist is the
 same file as r09's (equal checksum), and the clock, lane skew, clock slew,
 SLVT and outline reports are the same as r09's to the character, so the
-released views stand for this run too. The GDS files differ in their
-checksum only, which was not traced further. Its log is
+released views stand for this run too. The routed database before the final stage is
+the same file as r09's. The GDS files differ in their checksum, which was
+not traced further. Its log is
 ``r10_signoff/signoff.txt``.
 
 Figures
