@@ -38,8 +38,8 @@ with the record of figures passing 19 of 19 items against the renewed
 same file as r09's (equal checksum), and the clock, lane skew, clock slew,
 SLVT and outline reports are the same as r09's to the character, so the
 released views stand for this run too. The routed database before the final stage is
-the same file as r09's. The GDS files differ in their checksum, which was
-not traced further. Its log is
+the same file as r09's. The two GDS files differ in 1,752 bytes, every one
+of them inside the date fields of the library and structure headers. Its log is
 ``r10_signoff/signoff.txt``.
 
 Figures
