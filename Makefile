@@ -170,10 +170,14 @@ $(BUILD)/9_route.md5: flow/route.tcl $(STAGE_TCL) $(BUILD)/8_global_route.odb FO
 	$(call stamp)
 $(BUILD)/10_eco.md5: flow/eco.tcl flow/lanes.tcl $(STAGE_TCL) $(BUILD)/9_route.odb FORCE
 	$(call stamp)
+ifeq ($(FINAL),$(BUILD)/final)
 $(FINAL)/final.md5: flow/final.tcl $(STAGE_TCL) $(BUILD)/10_eco.odb FORCE
 	$(call stamp)
+endif
+ifeq ($(FINAL),$(BUILD)/final)
 $(FINAL)/gds.md5: flow/gds.py $(FINAL)/$(TOP).def FORCE
 	$(call stamp,$(CELL_GDS))
+endif
 
 $(BUILD)/7_cts.odb: $(BUILD)/7_cts.md5
 	$(LAYOUT) flow/cts.tcl > $(BUILD)/7_cts.log 2>&1 || (tail -20 $(BUILD)/7_cts.log; exit 1)
@@ -191,15 +195,20 @@ $(BUILD)/10_eco.odb: $(BUILD)/10_eco.md5
 	$(LAYOUT) flow/eco.tcl > $(BUILD)/10_eco.log 2>&1 || (tail -20 $(BUILD)/10_eco.log; exit 1)
 	@grep -E '^eco: (.* ends miss|.* routed again|clk_core|tx)' $(BUILD)/10_eco.log
 
+# Another final layout (the ECO's) names its own folder and has its own rules.
+ifeq ($(FINAL),$(BUILD)/final)
 $(FINAL)/$(TOP).def: $(FINAL)/final.md5
 	$(LAYOUT) flow/final.tcl > $(FINAL)/final.log 2>&1 || (tail -20 $(FINAL)/final.log; exit 1)
 	@grep -E '^final: (antenna|cells placed)' $(FINAL)/final.log
 
-$(FINAL)/$(TOP).v $(FINAL)/$(TOP).sdc $(FINAL)/$(TOP).spef: $(FINAL)/$(TOP).def
+$(FINAL)/$(TOP).odb $(FINAL)/$(TOP).v $(FINAL)/$(TOP).sdc $(FINAL)/$(TOP).spef: $(FINAL)/$(TOP).def
+endif
 
+ifeq ($(FINAL),$(BUILD)/final)
 $(FINAL)/$(TOP).gds: $(FINAL)/gds.md5
 	python3 flow/gds.py --def $(FINAL)/$(TOP).def --top $(TOP) --tech $(KLAYOUT_TECH) \
 		--lef $(LAYOUT_FILES) --gds $(CELL_GDS) -o $@
+endif
 
 # Own checks of the final layout
 # The timing figures come from one timer session for each mode and corner.
@@ -284,8 +293,9 @@ picture: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).def
 .PHONY: picture
 
 # Four-state simulation from X: the workload run and the control outputs after reset
+FOUR_STATE_DESIGN ?= $(DESIGN_JSON)
 four-state:
-	FOURSTATE_SIM="$(FOURSTATE_SIM)" scripts/four_state.sh
+	FOURSTATE_SIM="$(FOURSTATE_SIM)" DESIGN_JSON=$(FOUR_STATE_DESIGN) scripts/four_state.sh
 
 # With host_tx_valid left undriven the monitor must report it
 four-state-fails:
@@ -298,8 +308,9 @@ four-state-fails:
 
 # Scan shift through every chain of the final netlist, all clocks at 20 ns
 SCAN_SHIFT = python3 scripts/scan_shift.py --chains $(BUILD)/scan_chains.txt --macros sim/macros/*.v
+SCAN_SHIFT_OUT ?= build/scan_shift
 scan-shift: $(FINAL)/$(TOP).v
-	$(SCAN_SHIFT) --netlist $< --out build/scan_shift
+	$(SCAN_SHIFT) --netlist $< --out $(SCAN_SHIFT_OUT)
 
 # With the link into one flop of chain 3 cut, that chain must fail
 scan-shift-fails: $(FINAL)/$(TOP).v
@@ -312,3 +323,4 @@ scan-shift-fails: $(FINAL)/$(TOP).v
 .PHONY: four-state four-state-fails scan-shift scan-shift-fails
 
 include handoff.mk
+include eco.mk

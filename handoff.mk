@@ -5,6 +5,7 @@ HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
+export FINAL_DIR = $(FINAL)
 TECH_LEF = $(shell echo 'source flow/settings.tcl; puts $$tech_lef' | tclsh)
 
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v \

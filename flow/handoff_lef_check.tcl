@@ -1,5 +1,10 @@
 # Read-back of the hand-off LEF: the macro against the final database, then placed as an instance
 source flow/settings.tcl
+
+# An ECO's final layout stands in its own folder
+if {[info exists ::env(FINAL_DIR)]} {
+    set final_dir $::env(FINAL_DIR)
+}
 read_db $final_dir/$design.odb
 read_lef -library $::env(LEF)
 

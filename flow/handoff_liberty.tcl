@@ -2,6 +2,11 @@
 # Each corner is written in a session of its own: with both loaded, the fast model
 # took the slow corner's clock-to-output delays.
 source flow/settings.tcl
+
+# An ECO's final layout stands in its own folder
+if {[info exists ::env(FINAL_DIR)]} {
+    set final_dir $::env(FINAL_DIR)
+}
 set corner $::env(CORNER)
 read_db $final_dir/$design.odb
 foreach file [concat $lib_files($corner) $macro_libs] {

@@ -1,5 +1,10 @@
 # Port timing at one corner, of the routed netlist or of the hand-off model, for the Liberty read-back
 source flow/settings.tcl
+
+# An ECO's final layout stands in its own folder
+if {[info exists ::env(FINAL_DIR)]} {
+    set final_dir $::env(FINAL_DIR)
+}
 set corner $::env(CORNER)
 set side $::env(SIDE)
 

@@ -1,6 +1,11 @@
 # Hand-off SDC of one mode: the flow's constraints on the routed block, every value written out
 source flow/settings.tcl
 
+# An ECO's final layout stands in its own folder
+if {[info exists ::env(FINAL_DIR)]} {
+    set final_dir $::env(FINAL_DIR)
+}
+
 # Routed block at both corners
 # This runs in the timer rather than the layout tool, so that each reference
 # register is one that the timer clocks. Behind a clock gate whose test enable is

@@ -1,5 +1,10 @@
 # Slacks of the final netlist under one SDC at one corner, for the SDC read-back
 source flow/settings.tcl
+
+# An ECO's final layout stands in its own folder
+if {[info exists ::env(FINAL_DIR)]} {
+    set final_dir $::env(FINAL_DIR)
+}
 set corner $::env(CORNER)
 suppress_msg 1212
 foreach file [concat $lib_files($corner) $macro_libs] {

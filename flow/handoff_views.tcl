@@ -1,5 +1,10 @@
 # Hand-off views from the final database: the abstract, its supply and band shapes, and SPEF by corner
 source flow/settings.tcl
+
+# An ECO's final layout stands in its own folder
+if {[info exists ::env(FINAL_DIR)]} {
+    set final_dir $::env(FINAL_DIR)
+}
 read_db $final_dir/$design.odb
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir

@@ -4,6 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 : "${FOURSTATE_SIM:?the simulator command line comes from tools/tools.mk}"
+design=${DESIGN_JSON:-design.json}
 out=build/four_state
 mkdir -p "$out"
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
@@ -11,12 +12,12 @@ kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 # Sources
 python3 -c '
 import json
-design = json.load(open("design.json"))
+design = json.load(open("'"$design"'"))
 print("\n".join(design["files"]))' > "$out/rtl.f"
 ls sim/macros/*.v "$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v" >> "$out/rtl.f"
 python3 -c '
 import json
-print("\n".join(json.load(open("design.json"))["bench"]["files"]))' > "$out/bench.f"
+print("\n".join(json.load(open("'"$design"'"))["bench"]["files"]))' > "$out/bench.f"
 
 defines=""
 for name in "$@"; do defines="$defines +define+$name"; done
