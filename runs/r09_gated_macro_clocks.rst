@@ -166,7 +166,10 @@ earliest register, which takes clk_core's skew with the macro pins to
 61.5 ps against 25.3 ps for the registers alone, inside the 80 ps target.
 Tuning the gates' feeds on routed parasitics would close that gap.
 
-The tag state's write clock pin has no timing check in its Liberty view,
-so the timer lists it under no clock, and the clock report judges 12 of the
-13 macro clock pins. Its gate, feed and wire match those of the read clock,
-which is judged at 277.7 ps late.
+Correction, from the tag state write port record: the tag state's write
+clock pin does have setup and hold checks in its Liberty view, and the timer
+and sign-off time them on clk_core. The clock report missed the pin because
+its dump listed clock pins by all_registers, which leaves out a clock pin
+that launches nothing. The write clock arrives at 277.6 ps late at the slow
+corner, 0.1 ps from the read clock, and the report now judges all 13 macro
+clock pins.

@@ -158,6 +158,8 @@ Not covered
   traced metal and vias to the cells' pins without extracting devices,
   since the kit has no LVS deck.
 - The weaknesses listed in the README stay: the north macros' clock pins
-  arrive up to 28 ps ahead of the earliest register, the tag state's write
-  clock pin has no timing check in its view, and the design review rows
-  DR-34 and DR-37 to DR-39 are open.
+  arrive up to 28 ps ahead of the earliest register, and the design review
+  rows DR-34 and DR-37 to DR-39 are open. The release also listed the tag
+  state's write clock pin as having no timing check in its view. That was
+  wrong: the pin's setup and hold are timed, and only the clock report left
+  it out (see the tag state write port record).

@@ -72,6 +72,19 @@ foreach clock [all_clocks] {
         set kind [expr {[get_property $cell ref_name] in $::env(MACROS) ? "macro" : "register"}]
         puts $out "latency $name [get_full_name $pin] $kind [figure $pin arrival_min_rise] [figure $pin arrival_max_rise]"
     }
+
+    # A macro clock pin that only captures (a write clock, with setup and hold
+    # checks but no clock-to-output arc) is no register clock to the timer, and
+    # all_registers leaves it out, so such pins are taken from the macros' views.
+    foreach cell [get_cells -hierarchical *] {
+        if {[get_property $cell ref_name] ni $::env(MACROS)} continue
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_property $pin is_register_clock]} continue
+            if {![get_property [$pin liberty_port] is_clock]} continue
+            if {$name ni [lmap found [get_property $pin clocks] {get_name $found}]} continue
+            puts $out "latency $name [get_full_name $pin] macro [figure $pin arrival_min_rise] [figure $pin arrival_max_rise]"
+        }
+    }
 }
 
 # Transmit lanes
