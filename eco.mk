@@ -79,7 +79,8 @@ $(ECO_FINAL)/$(TOP).gds: $(ECO_FINAL)/gds.md5
 eco-unit: $(ECO)/design.json
 	@scripts/lane_start_unit.sh . build/eco/unit_released > build/eco/unit_released.log 2>&1; \
 		status=$$?; tail -3 build/eco/unit_released.log; \
-		if [ $$status -eq 0 ]; then echo "eco unit: the released RTL passed"; exit 1; fi
+		if [ $$status -eq 0 ]; then echo "eco unit: the released RTL passed"; exit 1; fi; \
+		grep -q 'stale word' build/eco/unit_released.log || { echo "eco unit: the released RTL failed, but not on a stale word"; exit 1; }
 	@scripts/lane_start_unit.sh $(ECO_SRC) build/eco/unit_patched > build/eco/unit_patched.log 2>&1; \
 		status=$$?; tail -3 build/eco/unit_patched.log; \
 		if [ $$status -ne 0 ]; then echo "eco unit: the patched RTL failed"; exit 1; fi; \

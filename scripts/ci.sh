@@ -29,6 +29,8 @@ step flow make flow-ci THREADS="$threads"
 step equivalence make equivalence THREADS="$threads"
 step early make early
 step four-state make four-state
+step eco-unit make eco-unit
+step eco-function make eco-function THREADS="$threads"
 
 echo "ci: failed steps:${failures:- none}"
 echo "ci: $passed passed, $failed failed"
