@@ -213,5 +213,5 @@ was written. Weaknesses that are still open say so in the fix column.
    * - DR-39
      - Bench, after the DR-31 fix: core_rst_n falls on the last rx_fclk edge of a lane whose clock then stops. The lane's own copy of the reset is caught only when the clock returns, while the core has already reset its read side, and after the core reset its synchronizer takes the stopped lane's leftover alive level for a toggle. The two pointers then disagree, and the lane gives stale words until the next link_rst_n.
      - moderate
-     - None (open). The lane's write side must be reset before the core counts the lane as running, for example by requiring a toggle seen after the lane's own reset ends. Until then the integration notes ask that every rx_fclk run for three of its edges after core_rst_n falls.
-     - bench ``+test=lane_stop_edge``, which fails and is kept out of the twelve runs of design.json as a listed miss
+     - Fixed in release 1.2, as a functional ECO on release 1.1's layout (patch ``eco/lane_start.patch``). The core counts a lane as running only from the fifth alive edge after its own reset, and on each edge before that takes up the lane's write pointer again, so a late reset of the write side comes before the lane is read. Release 1.1 keeps the fault, and its integration notes ask that every rx_fclk run for three of its edges after core_rst_n falls.
+     - bench ``+test=lane_stop +then=lane_stop_edge`` in the ECO's twelve runs (fails on release 1.1's RTL, passes on the patched copy); unit test ``tests/cases/eco/link_rx_lane_start_tb.sv`` by ``make eco-unit`` (reset on the last edge, on the first edge after the clock returns, clock stopped long, clock back only with link_rst_n; fails on the released RTL)

@@ -356,11 +356,15 @@ Resets
 
 Each reset is active low and may be asserted and released at any time,
 alone or with the others, because every domain synchronizes it. Every clock
-must run while a reset that reaches its domain is asserted. core_rst_n also
-reaches each lane's write side through a synchronizer on that lane's
-rx_fclk, so every rx_fclk must give at least three rising edges after
-core_rst_n falls. A lane clock that stops sooner leaves its lane giving stale
-words after the reset until the next link_rst_n (review row DR-39, open). While the logic
+must run while a reset that reaches its domain is asserted, with one
+exception: an rx_fclk may stop at any time, a reset included. core_rst_n
+and link_rst_n reach each lane's write side through synchronizers on that
+lane's rx_fclk, so a lane whose clock stops just as a reset arrives is reset
+when its clock returns. The core reads the lane only from the fifth edge of
+its alive toggle after the core's own reset, by which time the late reset
+has been done, so the lane gives no stale word (review row DR-39, fixed in
+release 1.2). Release 1.1 lacks this fix, and with it every rx_fclk must give
+at least three rising edges after core_rst_n falls. While the logic
 behind a port is in reset the port takes no transfer: host_rx_ready is low,
 AHB transfers get ERROR, and lane words are dropped. A shorter pulse than the
 minimum is not supported, and resets that come close together have the

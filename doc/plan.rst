@@ -104,7 +104,10 @@ each of its domains through its own reset synchronizer. The synchronizer is
 three flops with no reset of their own (a two-flop synchronizer of the pin
 and the flop that drives the domain's reset), so both the assertion and the
 release reach the domain on the third edge of its clock after the pin
-changes. Every clock must run while its reset is asserted.
+changes. Every clock must run while its reset is asserted, except that an
+rx_fclk may stop at any time: its lane is reset when the clock returns, and
+the core reads it only once it has been reset and seen to run (see
+*link_rx*).
 
 .. list-table::
    :header-rows: 1
@@ -703,10 +706,25 @@ a lane only after it has seen that lane's clock running and its reset
 synchronizer released, so a stopped lane clock or a power-up pointer never
 produces words. Each lane has a flop in its rx_fclk domain that toggles on
 every edge while the lane is out of reset. The core watches it through a
-synchronizer, and the lane counts as running from the first toggle that the
-core sees. At that moment the core sets the lane's read pointer to its
-write pointer, and the words written before are dropped, which does no harm
-because the receiver hunts for an alignment word after every reset.
+synchronizer and counts its edges in a 3-bit counter per lane, which the
+core side's reset clears. The lane counts as running from the fifth edge
+that the core sees after its own reset. On each of those five edges the core
+sets the lane's read pointer to its synchronized write pointer, and the
+words written before are dropped, which does no harm because the receiver
+hunts for an alignment word after every reset.
+
+Five edges are needed because a lane clock may stop just as a reset arrives.
+When core_rst_n (or link_rst_n) falls on the last rx_fclk edge before the
+clock stops, the lane's reset synchronizer holds the fall and resets the
+write side only on the third edge after the clock returns. The core side,
+already out of reset, sees the stopped lane's leftover alive level as one
+edge, then the two edges before the late reset, then the reset itself,
+which can look like a fourth. The fifth edge comes after the write side has
+been reset and seen to run again, so the two pointers agree and the lane
+gives no stale word (review row DR-39). This is release 1.2's change,
+applied to release 1.1's layout as a functional ECO. In release 1.1 the
+lane ran from the first edge, and every rx_fclk had to give three edges
+after core_rst_n fell.
 
 Words are read from the four lanes together once all four hold one, aligned
 on the alignment word, and packed into 64-bit link words, then decoded into
@@ -1191,7 +1209,10 @@ Crossings
      - scheme
    * - rx_fclk[i]
      - clk_core
-     - lane asynchronous FIFO, Gray pointers, 8 entries
+     - lane asynchronous FIFO, Gray pointers, 8 entries. The lane's alive toggle and its FIFO-full toggle through two-flop synchronizers; the core reads the lane from the fifth alive edge after its own reset
+   * - rx_fclk[i]
+     - clk_core
+     - Gray count of lane words in link reset, through two-flop synchronizers
    * - clk_core
      - clk_link
      - transmit asynchronous FIFO, Gray pointers, 8 entries

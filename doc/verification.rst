@@ -667,16 +667,28 @@ command, and their bad inputs with ``make check-scripts-fail``, ``make
 four-state-fails`` and ``make scan-shift-fails``. The protocol models run
 with ``make model``.
 
-Failing case
-------------
+Release 1.2 and the lane fault
+------------------------------
 
-``+test=lane_stop_edge`` fails and is kept as a listed miss. core_rst_n falls
-on the last rx_fclk edge of lane 0, whose clock then stops, and the lane
-gives stale words after the reset (review row DR-39, open). The run is not
-among the twelve of design.json, whose runs must all pass for a landing; it
-runs alone with
-``+test=lane_stop_edge`` and fails with "no completion for tag ... in 10000
-cycles".
+``+test=lane_stop_edge`` fails on release 1.1's RTL. core_rst_n falls on the
+last rx_fclk edge of lane 0, whose clock then stops, and the lane gives stale
+words after the reset, so the run ends with "no completion for tag ... in
+10000 cycles" (review row DR-39). Release 1.1's twelve runs leave it out, and
+it stays a listed miss of release 1.1.
+
+Release 1.2 fixes the fault by the patch in eco/, which ``make`` applies to a
+copy of the sources in build/eco/src. Its design description runs the case
+after ``test=lane_stop`` in the same run (``+test=lane_stop
++then=lane_stop_edge``), so the ECO's twelve runs hold every case of release
+1.1's twelve and this one. ``+then`` only adds a second case to a run, after
+every reset pin has been pulsed and the first case's traffic has drained.
+The case passes on the patched copy. ``make eco-unit`` runs a unit test of the
+receive lane (link_rx with its reset synchronizers) through four cases: the
+reset on a lane's last edge before its clock stops, on the first edge after
+the clock returns, with the clock stopped for microseconds, and with a clock
+that returns only with link_rst_n. It must fail on release 1.1's RTL and
+pass on the patched copy. ``make eco-function`` runs the bench, coverage and
+mutants on the patched copy under the ECO's sign-off configuration.
 
 Bench cases to add
 ------------------
