@@ -222,7 +222,7 @@ FUNC_DUMPS := $(foreach corner,$(CORNERS),$(CHECKS)/timing_func_$(corner).txt)
 DUMPS := $(FUNC_DUMPS) $(foreach corner,$(CORNERS),$(CHECKS)/timing_shift_$(corner).txt)
 OWN_CHECKS := clock-report lane-skew clock-slew slvt-share outline-check scan-shift four-state
 
-.PHONY: $(OWN_CHECKS) own-checks check-scripts-fail signoff
+.PHONY: $(OWN_CHECKS) own-checks check-scripts-fail signoff signoff-1.1
 
 $(CHECKS)/timing_%.txt: scripts/timing_dump.tcl $(FINAL)/$(TOP).def $(SDC_FUNC) $(SDC_SHIFT)
 	@mkdir -p $(CHECKS)
@@ -274,9 +274,12 @@ check-scripts-fail:
 		else echo "$$script failed its bad input, but not with: $$expected"; exit 1; fi; \
 	done
 
+# Sign-off of release 1.1, then of release 1.2's ECO on its database (eco.mk)
+signoff: signoff-1.1 signoff-eco
+
 # Sign-off: the whole run of the command, then the own checks; it fails where any fails
 # The command's line names no $(MAKE), so that make -n does not start a run.
-signoff: $(FINAL)/$(TOP).gds $(DUMPS)
+signoff-1.1: $(FINAL)/$(TOP).gds $(DUMPS)
 	@signoff run signoff/$(TOP).toml -j 8 --out build/signoff/full > build/signoff-full.log 2>&1; \
 		echo $$? > build/signoff-full.status
 	@grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' build/signoff-full.log

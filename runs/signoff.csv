@@ -16,3 +16,20 @@ perentie_psa,setup_slack_ns,0.004072
 perentie_psa,synth_cells,47300
 perentie_psa,timed_endpoints,69352
 perentie_psa,wire_length_um,737861
+perentie_psa_eco,bench_cfg_read_cycles,8
+perentie_psa_eco,bench_cpl_beats_per_kcycle,1000
+perentie_psa_eco,bench_tx_cycles_per_cpl,64
+perentie_psa_eco,cell_area_um2,10173.2
+perentie_psa_eco,core_area_um2,51444.7
+perentie_psa_eco,die_area_um2,53463.5
+perentie_psa_eco,excepted_endpoints,3276
+perentie_psa_eco,exceptions,19
+perentie_psa_eco,hold_slack_ns,0.000661
+perentie_psa_eco,max_delays_ns,23.4442
+perentie_psa_eco,multicycles,-1
+perentie_psa_eco,period_ns,0.9412
+perentie_psa_eco,power_mw,85.3409
+perentie_psa_eco,setup_slack_ns,0.004072
+perentie_psa_eco,synth_cells,47578
+perentie_psa_eco,timed_endpoints,69376
+perentie_psa_eco,wire_length_um,738299
