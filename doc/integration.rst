@@ -562,12 +562,18 @@ live with them.
 Status
 ------
 
-Release 1.1 is signed off. Every figure below comes from run r09, a whole
-sign-off from a clean checkout of commit 4a0216b (RTL of commit 200268a,
-with the macro clocks gated), which also ran our own checks on its final
-layout (see *Runs*). The release run on that layout gave SIGNOFF PASS, and
-the hand-off views of release 1.1 were built and read back from the same
-database.
+Release 1.2 is signed off. It is release 1.1 with one functional ECO, which
+fixes a lane caught by a reset on its last clock edge (review row DR-39).
+The ECO adds 58 cells to release 1.1's routed database and moves or removes
+none, and every pin, the outline, the clock tree's released sinks and the
+M8 and M9 grid are unchanged, so the abstract, pin order and supply feed
+above hold for both releases. Every figure below comes from run r12, ``make
+release-1.2`` from a clean checkout, which rebuilt release 1.1's database
+to the same bytes as run r10, applied the ECO, and passed the whole sign-off
+and our own checks on the ECO layout (see *Runs*). Release 1.1's figures,
+from run r09, are the same but where the table gives both. The release run
+on the ECO layout gave SIGNOFF PASS, and the hand-off views of release 1.2
+were built and read back from the same database.
 
 .. list-table::
    :header-rows: 1
@@ -591,10 +597,10 @@ database.
      - 85.3 mW
      -
    * - cells after synthesis, placed cells
-     - 47,300, 57,443
+     - 47,300, 57,501 (release 1.1: 57,443; the ECO adds 58 placed cells)
      -
    * - cell area
-     - 10,166 um2
+     - 10,173 um2 (release 1.1: 10,166 um2)
      -
    * - DRC and LVS
      - clean
@@ -623,8 +629,13 @@ What sign-off leaves out or estimates:
 - Antenna rules are not checked, because the kit has none.
 - The macros have only typical timing views, which sign-off derates by 10%,
   so their timing and power are estimates.
-- The review rows that remain open (DR-34, DR-37, DR-38, DR-39) are limits of
-  the protocol or of the design given in *Limits* and in *Resets*.
+- The review rows that remain open (DR-34, DR-37, DR-38) are limits of the
+  protocol given in *Limits*. DR-39 is fixed in release 1.2 and open in
+  release 1.1, which needs every rx_fclk to give three edges after
+  core_rst_n falls (see *Resets*).
+- The ECO's twelve new flops are plain flops and join no scan chain, so
+  they and the logic that only they observe are not covered by scan test;
+  the 16 chains and their order are as released.
 
 The hand-off views (``make handoff``) are described in the folder's own
 README.txt and were read back against the routed block before the release.

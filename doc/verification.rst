@@ -690,6 +690,20 @@ that returns only with link_rst_n. It must fail on release 1.1's RTL and
 pass on the patched copy. ``make eco-function`` runs the bench, coverage and
 mutants on the patched copy under the ECO's sign-off configuration.
 
+After ``lane_stop_edge`` the paired run also resets each lane in turn with
+data words on its pins from inside the reset until after the lane's start,
+with the lanes in step, and LANE_DROP must count every word but the five or
+more written before the fifth alive edge (11 to 18 of 23). The step was
+added because a mutant that inverts a bit of lane 0's Gray-to-binary read
+pointer at the start survived the patched copy's draw in run r12; the step
+catches it. The other survivor of that draw, in link_align's
+restart_fresh, was set aside by rule on release 1.1's RTL and is left
+undecided on the patched copy. Both mutants drawn in the new edge count are
+caught. The unit test cannot tell a start on the fifth edge from one on the
+fourth, because the alive bit and the write pointer cross through equal
+synchronizers and arrive together in simulation; the fifth edge's margin
+rests on the reasoning in the specification's link_rx section.
+
 Bench cases to add
 ------------------
 

@@ -128,6 +128,26 @@ at the slow corner and hold at the fast corner; TNS is over all clocks.
      - 0
      - 51,445
      - 57,443
+   * - r11 (release 1.2 ECO on r10's database)
+     - 200268a with eco/lane_start.patch (layout of ec56276)
+     - ECO and whole sign-off with --record, SIGNOFF PASS
+     - +4.1 (sign-off)
+     - 0
+     - +0.7 (sign-off)
+     - router clean (77 nets routed again)
+     - 0
+     - 51,445
+     - 57,501
+   * - r12 (make release-1.2, clean checkout)
+     - 200268a with eco/lane_start.patch (ed13ded, records of ec56276)
+     - release 1.1 rebuilt, ECO, whole sign-off, SIGNOFF PASS
+     - +4.1 (sign-off)
+     - 0
+     - +0.7 (sign-off)
+     - router clean (77 nets routed again)
+     - 0
+     - 51,445
+     - 57,501
 
 Each run has a record here: r01 (first placement), r02 and r03 (first whole
 sign-offs, with their report excerpts), r04 (grid attempts 1 and 2), r05
@@ -139,5 +159,10 @@ clocks, band-edge straps, the IR forms and the whole sign-off in
 the release record of 1.1 (``release_1.1.rst``), whose release run on r09's
 layout gave SIGNOFF PASS, with the hand-off read-back and the confirming
 run r10 from a clean checkout (log in ``r10_signoff/``).
-``signoff.csv`` holds the figures recorded by a whole ``--record`` run on
-r09's layout.
+Release 1.2 adds r11 (the lane start ECO on a copy of r10's database, in
+``r11_eco_lane_start.rst``) and r12 (``make release-1.2`` from a clean
+checkout, excerpts and the layout picture in ``r12_signoff/``), and its
+release record ``release_1.2.rst``. The record of the tag state's write port
+is ``tag_state_write_port.rst``. ``signoff.csv`` holds the figures recorded
+by a whole ``--record`` run on r09's layout (rows perentie_psa) and by run
+r11 on the ECO layout (rows perentie_psa_eco).

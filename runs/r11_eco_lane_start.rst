@@ -98,7 +98,7 @@ ca78003 with the flops' names fixed), against release 1.1 (run r09/r10):
      - +0.7 ps
    * - IR drop, VDD / VSS
      - 1.40% / 1.88%
-     - see release 1.2 record / 1.88%
+     - 1.40% / 1.88%
    * - power on the workload
      - 85.3 mW
      - 85.3 mW
