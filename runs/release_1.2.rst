@@ -149,9 +149,11 @@ lane_stop_edge case each lane is reset with data words on its pins from
 inside the reset until after its start, and LANE_DROP must count every word
 but the five or more written before the fifth alive edge. ``make
 eco-function`` then caught that mutant in the run ``test=lane_stop,
-then=lane_stop_edge``, with bench, coverage and mutants passing. The gate
-simulation of sign-off has not run with this step: r12 and the release run
-used the bench before it.
+then=lane_stop_edge``, with bench, coverage and mutants passing. r12 and the
+release run used the bench before it, so sign-off's gate simulation was run
+again with it, ``--only gatesim`` at commit 73f5230 on the ECO database that
+r11 and r12 built: 24 of 24 items passed, on the patched synthesis netlist
+and on the ECO's final netlist.
 
 Release run and hand-off
 ------------------------
@@ -181,7 +183,7 @@ Left open
 ---------
 
 - The link_align mutant that the analysis leaves undecided on the patched
-  copy, and the gate simulation of the new bench step, as above.
+  copy, as above.
 - The margin of the fifth edge over a fourth rests on the reasoning in the
   specification: in simulation the alive bit and the write pointer cross
   through equal synchronizers and arrive together, so a start on the fourth
