@@ -82,7 +82,7 @@ Results
 -------
 
 Sign-off, ``--only logic,timing,layout,decks`` on the ECO layout (commit
-ca78003 with the flops' names fixed), against release 1.1 (run r09/r10):
+ca78003, whose stage names the new flops as the database does), against release 1.1 (run r09/r10):
 
 .. list-table::
    :header-rows: 1
