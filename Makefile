@@ -10,6 +10,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 BUILD := build/flow
+export FLOW_BUILD = $(BUILD)
 SYNTH := $(BUILD)/synth
 EQ_DIR := $(BUILD)/equivalence
 EARLY := build/signoff-early
@@ -31,6 +32,8 @@ place: $(BUILD)/5_place.odb
 groute: $(BUILD)/6_groute.odb
 
 # Content stamps
+# A speed grade's clk_core period enters the constraints from CORE_PERIOD_PS, so the
+# stages that read the constraints stamp it with their files.
 define stamp
 	@mkdir -p $(dir $@)
 	@{ md5sum $(sort $(filter-out FORCE,$^)); echo "$(1)"; } > $@.new
@@ -38,7 +41,7 @@ define stamp
 endef
 
 $(SYNTH)/inputs.md5: $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SETTINGS) $(SDC_FUNC) FORCE
-	$(call stamp)
+	$(call stamp,$(CORE_PERIOD_PS))
 $(BUILD)/1_floorplan.md5: flow/floorplan.tcl $(SETTINGS) $(SYNTH)/$(TOP).v FORCE
 	$(call stamp)
 $(BUILD)/2_bands.md5: flow/m7_bands.tcl $(SETTINGS) $(BUILD)/1_floorplan.odb FORCE
@@ -48,9 +51,9 @@ $(BUILD)/3_pdn.md5: flow/pdn.tcl $(SETTINGS) $(BUILD)/2_bands.odb FORCE
 $(BUILD)/4_scan.md5: flow/scan_swap.tcl $(SETTINGS) $(BUILD)/3_pdn.odb FORCE
 	$(call stamp)
 $(BUILD)/5_place.md5: flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/4_scan.odb FORCE
-	$(call stamp)
+	$(call stamp,$(CORE_PERIOD_PS))
 $(BUILD)/6_groute.md5: flow/groute.tcl flow/macro_rows.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/5_place.odb FORCE
-	$(call stamp)
+	$(call stamp,$(CORE_PERIOD_PS))
 
 FORCE:
 
@@ -163,16 +166,16 @@ final: $(FINAL)/$(TOP).def
 gds: $(FINAL)/$(TOP).gds
 
 $(BUILD)/7_cts.md5: flow/cts.tcl flow/lanes.tcl $(STAGE_TCL) $(BUILD)/5_place.odb FORCE
-	$(call stamp)
+	$(call stamp,$(CORE_PERIOD_PS))
 $(BUILD)/8_global_route.md5: flow/global_route.tcl $(STAGE_TCL) $(BUILD)/7_cts.odb FORCE
-	$(call stamp)
+	$(call stamp,$(CORE_PERIOD_PS))
 $(BUILD)/9_route.md5: flow/route.tcl $(STAGE_TCL) $(BUILD)/8_global_route.odb FORCE
-	$(call stamp)
+	$(call stamp,$(CORE_PERIOD_PS))
 $(BUILD)/10_eco.md5: flow/eco.tcl flow/lanes.tcl $(STAGE_TCL) $(BUILD)/9_route.odb FORCE
-	$(call stamp)
+	$(call stamp,$(CORE_PERIOD_PS))
 ifeq ($(FINAL),$(BUILD)/final)
 $(FINAL)/final.md5: flow/final.tcl $(STAGE_TCL) $(BUILD)/10_eco.odb FORCE
-	$(call stamp)
+	$(call stamp,$(CORE_PERIOD_PS))
 endif
 ifeq ($(FINAL),$(BUILD)/final)
 $(FINAL)/gds.md5: flow/gds.py $(FINAL)/$(TOP).def FORCE
@@ -327,3 +330,4 @@ scan-shift-fails: $(FINAL)/$(TOP).v
 
 include handoff.mk
 include eco.mk
+include fast.mk

@@ -9,7 +9,13 @@ if {$sdc_mode eq "shift"} {
     set hclk_period 10000.0
     set link_period 10000.0
 } else {
-    set core_period 941.2
+    # Speed grades of clk_core: 941.2 ps for 1.0625 GHz, or the grade's period from
+    # CORE_PERIOD_PS (842.1 ps for 1.1875 GHz).
+    if {[info exists ::env(CORE_PERIOD_PS)]} {
+        set core_period $::env(CORE_PERIOD_PS)
+    } else {
+        set core_period 941.2
+    }
     set hclk_period 2500.0
     set link_period 1250.0
 }
@@ -25,7 +31,9 @@ proc lane_ports {bus frame lane} {
 
 # Core clock
 create_clock -name clk_core -period $core_period [get_ports clk_core]
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core]
+# The chip holds clk_core's setup uncertainty at 28.2 ps in every grade, which is
+# more than 3% of a period shorter than 941.2 ps.
+set_clock_uncertainty -setup [expr {max(0.03 * $core_period, 28.2)}] [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # Fabric clock

@@ -112,8 +112,8 @@ set scan_chains 16
 set chain_ports {clk_core 10 hclk 1 clk_link 1 rx_fclk[0] 1 rx_fclk[1] 1 rx_fclk[2] 1 rx_fclk[3] 1}
 set sync_first_stage {*.stage1_q*}
 
-# Stage databases
-set build_dir build/flow
+# Stage databases, build/flow unless a grade names its own folder
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 
 # Clock tree
 # SLVT buffers keep clk_core's insertion at the slow corner well inside the
