@@ -21,7 +21,7 @@ ECO_SOURCES := $(shell git ls-files rtl tb model sim design.json 2>/dev/null)
 LIBERTY_SLOW_ALL = $(shell echo 'source flow/settings.tcl; puts [concat $$lib_files(slow) $$macro_libs]' | tclsh)
 
 .PHONY: eco-sources eco-synth eco-layout eco-gds eco-unit eco-function eco-own-checks release-1.1-check \
-	signoff-eco release-1.2
+	signoff-eco release-1.2 lane-margin lane-margin-strict
 
 eco-sources: $(ECO)/design.json
 eco-synth: $(ECO_SYNTH)/$(TOP).v
@@ -85,6 +85,27 @@ eco-unit: $(ECO)/design.json
 		status=$$?; tail -3 build/eco/unit_patched.log; \
 		if [ $$status -ne 0 ]; then echo "eco unit: the patched RTL failed"; exit 1; fi; \
 		echo "eco unit: fails on the released RTL, passes on the patched RTL"
+
+# The lane start's margin over a fourth edge, with synchronizers that can resolve a change
+# one edge late, at both clk_core grades: the patched RTL passes, and a copy that starts
+# a lane on its fourth alive edge gives stale words
+lane-margin: $(ECO)/design.json
+	@scripts/lane_margin_unit.sh $(ECO_SRC) build/eco/margin_fifth 0.9412 0.8421 > build/eco/margin_fifth.log 2>&1; \
+		status=$$?; grep '^lane margin' build/eco/margin_fifth.log; \
+		if [ $$status -ne 0 ]; then echo "lane margin: the fifth edge failed"; exit 1; fi
+	@scripts/lane_margin_unit.sh --fourth-edge $(ECO_SRC) build/eco/margin_fourth 0.9412 0.8421 > build/eco/margin_fourth.log 2>&1; \
+		status=$$?; grep '^lane margin' build/eco/margin_fourth.log; \
+		if [ $$status -eq 0 ]; then echo "lane margin: the fourth edge passed"; exit 1; fi; \
+		test $$(grep -c '^lane margin: .*FAIL' build/eco/margin_fourth.log) -eq 2 || \
+			{ echo "lane margin: the fourth edge did not fail at both periods"; exit 1; }; \
+		grep -q 'stale word' build/eco/margin_fourth.log || { echo "lane margin: the fourth edge failed, but not on a stale word"; exit 1; }; \
+		echo "lane margin: the fifth edge passes, the fourth gives stale words"
+
+# The same runs counting every word lost at a lane's start as a failure. The patched RTL
+# fails it (a write side can see its FIFO full for a few cycles after its reset), which is
+# listed as open in the design review.
+lane-margin-strict: $(ECO)/design.json
+	STRICT_DROPS=1 scripts/lane_margin_unit.sh $(ECO_SRC) build/eco/margin_strict 0.9412 0.8421
 
 # Testbench, coverage and mutants on the patched RTL
 eco-function: $(ECO)/design.json

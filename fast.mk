@@ -15,7 +15,7 @@ FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST) DESIGN_JSON=$(FAST)/desig
 	FOUR_STATE_DESIGN=$(FAST)/design.json
 
 .PHONY: fast-sources fast-synth fast-place fast-groute fast-cts fast-global-route fast-route fast-layout \
-	fast-gds fast-own-checks fast-classes fast-function fast-handoff fast-lef-check signoff-fast release-2.0
+	fast-gds fast-own-checks fast-classes fast-bench fast-function fast-handoff fast-lef-check signoff-fast release-2.0
 
 fast-sources: $(FAST)/design.json
 
@@ -55,6 +55,10 @@ fast-classes: $(ECO_FINAL)/$(TOP).def fast-layout
 			> $(FAST)/classes/$$name.log 2>&1 || { tail -5 $(FAST)/classes/$$name.log; exit 1; }; \
 		echo "$$layout:"; cat $(FAST)/classes/$$name.txt; \
 	done
+
+# Testbench at the grade's period, for the landing checks
+fast-bench: $(FAST)/design.json
+	signoff run $(FAST_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/fast-bench
 
 # Testbench, coverage and mutants at the grade's period
 fast-function: $(FAST)/design.json

@@ -31,6 +31,8 @@ step early make early
 step four-state make four-state
 step eco-unit make eco-unit
 step eco-function make eco-function THREADS="$threads"
+step lane-margin make lane-margin
+step fast-bench make fast-bench THREADS="$threads"
 
 echo "ci: failed steps:${failures:- none}"
 echo "ci: $passed passed, $failed failed"
