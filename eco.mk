@@ -12,6 +12,7 @@ ECO_FINAL := $(ECO)/final
 ECO_CONFIG := signoff/perentie_psa_eco.toml
 RELEASE_FINAL := $(BUILD)/final
 RELEASE_DATABASES := runs/release_1.1/databases.md5
+ECO_DATABASES := runs/release_1.2/databases.md5
 
 # Registers whose next state the patch changes; new registers are found by name
 ECO_REGISTERS := u_device.u_link_rx.running_q*
@@ -21,7 +22,7 @@ ECO_SOURCES := $(shell git ls-files rtl tb model sim design.json 2>/dev/null)
 LIBERTY_SLOW_ALL = $(shell echo 'source flow/settings.tcl; puts [concat $$lib_files(slow) $$macro_libs]' | tclsh)
 
 .PHONY: eco-sources eco-synth eco-layout eco-gds eco-unit eco-function eco-own-checks release-1.1-check \
-	signoff-eco release-1.2 lane-margin lane-margin-strict
+	signoff-eco release-1.2 release-1.2-check lane-margin lane-margin-strict
 
 eco-sources: $(ECO)/design.json
 eco-synth: $(ECO_SYNTH)/$(TOP).v
@@ -115,13 +116,17 @@ eco-function: $(ECO)/design.json
 release-1.1-check: $(RELEASE_FINAL)/$(TOP).def
 	md5sum -c $(RELEASE_DATABASES)
 
+# Release 1.2's ECO database from this checkout equals the released one
+release-1.2-check: $(ECO_FINAL)/$(TOP).def
+	md5sum -c $(ECO_DATABASES)
+
 # Own checks on the ECO layout
 eco-own-checks: $(ECO_FINAL)/$(TOP).def
 	$(MAKE) --no-print-directory own-checks FINAL=$(ECO_FINAL) CHECKS=$(ECO)/checks \
 		FOUR_STATE_DESIGN=$(ECO)/design.json SCAN_SHIFT_OUT=$(ECO)/scan_shift
 
 # Whole sign-off of the ECO configuration, then the own checks; it fails where any fails
-signoff-eco: release-1.1-check $(ECO)/design.json $(ECO_FINAL)/$(TOP).gds
+signoff-eco: release-1.1-check release-1.2-check $(ECO)/design.json $(ECO_FINAL)/$(TOP).gds
 	@signoff run $(ECO_CONFIG) -j 8 --out build/signoff/eco > build/signoff-eco.log 2>&1; \
 		echo $$? > build/signoff-eco.status
 	@grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' build/signoff-eco.log

@@ -72,7 +72,7 @@ fast-lef-check: fast-handoff
 	cmp $(RELEASE_12_HANDOFF)/$(TOP).lef $(FAST_HANDOFF)/$(TOP).lef && echo "grade LEF: equal to release 1.2's"
 
 # Whole sign-off of the grade, then the own checks; it fails where any fails
-signoff-fast: $(FAST)/design.json $(ECO_FINAL)/$(TOP).def
+signoff-fast: release-1.1-check release-1.2-check $(FAST)/design.json
 	$(FAST_MAKE) gds $(FAST)/checks/timing_func_slow.txt
 	@signoff run $(FAST_CONFIG) -j 8 --out build/signoff/fast > build/signoff-fast.log 2>&1; \
 		echo $$? > build/signoff-fast.status

@@ -1,6 +1,7 @@
 # Failing clk_core endpoints of a routed layout by class, with each class's worst path
 # sta -no_init -exit scripts/path_classes.tcl
-# Reads from the environment: LIBERTY (files), NETLIST, SPEF, SDC, OUT, and CORE_PERIOD_PS for the SDC.
+# Reads from the environment: LIBERTY (files), NETLIST, SPEF, SDC, OUT, CHECK (setup, the default, or
+# hold), and CORE_PERIOD_PS for the SDC.
 foreach file $::env(LIBERTY) {
     read_liberty $file
 }
@@ -87,14 +88,17 @@ proc path_shape {path_end} {
     return [list [expr {max($depth - 1, 0)}] $cell $wire]
 }
 
+set check [expr {[info exists ::env(CHECK)] ? $::env(CHECK) : "setup"}]
 set out [open $::env(OUT) w]
 set period [get_property [get_clocks clk_core] period]
-puts $out "clk_core period $period"
+puts $out "clk_core period $period, $check"
 
-# Endpoints within the near margin of failing are counted too, since a grade moves them.
-set near_margin 50.0
-set path_ends [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 \
-    -slack_max $near_margin -sort_by_slack]
+# Each class's worst path is looked for up to the reach, and endpoints within the near margin
+# of failing are counted, since a grade moves them.
+set near_margin [expr {$check eq "hold" ? 10.0 : 50.0}]
+set reach [expr {$check eq "hold" ? 50.0 : 250.0}]
+set path_ends [find_timing_paths -path_delay [expr {$check eq "hold" ? "min" : "max"}] -group_path_count 400000 -endpoint_path_count 1 \
+    -slack_max $reach -sort_by_slack]
 foreach {class title} $classes {
     set count($class) 0
     set near($class) 0
@@ -113,17 +117,19 @@ foreach path_end $path_ends {
         incr count($class)
         incr total
     }
-    incr near($class)
+    if {$slack < $near_margin} {
+        incr near($class)
+    }
     if {![info exists worst($class)]} {
         set worst($class) [list $slack [get_full_name $start] [get_full_name $end] {*}[path_shape $path_end]]
     }
 }
 
 puts $out "failing clk_core endpoints $total"
-puts $out "endpoints within $near_margin ps are counted as near"
+puts $out "endpoints within $near_margin ps are counted as near; worst paths are looked for within $reach ps"
 puts $out [format "%-34s %7s %6s %10s %6s %9s %9s  %s" class failing near "worst ps" depth "cell ps" "wire ps" "worst path"]
 foreach {class title} $classes {
-    if {$near($class) == 0} {
+    if {![info exists worst($class)]} {
         puts $out [format "%-34s %7d %6d %10s %6s %9s %9s" $title 0 0 - - - -]
         continue
     }
