@@ -9,7 +9,9 @@ them pass. Rows DR-14 to DR-19 come from a second reading of the plan. Rows
 that open with the message model or the pipeline model were found by the
 protocol models of the link messages and of the reassembly tag pipeline.
 Rows DR-26 to DR-33 record changes to the architecture made while the RTL
-was written. Weaknesses that are still open say so in the fix column.
+was written. Rows DR-40 and DR-41 come from the lane margin test and from
+the fast grade of clk_core. Weaknesses that are still open say so in the
+fix column.
 
 .. list-table::
    :header-rows: 1
@@ -214,4 +216,14 @@ was written. Weaknesses that are still open say so in the fix column.
      - Bench, after the DR-31 fix: core_rst_n falls on the last rx_fclk edge of a lane whose clock then stops. The lane's own copy of the reset is caught only when the clock returns, while the core has already reset its read side, and after the core reset its synchronizer takes the stopped lane's leftover alive level for a toggle. The two pointers then disagree, and the lane gives stale words until the next link_rst_n.
      - moderate
      - Fixed in release 1.2, as a functional ECO on release 1.1's layout (patch ``eco/lane_start.patch``). The core counts a lane as running only from the fifth alive edge after its own reset, and on each edge before that takes up the lane's write pointer again, so a late reset of the write side comes before the lane is read. Release 1.1 keeps the fault, and its integration notes ask that every rx_fclk run for three of its edges after core_rst_n falls.
-     - bench ``+test=lane_stop +then=lane_stop_edge`` in the ECO's twelve runs (fails on release 1.1's RTL, passes on the patched copy); unit test ``tests/cases/eco/link_rx_lane_start_tb.sv`` by ``make eco-unit`` (reset on the last edge, on the first edge after the clock returns, clock stopped long, clock back only with link_rst_n; fails on the released RTL)
+     - bench ``+test=lane_stop +then=lane_stop_edge`` in the ECO's twelve runs (fails on release 1.1's RTL, passes on the patched copy); unit test ``tests/cases/eco/link_rx_lane_start_tb.sv`` by ``make eco-unit`` (reset on the last edge, on the first edge after the clock returns, clock stopped long, clock back only with link_rst_n; fails on the released RTL); lane margin test ``tests/cases/eco/link_rx_lane_margin_tb.sv`` by ``make lane-margin``, whose synchronizers can each resolve a change one edge late (100 random stop-and-reset cases at 0.9412 ns and at 0.8421 ns; passes with the fifth edge and gives stale words with a copy that starts on the fourth)
+   * - DR-40
+     - Lane margin test with late-resolving synchronizers, on release 1.2's RTL: the flushes before a lane's late reset leave the core's read pointer at a write pointer from before the reset. For about three lane cycles after its reset the write side compares its new pointer with that old value, and where they are 8 apart it takes the FIFO for full and drops one word. A flush that moves the read pointer by several Gray bits at once, caught halfway by the write side, does the same. The drop is counted in LANE_DROP and starts a hunt.
+     - minor
+     - None (open). The receiver is hunting after every reset and discards the words before the alignment word, so no data is lost, but LANE_DROP can count words that the device sent while no message was open. Seen in 1 to 8 words in most runs of the test with late resolution and in about one case in a hundred with ideal synchronizers.
+     - ``make lane-margin-strict`` (the same runs, counting words lost at a lane's start as failures), which fails on release 1.2's RTL and on release 2.0's
+   * - DR-41
+     - Fast grade: after core_rst_n the registers are at their reset values, so tag allocation waits 81,920 core cycles, 69.0 us at 1.1875 GHz against 77.1 us at 1.0625 GHz. A host whose completion time is between the two, served correctly by release 1.2 at reset values, can see a late completion of a read from before the reset taken for a new read on the fast grade.
+     - moderate
+     - The specification's *Speed grades* gives the register values that keep release 1.2's times, and the integration notes state that the controller's completion time must stay under 69.0 us for the wait after a core reset in the fast grade, which no register changes.
+     - specification, section Speed grades (arithmetic from the reset values); unit test completion_path_tb checks the five-tick wait in cycles

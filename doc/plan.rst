@@ -2,9 +2,10 @@ Perentie-PSA specification
 ==========================
 
 Perentie-PSA is a PCIe Gen5 x8 speed adapter. It sits between the transaction
-layer of a PCIe controller, which runs at 1.0625 GHz with two 256-bit TLP
-streams, and a device that runs in an emulator at about 1 MHz behind four
-16-bit source-synchronous lanes in each direction at 800 MHz. The chip holds
+layer of a PCIe controller, which runs at 1.0625 GHz (1.1875 GHz in the
+fast grade) with two 256-bit TLP streams, and a device that runs in an
+emulator at about 1 MHz behind four 16-bit source-synchronous lanes in each
+direction at 800 MHz. The chip holds
 four copies of the block, one per host link.
 
 The host sees a device that answers configuration reads at once and never
@@ -54,7 +55,7 @@ Clocks
      - contents
    * - clk_core
      - chip PLL
-     - 0.9412 ns
+     - 0.9412 ns, or 0.8421 ns in the fast grade (*Speed grades*)
      - every unit but the AHB side of ahb_slave and the lane logic
    * - hclk
      - fabric
@@ -1430,6 +1431,233 @@ in r08, 57,443 in r09, where the macros' clocks come from gates and need
 fewer hold buffers at the SRAM inputs). The hold
 buffers were not cut by the kit's delay cells, which cost the setup margin
 (see *Runs*, r07).
+
+Speed grades
+------------
+
+The block is built in two grades of clk_core from one set of sources and
+constraints. Release 1.2 runs clk_core at 0.9412 ns (1.0625 GHz). Release 2.0
+runs the same RTL, release 1.2's with the lane start change of *link_rx*, at
+0.8421 ns (1.1875 GHz). hclk, clk_link, the lane clocks and the mode
+``shift`` are the same in both, and so are the outline, the pins and their
+order, the M7 bands and the M8 and M9 grid, so the chip can take either grade
+in the same place. The constraints read clk_core's period from
+CORE_PERIOD_PS (842.1 for the fast grade, 941.2 without it), and every bound
+that follows the period is computed from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0625 GHz
+     - 1.1875 GHz
+   * - clk_core period
+     - 941.2 ps
+     - 842.1 ps
+   * - setup uncertainty on clk_core
+     - 28.2 ps (3.0%)
+     - 28.2 ps (3.35%)
+   * - host stream input and output delay
+     - 425 ps (45.2%)
+     - 425 ps (50.5%)
+   * - one stage, the period less the setup uncertainty
+     - 913 ps
+     - 814 ps
+   * - configuration read, 8 cycles
+     - 7.5 ns
+     - 6.7 ns
+   * - Gray pointer bound, 80% of the clk_core period
+     - 753 ps
+     - 674 ps
+
+The chip keeps clk_core's setup uncertainty at 28.2 ps and the host stream
+budget at 425 ps in both grades, so in the fast grade both are stricter than
+3% of the period and 45% of it. The configuration read keeps its eight
+registers and reassembly still takes one beat per core cycle.
+
+Timing plan
+~~~~~~~~~~~
+
+Release 1.2's routed layout (run r12) was timed at 0.8421 ns before the first
+layout run of the grade. No clk_core endpoint fails at the slow corner, and
+sign-off's slack check at the new period passes with the same worst setup
+slack as at 0.9412 ns, +4.1 ps, which is on the transmit lane pins and does
+not depend on clk_core. Release 1.2 had been repaired to more than 50 ps of
+clk_core slack, because its flow sizes every path for slack and area
+together. The classes and their worst paths, from the path class report in
+*Runs* (r13):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - failing
+     - within 50 ps
+     - worst slack
+     - logic depth
+     - wire share
+   * - host port paths
+     - 0
+     - 35
+     - +23.2 ps
+     - 9
+     - 8%
+   * - SRAM input setup
+     - 0
+     - 17
+     - +10.2 ps
+     - 7
+     - 6%
+   * - request timers
+     - 0
+     - 42
+     - +29.8 ps
+     - 16
+     - 4%
+   * - reassembly aligner and tag state
+     - 0
+     - 4
+     - +31.8 ps
+     - 21
+     - 2%
+   * - splitter
+     - 0
+     - 2
+     - +48.9 ps
+     - 16
+     - 1%
+   * - lane FIFO reads
+     - 0
+     - 3
+     - +40.3 ps
+     - 21
+     - 3%
+   * - macro read
+     - 0
+     - 0
+     - +82.6 ps
+     - 11
+     - 6%
+   * - configuration read and SEC-DED
+     - 0
+     - 0
+     - +64.5 ps
+     - 12
+     - 1%
+   * - header decode
+     - 0
+     - 0
+     - +100.8 ps
+     - 12
+     - 1%
+   * - other (request path, host transmit)
+     - 0
+     - 14
+     - +22.2 ps
+     - 15
+     - 9%
+
+The slack left at the new period is thin, and every near path is cell delay
+with at most 9% of wire, so the cause to work on is the cells and not the
+floorplan. The plan was therefore the flow's own repair at the new period,
+which sizes cells and swaps threshold voltage within the SLVT ceiling, with
+no fence, strip, floorplan, macro or RTL change and no useful skew. The deep
+paths (16 to 21 levels in the timers, the aligner context and the lane read
+count) would be the first candidates for retiming had the repair not been
+enough. None of them is on the configuration read or on the reassembly
+beat, whose cycle counts are fixed. The first layout run of the grade, r13,
+met the period with this plan, and its figures are in *Runs*.
+
+Registers and times
+~~~~~~~~~~~~~~~~~~~
+
+CRS_THRESHOLD and CPL_TIMEOUT count core cycles, so their reset values give
+shorter times in the fast grade. The values in the last column give
+release 1.2's times back. CPL_TIMEOUT is used as a multiple of 4, and
+73,248 is one. After core_rst_n the registers are at their reset values, so
+the wait of tag allocation after a core reset is 69.0 us in the fast grade
+and cannot be set longer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - reset value
+     - time at 1.0625 GHz
+     - time at 1.1875 GHz
+     - value for release 1.2's time
+   * - CRS_THRESHOLD
+     - 16,384 (0x4000)
+     - 15.4 us
+     - 13.8 us
+     - 18,312 (0x4788), 15.4 us
+   * - CPL_TIMEOUT, tag timeout
+     - 65,536 (0x1_0000)
+     - 61.7 us to 77.1 us
+     - 55.2 us to 69.0 us
+     - 73,248 (0x1_1E20), 61.7 us to 77.1 us
+   * - tag allocation after core_rst_n, 81,920 cycles
+     - from the reset value
+     - 77.1 us
+     - 69.0 us
+     - none
+   * - largest CRS_THRESHOLD or CPL_TIMEOUT, 2^24 - 1 cycles
+     -
+     - 15.8 ms
+     - 14.1 ms
+     -
+
+Figures at the fast grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The other figures of this specification that are given in time and depend
+on clk_core are restated here. Figures of the link (80 ns for a 512-byte
+completion, 5.12 us to drain the reassembly buffer, 1.28 us of staging) are
+in link cycles and the same in both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - section
+     - 1.0625 GHz
+     - 1.1875 GHz
+   * - core_rst_n minimum length, 16 clk_core cycles
+     - Resets
+     - 15.1 ns
+     - 13.5 ns
+   * - core_rst_n length needed, 5 T_hclk - 2 T_core, and its margin
+     - Reset lengths
+     - 10.6 ns, 1.4x
+     - 10.8 ns, 1.2x
+   * - hresetn length needed, and the margin of 40 ns
+     - Reset lengths
+     - 10.6 ns, 3.8x
+     - 10.8 ns, 3.7x
+   * - link_rst_n length needed, 5 T_link - 2 T_core, and the margin of 20 ns
+     - Reset lengths
+     - 4.4 ns, 4.6x
+     - 4.6 ns, 4.4x
+   * - host ingress rate, one 32-byte beat per core cycle
+     - Reassembly buffer
+     - 34 GB/s
+     - 38 GB/s
+   * - release need, one row every four link words (5 ns)
+     - Reassembly buffer
+     - 5.3 core cycles
+     - 5.9 core cycles
+   * - lane FIFO read rate
+     - Crossing FIFOs
+     - 1.0625 GHz
+     - 1.1875 GHz
+   * - transmit FIFO pointer round trip, three core and three link cycles
+     - Crossing FIFOs
+     - 6.6 ns, 5.3 link words
+     - 6.3 ns, 5.0 link words
+
+The power workload of *Power workload* runs the same test at the grade's
+period, and its length in clk_core cycles is read from the run that measures
+power.
 
 Floorplan
 ---------

@@ -701,8 +701,27 @@ restart_fresh, was set aside by rule on release 1.1's RTL and is left
 undecided on the patched copy. Both mutants drawn in the new edge count are
 caught. The unit test cannot tell a start on the fifth edge from one on the
 fourth, because the alive bit and the write pointer cross through equal
-synchronizers and arrive together in simulation; the fifth edge's margin
-rests on the reasoning in the specification's link_rx section.
+synchronizers and arrive together in simulation.
+
+``make lane-margin`` shows the fifth edge's margin. It runs link_rx with a
+test model of sync_cell (tests/cases/eco/sync_cell_late.sv) in which every
+synchronizer can pass a change to its first stage one destination edge
+late, at random, as a flop that resolves late would. Each run has 100
+random cases of lane stops and resets (reset just before a lane's last edge,
+around the first edge back, stops of 3 to 6 us, a clock that returns only
+inside link_rst_n, and random reset times), at a core period of 0.9412 ns
+and again at 0.8421 ns, with the lane clock at 1.25 ns. The run also counts
+the cases in which the core's fourth alive edge was the lane's own reset,
+and fails if there are none, so the stimulus cannot drift away from the
+case. The patched RTL passes at both periods. A copy that starts a lane on
+its fourth alive edge gives stale words at both periods, because a write
+pointer that arrives one cycle after the alive bit lets the fourth edge take
+up the pointer from before the reset. With every synchronizer ideal the
+fourth-edge copy passes, which is why the earlier test could not tell them
+apart. The test accepts a word lost at a lane's start only where the write
+side is seen to refuse it within 10 ns of the start. ``make
+lane-margin-strict`` counts those words as failures and fails on the patched
+RTL, a listed miss (review row DR-40).
 
 Bench cases to add
 ------------------
