@@ -51,7 +51,7 @@ $(BUILD)/3_pdn.md5: flow/pdn.tcl $(SETTINGS) $(BUILD)/2_bands.odb FORCE
 $(BUILD)/4_scan.md5: flow/scan_swap.tcl $(SETTINGS) $(BUILD)/3_pdn.odb FORCE
 	$(call stamp)
 $(BUILD)/5_place.md5: flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/4_scan.odb FORCE
-	$(call stamp,$(strip $(CORE_PERIOD_PS) $(SCAN_LANE_PORT_ENDS)))
+	$(call stamp,$(CORE_PERIOD_PS))
 $(BUILD)/6_groute.md5: flow/groute.tcl flow/macro_rows.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/5_place.odb FORCE
 	$(call stamp,$(CORE_PERIOD_PS))
 

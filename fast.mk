@@ -11,7 +11,7 @@ FAST_CONFIG := signoff/perentie_psa_fast.toml
 FAST_HANDOFF := build/handoff-2.0
 RELEASE_12_HANDOFF := build/handoff-1.2
 FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST) DESIGN_JSON=$(FAST)/design.json \
-	CORE_PERIOD_PS=$(FAST_PERIOD_PS) SCAN_LANE_PORT_ENDS=1 CHECKS=$(FAST)/checks SCAN_SHIFT_OUT=$(FAST)/scan_shift \
+	CORE_PERIOD_PS=$(FAST_PERIOD_PS) CHECKS=$(FAST)/checks SCAN_SHIFT_OUT=$(FAST)/scan_shift \
 	FOUR_STATE_DESIGN=$(FAST)/design.json
 
 .PHONY: fast-sources fast-synth fast-place fast-groute fast-cts fast-global-route fast-route fast-layout \

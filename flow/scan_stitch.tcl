@@ -81,45 +81,6 @@ foreach {port count} $chain_ports {
         lappend chains [list $port [chain_order [lrange $placed $first $last]]]
     }
 }
-# Receive lane chain ends
-# scan_in and scan_out make a chain's first and last flops port registers of its
-# clock, and sign-off holds a clock's port registers within 5% of its period of
-# their mean arrival. On a receive lane those are the capture flops, on their own
-# leaf, so the chain is turned to start and end on capture flops (D on a lane pin).
-proc on_input_pin {inst} {
-    set net [[$inst findITerm D] getNet]
-    expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}
-}
-
-if {$scan_lane_port_ends} {
-    set turned {}
-    foreach entry $chains {
-        lassign $entry port insts
-        if {[string match rx_fclk* $port]} {
-            set captures {}
-            foreach inst $insts {
-                if {[on_input_pin $inst]} {
-                    lappend captures $inst
-                }
-            }
-            if {[llength $captures] < 2} {
-                error "chain on $port has [llength $captures] capture flops"
-            }
-            set first [lindex $captures 0]
-            set last [lindex $captures end]
-            set middle {}
-            foreach inst $insts {
-                if {$inst ne $first && $inst ne $last} {
-                    lappend middle $inst
-                }
-            }
-            set insts [concat [list $first] $middle [list $last]]
-        }
-        lappend turned [list $port $insts]
-    }
-    set chains $turned
-}
-
 dict for {port insts} $flops {
     if {[lsearch -exact $chain_ports $port] < 0} {
         error "[llength $insts] scan flops on $port, which has no chain"

@@ -111,10 +111,6 @@ set scan_chains 16
 # Chains by clock port and count, numbered in this order (0 to 9 on clk_core)
 set chain_ports {clk_core 10 hclk 1 clk_link 1 rx_fclk[0] 1 rx_fclk[1] 1 rx_fclk[2] 1 rx_fclk[3] 1}
 set sync_first_stage {*.stage1_q*}
-# The fast grade starts and ends each receive lane's chain on capture flops, whose
-# clocks are balanced with the lane's other port registers. Release 1.1's chains
-# stay as they were stitched, so that its database and patterns are kept.
-set scan_lane_port_ends [expr {[info exists ::env(SCAN_LANE_PORT_ENDS)] && $::env(SCAN_LANE_PORT_ENDS)}]
 
 # Stage databases, build/flow unless a grade names its own folder
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
