@@ -166,7 +166,7 @@ final: $(FINAL)/$(TOP).def
 gds: $(FINAL)/$(TOP).gds
 
 $(BUILD)/7_cts.md5: flow/cts.tcl flow/lanes.tcl $(STAGE_TCL) $(BUILD)/5_place.odb FORCE
-	$(call stamp,$(CORE_PERIOD_PS))
+	$(call stamp,$(strip $(CORE_PERIOD_PS) $(FLOW_GRADE)))
 $(BUILD)/8_global_route.md5: flow/global_route.tcl $(STAGE_TCL) $(BUILD)/7_cts.odb FORCE
 	$(call stamp,$(CORE_PERIOD_PS))
 $(BUILD)/9_route.md5: flow/route.tcl $(STAGE_TCL) $(BUILD)/8_global_route.odb FORCE

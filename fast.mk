@@ -11,7 +11,7 @@ FAST_CONFIG := signoff/perentie_psa_fast.toml
 FAST_HANDOFF := build/handoff-2.0
 RELEASE_12_HANDOFF := build/handoff-1.2
 FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST) DESIGN_JSON=$(FAST)/design.json \
-	CORE_PERIOD_PS=$(FAST_PERIOD_PS) CHECKS=$(FAST)/checks SCAN_SHIFT_OUT=$(FAST)/scan_shift \
+	CORE_PERIOD_PS=$(FAST_PERIOD_PS) FLOW_GRADE=fast CHECKS=$(FAST)/checks SCAN_SHIFT_OUT=$(FAST)/scan_shift \
 	FOUR_STATE_DESIGN=$(FAST)/design.json
 
 .PHONY: fast-sources fast-synth fast-place fast-groute fast-cts fast-global-route fast-route fast-layout \
@@ -71,10 +71,11 @@ fast-lef-check: fast-handoff
 	$(MAKE) --no-print-directory handoff FINAL=$(ECO_FINAL) HANDOFF=$(RELEASE_12_HANDOFF)
 	cmp $(RELEASE_12_HANDOFF)/$(TOP).lef $(FAST_HANDOFF)/$(TOP).lef && echo "grade LEF: equal to release 1.2's"
 
-# Whole sign-off of the grade, then the own checks; it fails where any fails
+# Whole sign-off of the grade, then the own checks; it fails where any fails.
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv.
 signoff-fast: release-1.1-check release-1.2-check $(FAST)/design.json
 	$(FAST_MAKE) gds $(FAST)/checks/timing_func_slow.txt
-	@signoff run $(FAST_CONFIG) -j 8 --out build/signoff/fast > build/signoff-fast.log 2>&1; \
+	@signoff run $(FAST_CONFIG) -j 8 $(SIGNOFF_RECORD) --out build/signoff/fast > build/signoff-fast.log 2>&1; \
 		echo $$? > build/signoff-fast.status
 	@grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' build/signoff-fast.log
 	@$(MAKE) --no-print-directory fast-own-checks; checks=$$?; \

@@ -202,7 +202,7 @@ proc mean_latency {root} {
 # latency at the slow corner nearest to the target. The north SRAMs have their
 # clock pin at the far end of an 84 um channel, and the wire there costs as much
 # as a tree level.
-proc hang {name sinks root master target {gate ""}} {
+proc hang {name sinks root master target {gate ""} {at_least ""}} {
     set block [ord::get_db_block]
     set x 0
     set y 0
@@ -275,6 +275,10 @@ proc hang {name sinks root master target {gate ""}} {
         estimate_parasitics -placement
         set latency [lindex [clock_arrival [pin_name [lindex $sinks 0]] slow] 1]
         set gap [expr {abs($latency - $target)}]
+        # A floor (at_least) rules out earlier feeds while a later one meets it.
+        if {$at_least ne "" && $latency < $at_least} {
+            set gap [expr {$gap + 1e6}]
+        }
         if {$best eq "" || $gap < $best} {
             set best $gap
             set chosen $feed
@@ -313,6 +317,9 @@ dict for {key sinks} $lane_sinks {
 # The capture flops are clocked as late as their data reach them from the pins,
 # not at the mean of their lane's tree, so that each bit's data and clock stay
 # matched. Hold repair then pads the short paths from them into the FIFO.
+# Sign-off also holds a lane's port registers within 5% of its period of the
+# mean of its registers, so with capture_mean_window set the capture leaf comes
+# no earlier than that far below the mean of the lane's leaves.
 dict for {key sinks} $capture_sinks {
     lassign $key name root
     set delays {}
@@ -322,7 +329,12 @@ dict for {key sinks} $capture_sinks {
         set port [lindex [clock_arrival [dict get $capture_ports [$flop getName]] slow] 1]
         lappend delays [expr {$data - $port}]
     }
-    hang $name $sinks $root $capture_buffer [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+    set floor ""
+    if {$capture_mean_window ne ""} {
+        set floor [expr {[mean_latency $root] - $capture_mean_window}]
+        puts [format "cts: %s lane leaves at %.1f ps, capture floor %.1f ps" $name [mean_latency $root] $floor]
+    }
+    hang $name $sinks $root $capture_buffer [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}] "" $floor
 }
 detailed_placement
 

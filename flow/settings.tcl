@@ -128,6 +128,13 @@ set macro_clock_pins {clk wclk rclk}
 set lane_buffer BUFx12_ASAP7_75t_L
 set sram_clock_gate ICGx4_ASAP7_75t_SL
 set capture_buffer BUFx12_ASAP7_75t_L
+# The fast grade (FLOW_GRADE fast) keeps each capture leaf within 70 ps of its
+# lane's leaves, because a lane tree one level deeper than the others left lane
+# 2's capture flops 67 ps below the lane's mean, against sign-off's 62.5 ps (5% of
+# the lane period). At this stage the placement estimate puts the leaves 6 to
+# 11 ps further from the capture leaf than the routed layout does, so 70 ps here
+# stands for about 60 ps there. Release 1.1 is built as released.
+set capture_mean_window [expr {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "fast" ? 70.0 : ""}]
 set clock_hold_margin 5
 
 # Transmit lanes
