@@ -143,11 +143,20 @@ bench:
 model:
 	sh model/murphi/run.sh
 
+# Metastability of the synchronizer flop and the MTBF of each crossing, outside CI.
+# Resolution times are the worst stage-to-stage setup slacks of the synchronizers at
+# the slow corner, on release 1.2's layout (clk_core at 0.9412 ns) and on the fast
+# grade's (run r15) for the rest; data toggle at half the source clock's rate.
+MTBF_CROSSINGS := clk_core_1.0625:0.9412:400:703.8 clk_core_1.1875:0.8421:400:654.6 \
+	rx_fclk:1.25:593.75:1099.4 clk_link:1.25:593.75:1098.4 hclk:2.5:593.75:2299.3
+mtbf:
+	python3 scripts/sync_mtbf.py --build build/mtbf $(addprefix --crossing ,$(MTBF_CROSSINGS))
+
 # Landing checks
 ci:
 	scripts/ci.sh
 
-.PHONY: unit bench model ci
+.PHONY: unit bench model ci mtbf
 
 # Clock tree, routing, ECO and the final layout
 FINAL := $(BUILD)/final

@@ -275,7 +275,7 @@ Clocks
      - relation
    * - clk_core
      - chip PLL
-     - 0.9412 ns (1.0625 GHz)
+     - 0.9412 ns (1.0625 GHz), or 0.8421 ns (1.1875 GHz) in the fast grade
      - asynchronous to every other clock
    * - hclk
      - fabric
@@ -343,7 +343,7 @@ Resets
      - alone, it
    * - core_rst_n
      - clk_core
-     - 16 clk_core cycles (15.1 ns)
+     - 16 clk_core cycles (15.1 ns, or 13.5 ns in the fast grade)
      - returns all clk_core state to reset and empties timers, tags and queues without sending completions. host_rx_ready falls on the 3rd or 4th core edge after the pin falls and rises 7 to 8 cycles after it rises, so a beat taken just after the fall is lost. An AHB transfer in flight ends with ERROR. The block then starts an alignment round and issues no read to the host for 5/4 of CPL_TIMEOUT.
    * - hresetn
      - hclk
@@ -440,7 +440,7 @@ Host controller settings
      - Host reads to the device never get CRS. They wait for the device, which can take far longer than a real one, and only this timeout ends a lost answer. The shadow's Device Capabilities 2 reads with every range (A to D) and the disable advertised.
    * - CPL_TIMEOUT
      - longer than the controller takes to return the completions of the block's own reads, a multiple of 4 for an exact bound
-     - A completion after its tag timed out is dropped, or taken for the next read once the tag is given out again. The reset value times a read out after 62 us to 77 us.
+     - A completion after its tag timed out is dropped, or taken for the next read once the tag is given out again. The reset value times a read out after 62 us to 77 us, or 55 us to 69 us in the fast grade, where 73,248 (0x1_1E20) gives 62 us to 77 us.
 
 Within the credit limit no request is refused while no timer entry is held
 for a request that the controller no longer counts. There are two such
@@ -512,6 +512,52 @@ request (frame 0011) for a data word. After core_rst_n the adapter's round
 number starts again from 0, and the adapter takes its next number from the
 echo of the first alignment word that the device sends it.
 
+Speed grades
+------------
+
+The block comes in two grades of clk_core, built from the same sources and
+constraints, with the same outline, pins, pin order, M7 bands and M8 and M9
+grid, so either takes the same place in the chip. Release 1.2 is the
+1.0625 GHz grade (0.9412 ns), and release 2.0 the 1.1875 GHz grade
+(0.8421 ns). hclk, clk_link, the lane clocks, the port budgets and the mode
+shift are the same in both. The hand-off views of each grade are built from
+its own database, and its Liberty and SDC time clk_core at its own period.
+Release 2.0's abstract is byte-equal to release 1.2's.
+
+In the fast grade clk_core keeps a setup uncertainty of 28.2 ps (3.35% of
+the period) and the host streams keep 425 ps of input and output delay
+(50.5%), both stricter than the specification's 3% and 45%.
+
+The timer registers count core cycles, so their times follow the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - reset value
+     - 1.0625 GHz
+     - 1.1875 GHz
+     - value for release 1.2's time in the fast grade
+   * - CRS_THRESHOLD
+     - 16,384
+     - 15.4 us
+     - 13.8 us
+     - 18,312 (0x4788)
+   * - CPL_TIMEOUT
+     - 65,536
+     - 61.7 us to 77.1 us
+     - 55.2 us to 69.0 us
+     - 73,248 (0x1_1E20)
+   * - wait of tag allocation after core_rst_n
+     - 81,920 cycles
+     - 77.1 us
+     - 69.0 us
+     - cannot be changed
+
+The minimum length of core_rst_n is 16 clk_core cycles in both grades,
+13.5 ns in the fast grade, which still covers the 10.8 ns that its slowest
+crossing (hclk) needs.
+
 Limits
 ------
 
@@ -554,7 +600,10 @@ live with them.
   cannot be told from one for the next read on that tag, and with every tag
   in use that read can start a few cycles after the timeout. CPL_TIMEOUT
   must therefore cover the controller's completion time (see *Host
-  controller settings*).
+  controller settings*). After core_rst_n the register is back at its reset
+  value, and tag allocation waits 77.1 us, or 69.0 us in the fast grade,
+  which no register changes, so in the fast grade the controller's
+  completion time must stay under 69.0 us (review row DR-41).
 - Lane skew at the limit. With exactly three words of skew at the pins the
   first lock can fail, and the block's own round that follows locks, which
   costs one round.
