@@ -554,6 +554,11 @@ The timer registers count core cycles, so their times follow the grade.
      - 69.0 us
      - cannot be changed
 
+The synchronizers' MTBF at the slow corner is at least 2.1e10 years for one
+clk_core synchronizer in the fast grade (1.4e12 years at 1.0625 GHz), and
+above 2.7e8 years for all 77 of the block's together, as the specification's
+section Speed grades derives.
+
 The minimum length of core_rst_n is 16 clk_core cycles in both grades,
 13.5 ns in the fast grade, which still covers the 10.8 ns that its slowest
 crossing (hclk) needs.

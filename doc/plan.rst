@@ -1659,6 +1659,50 @@ The power workload of *Power workload* runs the same test at the grade's
 period, and its length in clk_core cycles is read from the run that measures
 power.
 
+Synchronizers
+~~~~~~~~~~~~~
+
+Every crossing ends in a two-flop synchronizer on DFFHQNx1_ASAP7_75t_L. Its
+resolution time constant and window were measured at transistor level with
+the kit's models (``make mtbf``): tau 11.96 ps and T0 1.86 ps at SS, 0.63 V
+and 100 C, and 7.42 ps and 1.01 ps at TT. The resolution time of a
+synchronizer is taken as the setup slack of its path from the first stage to
+the second at the slow corner, the worst over all synchronizers of that
+clock. Each MTBF below is for one synchronizer whose input toggles at half
+its source clock, as a Gray pointer bit at full rate can.
+
+.. list-table::
+   :header-rows: 1
+
+   * - destination
+     - grade
+     - resolution time
+     - MTBF at SS, one synchronizer
+   * - clk_core, from the lanes (400 MHz toggle)
+     - 1.0625 GHz
+     - 704 ps (r12)
+     - 1.4e12 years
+   * - clk_core, from the lanes (400 MHz toggle)
+     - 1.1875 GHz
+     - 655 ps (r15)
+     - 2.1e10 years
+   * - rx_fclk[i] and clk_link, from clk_core (594 MHz toggle)
+     - 1.1875 GHz
+     - 1098 ps (r15)
+     - 2.7e26 years
+   * - hclk, from clk_core (594 MHz toggle)
+     - 1.1875 GHz
+     - 2299 ps (r15)
+     - 2.1e70 years
+
+The block has 77 synchronizers, so even with every one at the worst
+clk_core figure its MTBF stays above 2.7e8 years in the fast grade. The fit
+reaches a clock-to-output delay of about 220 ps and is extrapolated to the
+resolution times above, and its slope still grows slightly there. With tau
+rounded up to 13 ps the worst clk_core synchronizer of the fast grade gives
+2.6e8 years, and the whole block 3.4e6 years. The runs leave out IR drop,
+supply noise and device mismatch.
+
 Floorplan
 ---------
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Summary of the hand-off read-back: what was read, what was found, and whether each reading passed."""
 import argparse
+import collections
 import hashlib
 import os
 import re
@@ -233,8 +234,12 @@ def sdc(readback, work, mode, corner):
     second = normalised_sdc(handoff_path + ".sdc")
     if first is None or second is None:
         readback.fail(section, "the timer wrote no constraints back")
-    elif first != second:
-        differing = sum(1 for a, b in zip(first, second) if a != b) + abs(len(first) - len(second))
+    elif sorted(first) != sorted(second):
+        # The timer writes independent lines, such as the derates of several macros, in
+        # an order of its own, so the lines are compared as a set with repeats.
+        only_first = collections.Counter(first) - collections.Counter(second)
+        only_second = collections.Counter(second) - collections.Counter(first)
+        differing = max(sum(only_first.values()), sum(only_second.values()))
         readback.fail(section, f"{differing} of {len(first)} constraint lines differ from the flow's as the timer "
                                f"writes them back")
     else:
