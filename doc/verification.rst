@@ -723,6 +723,23 @@ side is seen to refuse it within 10 ns of the start. ``make
 lane-margin-strict`` counts those words as failures and fails on the patched
 RTL, a listed miss (review row DR-40).
 
+Release 2.0, the fast grade
+---------------------------
+
+The fast grade runs release 1.2's sources with clk_core at 0.8421 ns. Its
+design description (build/fast/design.json) is made by
+``scripts/grade_design.py`` from release 1.2's and differs only in
+clk_core's period and target and in ``+period_ns=0.8421`` on each of the
+twelve bench runs, so the bench itself is unchanged. The twelve runs, with
+``lane_stop +then=lane_stop_edge``, therefore pass at both periods: ``make
+eco-function`` runs them at 0.9412 ns and ``make fast-bench`` (in CI) at
+0.8421 ns. The whole sign-off of ``signoff/perentie_psa_fast.toml`` runs the
+bench on the RTL and on the routed netlist, the mutants and the coverage at
+0.8421 ns, and proves the routed netlist equal to the RTL. The grade adds no
+timing exception, and those of the constraints scale with the period. The
+lane margin test (above) runs at both periods. Run r15 gives the figures
+(see *Runs*).
+
 Bench cases to add
 ------------------
 
