@@ -33,3 +33,20 @@ perentie_psa_eco,setup_slack_ns,0.004072
 perentie_psa_eco,synth_cells,47578
 perentie_psa_eco,timed_endpoints,69376
 perentie_psa_eco,wire_length_um,738299
+perentie_psa_fast,bench_cfg_read_cycles,8
+perentie_psa_fast,bench_cpl_beats_per_kcycle,1000
+perentie_psa_fast,bench_tx_cycles_per_cpl,64
+perentie_psa_fast,cell_area_um2,10270.2
+perentie_psa_fast,core_area_um2,51444.7
+perentie_psa_fast,die_area_um2,53463.5
+perentie_psa_fast,excepted_endpoints,3276
+perentie_psa_fast,exceptions,19
+perentie_psa_fast,hold_slack_ns,0.001362
+perentie_psa_fast,max_delays_ns,23.2658
+perentie_psa_fast,multicycles,-1
+perentie_psa_fast,period_ns,0.8421
+perentie_psa_fast,power_mw,86.9345
+perentie_psa_fast,setup_slack_ns,0.003205
+perentie_psa_fast,synth_cells,47288
+perentie_psa_fast,timed_endpoints,69400
+perentie_psa_fast,wire_length_um,733187
