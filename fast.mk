@@ -50,10 +50,15 @@ fast-classes: $(ECO_FINAL)/$(TOP).def fast-layout
 	@mkdir -p $(FAST)/classes
 	for layout in $(ECO_FINAL) $(FAST)/final; do \
 		name=$$(basename $$(dirname $$layout)); \
-		CORE_PERIOD_PS=$(FAST_PERIOD_PS) LIBERTY="$(LIBERTY_slow)" NETLIST=$$layout/$(TOP).v SPEF=$$layout/$(TOP).spef \
-			SDC=$(SDC_FUNC) OUT=$(FAST)/classes/$$name.txt $(STA) -no_init -exit scripts/path_classes.tcl \
-			> $(FAST)/classes/$$name.log 2>&1 || { tail -5 $(FAST)/classes/$$name.log; exit 1; }; \
-		echo "$$layout:"; cat $(FAST)/classes/$$name.txt; \
+		for check in setup:slow hold:fast; do \
+			kind=$${check%%:*}; corner=$${check##*:}; \
+			if [ $$corner = slow ]; then liberty="$(LIBERTY_slow)"; else liberty="$(LIBERTY_fast)"; fi; \
+			CORE_PERIOD_PS=$(FAST_PERIOD_PS) CHECK=$$kind LIBERTY="$$liberty" NETLIST=$$layout/$(TOP).v \
+				SPEF=$$layout/$(TOP).spef SDC=$(SDC_FUNC) OUT=$(FAST)/classes/$${name}_$${kind}_$$corner.txt \
+				$(STA) -no_init -exit scripts/path_classes.tcl > $(FAST)/classes/$${name}_$${kind}_$$corner.log 2>&1 \
+				|| { tail -5 $(FAST)/classes/$${name}_$${kind}_$$corner.log; exit 1; }; \
+			echo "$$layout, $$kind at the $$corner corner:"; cat $(FAST)/classes/$${name}_$${kind}_$$corner.txt; \
+		done; \
 	done
 
 # Testbench at the grade's period, for the landing checks
