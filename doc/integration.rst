@@ -678,6 +678,59 @@ were built and read back from the same database.
      - 6.1%
      - 25%
 
+Release 2.0, the 1.1875 GHz grade, is signed off too. It has release 1.2's
+function, abstract, pins and supply straps, and is a layout of its own. Its
+figures come from run r15, ``make release-2.0`` from a clean checkout, which
+run r16 repeated to the same database. The release run and the hand-off
+views of release 2.0 were built from that database and read back against
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - limit
+   * - clk_core period
+     - 0.8421 ns
+     -
+   * - setup slack, worst over both modes and every corner
+     - +3.2 ps
+     - 0
+   * - hold slack, worst
+     - +1.4 ps
+     - 0
+   * - static IR drop, VDD and VSS
+     - 1.72%, 2.03%
+     - 3%
+   * - power on the workload
+     - 86.9 mW
+     -
+   * - cells after synthesis, placed cells
+     - 47,288, 58,349
+     -
+   * - cell area
+     - 10,270 um2
+     -
+   * - clk_core skew and insertion with the macro clock pins, slow and fast corner
+     - 69.3 ps and 320.1 ps, 40.0 ps and 211.8 ps
+     - 80 ps, 350 ps
+   * - hclk skew and insertion, slow corner
+     - 1.0 ps, 67.5 ps
+     - 80 ps, 350 ps
+   * - clk_link skew and insertion, slow corner
+     - 15.5 ps, 87.5 ps
+     - 80 ps, 350 ps
+   * - receive lane mismatch, worst
+     - 48.3 ps (lane 2, slow)
+     - 60 ps
+   * - transmit lane pin skew, worst
+     - 18.5 ps (lane 1, slow)
+     - 40 ps
+   * - SLVT share of the cells
+     - 6.8%
+     - 25%
+
 What sign-off leaves out or estimates:
 
 - Antenna rules are not checked, because the kit has none.
@@ -687,9 +740,13 @@ What sign-off leaves out or estimates:
   protocol given in *Limits*. DR-39 is fixed in release 1.2 and open in
   release 1.1, which needs every rx_fclk to give three edges after
   core_rst_n falls (see *Resets*).
-- The ECO's twelve new flops are plain flops and join no scan chain, so
-  they and the logic that only they observe are not covered by scan test;
-  the 16 chains and their order are as released.
+- In release 1.2 the ECO's twelve new flops are plain flops and join no
+  scan chain, so they and the logic that only they observe are not covered
+  by scan test; the 16 chains and their order are as released. In release
+  2.0 they are scan flops in the clk_core chains.
+- In release 2.0 the wait of tag allocation after core_rst_n is 69.0 us
+  (review row DR-41, see *Speed grades*), and a lane can count words in
+  LANE_DROP at its start when its synchronizers resolve late (DR-40).
 
 The hand-off views (``make handoff``) are described in the folder's own
 README.txt and were read back against the routed block before the release.

@@ -148,6 +148,46 @@ at the slow corner and hold at the fast corner; TNS is over all clocks.
      - 0
      - 51,445
      - 57,501
+   * - r13 (fast grade, first layout)
+     - release 1.2's sources at 0.8421 ns (layout of 97118b9)
+     - whole sign-off, FAIL (port skew of lane 2, record)
+     - +3.3 (sign-off)
+     - 0
+     - +0.9 (sign-off)
+     - 2 tracks at global route, router clean
+     - 0
+     - 51,445
+     - 58,366
+   * - r14 (fast grade, chain ends on capture flops)
+     - as r13 (layout of 21aed8c)
+     - whole sign-off, FAIL (port skew of lane 2)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 51,445
+     - not kept
+   * - r15 (fast grade, capture leaf floor)
+     - as r13 (03e4627, clean checkout, --record)
+     - release 1.1 and 1.2 rebuilt, whole sign-off, SIGNOFF PASS
+     - +3.2 (sign-off)
+     - 0
+     - +1.4 (sign-off)
+     - 1 track at global route, router clean
+     - 0
+     - 51,445
+     - 58,349
+   * - r16 (make release-2.0, clean checkout)
+     - as r15 (ae30649)
+     - same database as r15, whole sign-off, release run, hand-off
+     - +3.2 (sign-off)
+     - 0
+     - +1.4 (sign-off)
+     - 1 track at global route, router clean
+     - 0
+     - 51,445
+     - 58,349
 
 Each run has a record here: r01 (first placement), r02 and r03 (first whole
 sign-offs, with their report excerpts), r04 (grid attempts 1 and 2), r05
@@ -166,3 +206,10 @@ release record ``release_1.2.rst``. The record of the tag state's write port
 is ``tag_state_write_port.rst``. ``signoff.csv`` holds the figures recorded
 by a whole ``--record`` run on r09's layout (rows perentie_psa) and by run
 r11 on the ECO layout (rows perentie_psa_eco).
+The 1.1875 GHz grade (release 2.0) adds r13 and r14 (its first layouts and
+their sign-off miss on lane 2's port registers, in ``r13_fast_grade.rst``
+with the plan's class reports in ``r13_fast_grade/``), r15 and r16 (the fix,
+the grade's sign-off and its confirming run from a clean checkout, in
+``r15_fast_grade.rst`` with excerpts and the layout picture in
+``r15_fast_grade/``), and the release record ``release_2.0.rst``. Rows
+perentie_psa_fast of ``signoff.csv`` are run r15's.
