@@ -96,6 +96,14 @@ the pins. The capture flops of lane i sample on that edge. The lane's data
 and clock paths from the pins to the capture flops are matched within 60 ps
 over its 17 bits.
 
+The capture flops therefore have a clock leaf of their own, clocked about as
+late as their data arrive, and the lane's FIFO and alignment registers hang
+on the lane's tree. The capture flops are also the lane's port registers,
+which must stay within 5% of the lane period (62.5 ps) of the mean arrival
+of the lane's registers. In the fast grade the capture leaf is hung no
+earlier than 70 ps below the mean of the lane's leaves as placement
+estimates them, which is about 60 ps after routing.
+
 Resets
 ------
 
@@ -1566,7 +1574,12 @@ paths (16 to 21 levels in the timers, the aligner context and the lane read
 count) would be the first candidates for retiming had the repair not been
 enough. None of them is on the configuration read or on the reassembly
 beat, whose cycle counts are fixed. The first layout run of the grade, r13,
-met the period with this plan, and its figures are in *Runs*.
+met the period with this plan, and its figures are in *Runs*. Its one
+sign-off miss was in the clock tree, not on a path: lane 2's port registers
+lay 70.8 ps from the mean of the lane's registers against 62.5 ps, because
+its FIFO tree came out one level deeper. The clock stage of the grade holds
+each lane's capture leaf within 70 ps of its lane's leaves (run r15, see
+*Receive lane timing*), and the grade was signed off with it.
 
 Registers and times
 ~~~~~~~~~~~~~~~~~~~
