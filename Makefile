@@ -50,8 +50,14 @@ $(BUILD)/3_pdn.md5: flow/pdn.tcl $(SETTINGS) $(BUILD)/2_bands.odb FORCE
 	$(call stamp)
 $(BUILD)/4_scan.md5: flow/scan_swap.tcl $(SETTINGS) $(BUILD)/3_pdn.odb FORCE
 	$(call stamp)
+ifeq ($(SPARE_START),)
 $(BUILD)/5_place.md5: flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/4_scan.odb FORCE
 	$(call stamp,$(CORE_PERIOD_PS))
+else
+# A base with spare cells starts from another build's placed database (spare.mk).
+$(BUILD)/5_place.md5: flow/spares.tcl $(SETTINGS) $(SDC_FUNC) $(SPARE_START) FORCE
+	$(call stamp,$(CORE_PERIOD_PS))
+endif
 $(BUILD)/6_groute.md5: flow/groute.tcl flow/macro_rows.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/5_place.odb FORCE
 	$(call stamp,$(CORE_PERIOD_PS))
 
@@ -78,8 +84,15 @@ $(BUILD)/4_scan.odb: $(BUILD)/4_scan.md5
 	$(LAYOUT) flow/scan_swap.tcl > $(BUILD)/4_scan.log 2>&1 || (tail -20 $(BUILD)/4_scan.log; exit 1)
 	@grep -E '^scan swap' $(BUILD)/4_scan.log
 
+ifeq ($(SPARE_START),)
 $(BUILD)/5_place.odb: $(BUILD)/5_place.md5
 	$(LAYOUT) flow/place.tcl > $(BUILD)/5_place.log 2>&1 || (tail -20 $(BUILD)/5_place.log; exit 1)
+else
+$(BUILD)/5_place.odb: $(BUILD)/5_place.md5
+	cp $(dir $(SPARE_START))scan_chains.txt $(dir $(SPARE_START))1_floorplan.def $(BUILD)/
+	SPARE_START=$(SPARE_START) $(LAYOUT) flow/spares.tcl > $(BUILD)/5_place.log 2>&1 || (tail -20 $(BUILD)/5_place.log; exit 1)
+	@grep -E '^spares: [0-9]+ groups' $(BUILD)/5_place.log
+endif
 
 $(BUILD)/6_groute.odb: $(BUILD)/6_groute.md5
 	$(LAYOUT) flow/groute.tcl > $(BUILD)/6_groute.log 2>&1 || (tail -20 $(BUILD)/6_groute.log; exit 1)
@@ -277,7 +290,10 @@ check-scripts-fail:
 		"lane_skew.py --lanes 1 $(BAD)/lane_skew/late_bit_slow.txt $(BAD)/lane_skew/late_bit_fast.txt|FAIL tx lane 0 at slow: pin skew" \
 		"clock_slew.py $(BAD)/clock_slew/slow_leaf_slow.txt $(BAD)/clock_slew/slow_leaf_fast.txt|FAIL func slow: 75.0 ps at u_reg_1/CLK" \
 		"slvt_share.py --def $(BAD)/slvt_share/mostly_slvt.def|slvt share: FAIL" \
-		"outline_check.py --def $(BAD)/outline_check/square_core.def --lef $(LAYOUT_FILES)|FAIL outline aspect"; do \
+		"outline_check.py --def $(BAD)/outline_check/square_core.def --lef $(LAYOUT_FILES)|FAIL outline aspect" \
+		"spare_report.py --def $(BAD)/spare_report/functional_net.def --lef $(LAYOUT_FILES)|FAIL spare spare_0_0_nand2_0 pin Y (output) is on functional net eco_fix_0" \
+		"spare_report.py --def $(BAD)/spare_report/far_cell.def --lef $(LAYOUT_FILES)|FAIL reach inv: 52.46 um from u_core.far_inv" \
+		"spare_report.py --def $(BAD)/spare_report/good.def --used $(BAD)/spare_report/used.txt --lef $(LAYOUT_FILES)|FAIL used spare spare_0_0_nand2_0 is still only tied"; do \
 		command="$${test%%|*}"; expected="$${test#*|}"; script="$${command%% *}"; \
 		if python3 scripts/$$command > $(CHECKS)/bad_$${script%.py}.log 2>&1; then \
 			echo "$$script passed its bad input"; exit 1; \
@@ -340,3 +356,4 @@ scan-shift-fails: $(FINAL)/$(TOP).v
 include handoff.mk
 include eco.mk
 include fast.mk
+include spare.mk

@@ -1,0 +1,450 @@
+#!/usr/bin/env python3
+"""Spare cell groups of a final layout: where they sit, how far the logic is from them, and that they stay idle."""
+import argparse
+import re
+import sys
+
+import numpy
+
+# Spare mix and planned masters
+MIX = {
+    "inv": "INVx2", "nand2": "NAND2x1", "nor2": "NOR2x1", "and2": "AND2x2", "or2": "OR2x2",
+    "aoi21": "AOI21x1", "oai21": "OAI21x1", "aoi22": "AOI22x1", "xnor2": "XNOR2x1", "buf": "BUFx4",
+    "flop": "SDFHx1", "tie_hi": "TIEHIx1", "tie_lo": "TIELOx1",
+}
+LIBRARY = "_ASAP7_75t_L"
+
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+ESCAPE = re.compile(r"\\(.)")
+SUFFIX = re.compile(r"_ASAP7_75t_\w+$")
+PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(N|S|E|W|FN|FS|FE|FW)\b")
+NET_HEAD = re.compile(r"\s*-\s+(\S+)((?:\s+\(\s*\S+\s+\S+(?:\s+\+\s*SYNTHESIZED)?\s*\))*)\s*(\+|$)")
+MEMBER = re.compile(r"\(\s*(\S+)\s+(\S+)")
+GROUP = re.compile(r"(spare_\d+_\d+)_")
+SWAPPED = {"E", "W", "FE", "FW"}
+# Cell and spare pairs in one block of distances, 16 MB of float64
+CHUNK = 2_000_000
+
+
+class InputError(Exception):
+    pass
+
+
+def unescape(name):
+    return ESCAPE.sub(r"\1", name) if "\\" in name else name
+
+
+def read_text(path, kind):
+    try:
+        with open(path, encoding="latin-1") as handle:
+            return handle.read()
+    except OSError as error:
+        raise InputError(f"cannot read {kind} {path}: {error.strerror}")
+
+
+class Master:
+    def __init__(self, name):
+        self.name = name
+        self.kind = None
+        self.size = None
+        self.pins = {}
+
+    def inputs(self):
+        return [pin for pin, (direction, use) in self.pins.items()
+                if direction == "INPUT" and use not in ("POWER", "GROUND")]
+
+
+def read_lefs(paths):
+    masters = {}
+    for path in paths:
+        master = pin = None
+        properties = False
+        for number, line in enumerate(read_text(path, "LEF").splitlines(), 1):
+            words = line.split()
+            if not words:
+                continue
+            key = words[0]
+            if properties or key == "PROPERTYDEFINITIONS":
+                properties = words != ["END", "PROPERTYDEFINITIONS"]
+                continue
+            if master is None:
+                if key == "MACRO":
+                    if len(words) < 2:
+                        raise InputError(f"{path}:{number}: MACRO without a name")
+                    master = masters[words[1]] = Master(words[1])
+                continue
+            try:
+                if pin is None:
+                    if key == "PIN":
+                        pin = words[1]
+                        master.pins[pin] = [None, "SIGNAL"]
+                    elif key == "CLASS":
+                        master.kind = words[1]
+                    elif key == "SIZE":
+                        master.size = (float(words[1]), float(words[3]))
+                    elif key == "END" and words[1:2] == [master.name]:
+                        master = None
+                elif key == "DIRECTION":
+                    master.pins[pin][0] = words[1]
+                elif key == "USE":
+                    master.pins[pin][1] = words[1]
+                elif key == "END" and words[1:2] == [pin]:
+                    pin = None
+            except (IndexError, ValueError):
+                raise InputError(f"{path}:{number}: cannot read '{line.strip()}'")
+        if master is not None:
+            raise InputError(f"{path}: MACRO {master.name} has no END")
+    if not masters:
+        raise InputError("the LEF files define no MACRO")
+    return masters
+
+
+def section(text, path, name):
+    start = text.find(f"\n{name} ")
+    if start < 0:
+        raise InputError(f"{path} has no {name} section")
+    header_end = text.find("\n", start + 1)
+    match = re.fullmatch(rf"{name} (\d+) ;\s*", text[start + 1:header_end])
+    if not match:
+        raise InputError(f"{path}: cannot read '{text[start + 1:header_end]}'")
+    end = text.find(f"\nEND {name}", header_end)
+    if end < 0:
+        raise InputError(f"{path}: {name} has no END")
+    return int(match.group(1)), text[header_end:end]
+
+
+class Component:
+    __slots__ = ("name", "raw", "master", "placed", "x", "y", "orient", "group", "spare", "used")
+
+    def __init__(self, raw, master):
+        self.raw = raw
+        self.name = unescape(raw)
+        self.master = master
+        self.placed = False
+        self.spare = None
+        self.used = False
+        match = GROUP.match(self.name) if self.name.startswith("spare_") else None
+        self.group = match.group(1) if match else None
+
+
+def read_def(path):
+    text = read_text(path, "DEF")
+    # Whole-line comments only: a '#' elsewhere may belong to an escaped name.
+    if "#" in text:
+        text = re.sub(r"(?m)^[ \t]*#.*$", "", text)
+    units = re.search(r"^\s*UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if not units:
+        raise InputError(f"{path} has no UNITS DISTANCE MICRONS")
+
+    declared, body = section(text, path, "COMPONENTS")
+    components = {}
+    physical = set()
+    for statement in body.split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 3:
+            raise InputError(f"{path}: cannot read component '{' '.join(words)[:100]}'")
+        # Fillers are most of the components and need no more than their names.
+        if PHYSICAL.match(words[2]):
+            physical.add(words[1])
+            continue
+        component = components[words[1]] = Component(words[1], words[2])
+        if "UNPLACED" in words or "+" not in words:
+            continue
+        match = PLACEMENT.search(statement)
+        if not match:
+            raise InputError(f"{path}: cannot read the placement of '{' '.join(words)[:100]}'")
+        component.placed = True
+        component.x, component.y, component.orient = int(match.group(2)), int(match.group(3)), match.group(4)
+    if len(components) + len(physical) != declared:
+        raise InputError(f"{path}: COMPONENTS declares {declared} and lists {len(components) + len(physical)}")
+
+    declared, body = section(text, path, "NETS")
+    nets = []
+    for statement in body.split(";"):
+        if not statement.strip():
+            continue
+        match = NET_HEAD.match(statement)
+        if not match:
+            raise InputError(f"{path}: cannot read net '{' '.join(statement.split()[:8])[:100]}'")
+        members = MEMBER.findall(match.group(2))
+        for instance, _ in members:
+            if instance != "PIN" and instance not in components and instance not in physical:
+                raise InputError(f"{path}: net {unescape(match.group(1))} names no component {unescape(instance)}")
+        nets.append((match.group(1), members))
+    if len(nets) != declared:
+        raise InputError(f"{path}: NETS declares {declared} and lists {len(nets)}")
+    return int(units.group(1)), components, len(physical), nets
+
+
+def read_used(path):
+    names = []
+    for line in read_text(path, "list of used spares").splitlines():
+        line = line.split("#", 1)[0].strip()
+        if line:
+            if len(line.split()) != 1:
+                raise InputError(f"{path}: one instance name a line, not '{line}'")
+            names.append(unescape(line))
+    return names
+
+
+def nearest(cells, spares):
+    """Worst over the cells of the distance to the nearest spare: Manhattan with its cell and spare, and Euclidean."""
+    worst = (-1.0, 0, 0)
+    worst_euclidean = 0.0
+    step = max(1, CHUNK // len(spares))
+    for start in range(0, len(cells), step):
+        chunk = cells[start:start + step]
+        dx = numpy.abs(numpy.subtract.outer(chunk[:, 0], spares[:, 0]))
+        dy = numpy.abs(numpy.subtract.outer(chunk[:, 1], spares[:, 1]))
+        squares = dx * dx
+        squares += dy * dy
+        worst_euclidean = max(worst_euclidean, float(numpy.sqrt(squares.min(axis=1).max())))
+        dx += dy
+        closest = dx.argmin(axis=1)
+        distances = dx[numpy.arange(len(chunk)), closest]
+        farthest = int(distances.argmax())
+        if distances[farthest] > worst[0]:
+            worst = (float(distances[farthest]), start + farthest, int(closest[farthest]))
+    return worst, worst_euclidean
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True, help="the final layout")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
+    parser.add_argument("--functions", nargs="+", default=list(MIX),
+                        help="functions every group must hold, by name or comma-separated")
+    parser.add_argument("--max-distance", type=float, default=30.0, help="um, Manhattan")
+    parser.add_argument("--min-share", type=float, default=1.0, help="percent of the placed cells")
+    parser.add_argument("--used", help="spares taken into the logic by an ECO, one instance a line")
+    arguments = parser.parse_args()
+    try:
+        return report(arguments)
+    except InputError as error:
+        print(f"spare report: ERROR {error}")
+        return 2
+
+
+def report(arguments):
+    functions = [word for item in arguments.functions for word in item.split(",") if word]
+    known = list(MIX) + [function for function in functions if function not in MIX]
+    alternatives = "|".join(re.escape(function) for function in sorted(known, key=len, reverse=True))
+    spare_name = re.compile(rf"spare_(\d+)_(\d+)_({alternatives})_(\d+)")
+    masters = read_lefs(arguments.lef)
+    units, components, physical, nets = read_def(arguments.def_file)
+    used_names = read_used(arguments.used) if arguments.used else []
+    problems = []
+
+    def fail(message):
+        print(f"FAIL {message}")
+        problems.append(message)
+
+    print(f"spare report of {arguments.def_file}: {len(components) + physical} components "
+          f"({physical} taps, fillers and decaps), {len(nets)} nets")
+
+    # Classify the components
+    missing = sorted({component.master for component in components.values() if component.master not in masters})
+    if missing:
+        raise InputError(f"no LEF MACRO for {len(missing)} masters: {' '.join(missing[:5])}")
+    unsized = sorted({component.master for component in components.values() if masters[component.master].size is None})
+    if unsized:
+        raise InputError(f"no LEF SIZE for {' '.join(unsized[:5])}")
+    by_name = {component.name: component for component in components.values()}
+    cells = []
+    unplaced = []
+    malformed = []
+    for component in components.values():
+        if masters[component.master].kind == "BLOCK":
+            continue
+        if not component.placed:
+            unplaced.append(component.name)
+            continue
+        cells.append(component)
+        if component.name.startswith("spare_"):
+            match = spare_name.fullmatch(component.name)
+            if match:
+                component.spare = (f"spare_{match.group(1)}_{match.group(2)}", match.group(3))
+            else:
+                malformed.append(component.name)
+    spare_unplaced = [name for name in unplaced if name.startswith("spare_")]
+    if unplaced:
+        fail(f"{len(unplaced)} standard cells have no placement ({len(spare_unplaced)} of them spares), "
+             f"e.g. {' '.join(unplaced[:3])}")
+    for name in malformed:
+        fail(f"{name} is named like a spare but does not read spare_<column>_<row>_<function>_<index> "
+             f"with a function of: {' '.join(known)}")
+
+    for name in used_names:
+        component = by_name.get(name)
+        if component is None:
+            fail(f"used spare {name} is not in the layout")
+        elif component.spare is None:
+            fail(f"used instance {name} is not a placed spare")
+        else:
+            component.used = True
+
+    for component in cells:
+        width, height = masters[component.master].size
+        if component.orient in SWAPPED:
+            width, height = height, width
+        component.x = component.x / units + width / 2
+        component.y = component.y / units + height / 2
+
+    # Groups
+    spares = [component for component in cells if component.spare]
+    groups = {}
+    for component in spares:
+        groups.setdefault(component.spare[0], []).append(component)
+    order = sorted(groups, key=lambda group: tuple(int(part) for part in group.split("_")[1:]))
+    rank = {function: index for index, function in enumerate(known)}
+    print()
+    print(f"{'group':<14} {'x um':>8} {'y um':>8} {'cells':>5}  masters (function order, * used)")
+    for group in order:
+        members = sorted(groups[group], key=lambda component: (rank[component.spare[1]], component.name))
+        x = sum(component.x for component in members) / len(members)
+        y = sum(component.y for component in members) / len(members)
+        names = " ".join(SUFFIX.sub("", component.master) + ("*" if component.used else "") for component in members)
+        print(f"{group:<14} {x:>8.2f} {y:>8.2f} {len(members):>5}  {names}")
+    if not groups:
+        fail("no spare groups: no placed instance is named spare_<column>_<row>_<function>_<index>")
+    for group in order:
+        held = {component.spare[1] for component in groups[group]}
+        lacking = [function for function in functions if function not in held]
+        if lacking:
+            fail(f"group {group} lacks {' '.join(lacking)}")
+
+    print()
+    print(f"{'function':<9} {'spares':>6} {'used':>5}  {'planned':<9} masters")
+    for function in known:
+        members = [component for component in spares if component.spare[1] == function]
+        if not members and function not in functions:
+            continue
+        counts = {}
+        for component in members:
+            counts[component.master] = counts.get(component.master, 0) + 1
+        used = sum(component.used for component in members)
+        planned = MIX.get(function, "-")
+        listed = ", ".join(f"{master} {count}" for master, count in sorted(counts.items())) or "-"
+        print(f"{function:<9} {len(members):>6} {used:>5}  {planned:<9} {listed}")
+        others = sorted(master for master in counts if master != planned + LIBRARY)
+        if others and function in MIX:
+            print(f"    note: {function} spares of {' '.join(others)}, not the planned {planned + LIBRARY}")
+
+    # Reach of the logic
+    logic = [component for component in cells if not component.spare]
+    positions = numpy.array([(component.x, component.y) for component in logic], dtype=float).reshape(-1, 2)
+    print()
+    print(f"reach: {len(logic)} logic cells (placed standard cells other than spares, idle or used, taps, "
+          f"fillers and decaps)")
+    print(f"{'function':<9} {'spares':>6} {'manhattan':>10} {'euclidean':>10}  farthest logic cell (x, y um) "
+          f"-> nearest spare")
+    if not logic:
+        fail("no logic cells to measure the reach from")
+    for function in functions:
+        pool = [component for component in spares if component.spare[1] == function and not component.used]
+        if not pool:
+            print(f"{function:<9} {0:>6} {'-':>10} {'-':>10}")
+            fail(f"reach {function}: no idle spare of this function")
+            continue
+        if not logic:
+            continue
+        (distance, cell, spare), euclidean = nearest(
+            positions, numpy.array([(component.x, component.y) for component in pool], dtype=float))
+        far = logic[cell]
+        print(f"{function:<9} {len(pool):>6} {distance:>10.2f} {euclidean:>10.2f}  {far.name} "
+              f"({far.x:.2f}, {far.y:.2f}) -> {pool[spare].name}")
+        if distance > arguments.max_distance:
+            fail(f"reach {function}: {distance:.2f} um from {far.name} to {pool[spare].name}, "
+                 f"over {arguments.max_distance:g} um")
+    print(f"distances are between cell centres; the limit is {arguments.max_distance:g} um Manhattan, "
+          f"Euclidean is for information")
+
+    # Ties: nets that reach an idle spare
+    spare_raw = {component.raw: component for component in spares}
+    pins_of = {}
+    for net, members in nets:
+        for instance, pin in members:
+            component = spare_raw.get(instance)
+            if component is not None:
+                if pin not in masters[component.master].pins:
+                    raise InputError(f"net {unescape(net)} names pin {pin} that {component.master} lacks")
+                pins_of.setdefault(component.name, {})[pin] = (unescape(net), members)
+
+    def direction(component, pin):
+        return (masters[component.master].pins[pin][0] or "unknown").lower()
+
+    def outsiders(component, members):
+        """Members of a net other than the spares of the component's own group: names, and whether any is logic."""
+        found = []
+        logic_found = False
+        for instance, pin in members:
+            other = components.get(instance) if instance != "PIN" else None
+            if other is component:
+                continue
+            # Spares named wrongly or left unplaced have failed already; by their group they still tie.
+            if other is not None and other.group == component.spare[0]:
+                if not other.used or direction(other, pin) == "input":
+                    continue
+            found.append(f"PIN {pin}" if instance == "PIN" else f"{unescape(instance)}/{pin}")
+            logic_found = logic_found or other is None or other.group is None or other.used
+        return found, logic_found
+
+    print()
+    idle = [component for component in spares if not component.used]
+    failed_before = len(problems)
+    for component in idle:
+        connected = pins_of.get(component.name, {})
+        for pin, (net, members) in sorted(connected.items()):
+            others, functional = outsiders(component, members)
+            if not others:
+                continue
+            kind = "functional net" if functional else "net shared with another group"
+            listed = ", ".join(others[:3]) + (f" and {len(others) - 3} more" if len(others) > 3 else "")
+            fail(f"spare {component.name} pin {pin} ({direction(component, pin)}) is on {kind} {net} with {listed}")
+        for pin in masters[component.master].inputs():
+            if pin not in connected:
+                fail(f"spare {component.name} pin {pin} (input) is not tied")
+                continue
+            net, members = connected[pin]
+            drivers = [instance for instance, member_pin in members
+                       if instance in spare_raw and spare_raw[instance].spare[0] == component.spare[0]
+                       and direction(spare_raw[instance], member_pin) == "output"]
+            if not drivers and not outsiders(component, members)[0]:
+                fail(f"spare {component.name} pin {pin} (input) is on {net}, which no tie cell of "
+                     f"{component.spare[0]} drives")
+    if not idle:
+        print("ties: no idle spares")
+    elif len(problems) == failed_before:
+        print(f"ties: the {len(idle)} idle spares connect only to their own group's nets")
+
+    for component in spares:
+        if not component.used:
+            continue
+        connected = pins_of.get(component.name, {})
+        functional = sorted({net for pin, (net, members) in connected.items() if outsiders(component, members)[0]})
+        if functional:
+            print(f"used: {component.name} ({component.master}) on {' '.join(functional)}")
+        else:
+            fail(f"used spare {component.name} is still only tied")
+
+    # Share
+    share = 100.0 * len(spares) / len(cells) if cells else 0.0
+    area = sum(masters[component.master].size[0] * masters[component.master].size[1] for component in cells)
+    spare_area = sum(masters[component.master].size[0] * masters[component.master].size[1] for component in spares)
+    print()
+    print("share: placed cells are the placed standard cells, spares included, without taps (TAPCELL*), "
+          "fillers (FILLER*), decaps (DECAP*) and macros")
+    print(f"share: {len(spares)} spares ({len(idle)} idle) of {len(cells)} placed cells, {share:.2f} % "
+          f"(minimum {arguments.min_share:g} %); {spare_area:.2f} of {area:.2f} um2 of their area, "
+          f"{100.0 * spare_area / area if area else 0.0:.2f} %")
+    if share < arguments.min_share:
+        fail(f"share: spares are {share:.2f} % of the placed cells, under {arguments.min_share:g} %")
+
+    print(f"spare report: {'FAIL (%d problems)' % len(problems) if problems else 'PASS'}")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
