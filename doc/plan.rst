@@ -1716,6 +1716,187 @@ rounded up to 13 ps the worst clk_core synchronizer of the fast grade gives
 2.6e8 years, and the whole block 3.4e6 years. The runs leave out IR drop,
 supply noise and device mismatch.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Release 2.1 is the fast grade laid out again with spare cells, so that a late
+fix can be made in the metal alone, on base layers that are already made.
+The base is release 2.0's placed database with a spare-cell stage after
+placement (``flow/spares.tcl``), taken through the same clock, route, repair
+and final stages at 0.8421 ns. Its function, synthesis netlist, outline, pins
+and supply straps are release 2.0's. Releases 1.2 and 2.0 have no spare
+cells.
+
+Mix
+~~~
+
+The late fixes that a block like this one meets are mostly in its register
+logic: a reset value, an enable, a compare against a field, a select between
+two sources, and now and then one more flop. Every group holds the same 18
+cells, all in the L flavour so that a spare is about as fast as the logic
+around it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cell
+     - per group
+     - use
+   * - inverter
+     - INVx2
+     - 2
+     - polarity of an input or a reset
+   * - NAND2, NOR2
+     - NAND2x1, NOR2x1
+     - 2 each
+     - enables, small decodes, a forced value with an inverter
+   * - AND2, OR2
+     - AND2x2, OR2x2
+     - 2 each
+     - a reset value forced to 0 by the active-low reset, or to 1 by the
+       active-high one
+   * - AOI21, OAI21
+     - AOI21x1, OAI21x1
+     - 1 each
+     - an enable into a hold term
+   * - AOI22
+     - AOI22x1
+     - 1
+     - a 2:1 select with an inverter
+   * - XNOR2
+     - XNOR2x1
+     - 1
+     - one bit of a comparison
+   * - buffer
+     - BUFx4
+     - 1
+     - a long new wire
+   * - scan flop
+     - SDFHx1
+     - 1
+     - one new register bit
+   * - tie-high, tie-low
+     - TIEHIx1, TIELOx1
+     - 1 each
+     - a constant, and the tie of the group's inputs
+
+A change of a register's reset value needs one OR2 or AND2 a bit, or an
+inverter and a NAND2 or NOR2 where the reset copy near the spare has the
+other polarity, so one group takes up to four such bits.
+
+Groups and places
+~~~~~~~~~~~~~~~~~
+
+The groups stand on a regular grid of 25 um in both directions, centred on
+the core. A grid point over a macro moves to the nearest row outside the
+bank strips' fences, and is dropped if that row is more than 12 um away.
+The group's cells are put side by side there and legalized with their
+neighbours. A cell in open rows is then at most 12.5 um from a grid point in
+x and in y, so at most 25 um in Manhattan distance plus half a group's width
+(3.4 um) from each function. Cells at the edge of a macro row are nearer to
+a grid point moved out of it. The target is that every logic cell and
+register has each function of the mix within 30 um, Manhattan between cell
+centres. On the core this gives 58 groups of 18, 1,044 spare cells, which is
+1.8% of the about 58,500 placed cells and 112 um2 of area.
+
+Ties and protection
+~~~~~~~~~~~~~~~~~~~
+
+Every input of a group, the flop's clock, scan enable and scan input
+included, is tied to the group's own tie-low cell, and every output is left
+open. The gates, the tie cells and the tie nets are set dont_touch, so that
+repair, sizing and the tree builder leave them as placed. The flop is left
+free, because the tree builder stops on a flop that is kept, and with its
+clock tied it is no sink of any tree and nothing repairs it. The spares are
+added after scan stitching and so are in no chain. They stay in the netlist,
+so they are counted in the cells, the power and the SLVT share like any
+other cell. The own spare report (``make spare-report``) lists the groups,
+the worst distance from a logic cell to each function, that no idle spare
+touches a functional net, and the spares' share of cells and area.
+
+A spare flop
+~~~~~~~~~~~~
+
+A fix that needs a register takes the group's flop and connects its clock
+pin to the nearest clk_core leaf net. That adds one sink of 0.46 fF and a few
+micrometres of wire to a leaf buffer that drives 32 sinks on average, which moves
+that leaf's arrival by a few picoseconds and leaves the tree's cells and
+places as they are. The [frozen] clock_tree item compares the sinks, so the
+ECO's plan must name that flop as an exception with its reason, and the new
+flop's hold is checked at the fast corner like every other. The flop stays
+out of the scan chains, and the ECO lists it as unscanned.
+
+What the base cannot take in metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A new register of more than about two bits, such as a counter, since each
+  group has one flop and the next groups are 25 um away.
+- A new clock gate or any other change of a clock tree beyond one leaf sink.
+- A change to the 256-bit paths, or a comparison wider than about four bits,
+  which would need one XNOR2 from each of several groups.
+- A fix on a path with less than about 30 ps of setup slack at the slow
+  corner, since a spare 25 um away adds its own delay and 50 um of wire.
+- New ports or pins, and anything inside an SRAM or in the bank strips,
+  whose fences hold no spares.
+- A fix to the transmit lane flops, whose paths are balanced and kept.
+
+Such fixes need an all-layer change, as release 1.2's was.
+
+DR-41 in metal
+~~~~~~~~~~~~~~
+
+Review row DR-41 is fixed in release 2.1 by the grade's own reset values
+(*Speed grades*, *Registers and times*): CPL_TIMEOUT resets to 73,248
+(0x1_1E20) and CRS_THRESHOLD to 18,312 (0x4788). The change is a patch of
+*core_regs* on the copy of release 2.0's sources (``eco/fast_reset_values.patch``).
+It touches ten register bits, each from 0 to 1 in reset: bits 5 and 9 to
+12 of CPL_TIMEOUT and bits 3 and 7 to 10 of CRS_THRESHOLD. In the netlist
+each bit's D input is an AO32 that is 0 while core_reset is high, so the new
+bit is that net ORed with core_reset. No other logic changes, since the
+wait after core_rst_n and the timeouts are counted from the registers.
+
+The ECO stage (``make spare-eco-layout``) finds the changed registers by
+comparing the synthesis netlists of the patched and released RTL, which
+name each register's reset value, and stops on any other difference. It
+traces core_reset's register through its buffers and inverters to find
+copies of both polarities, and gives each bit the spare that costs the least
+wire: an OR2 with an active-high copy, or an inverter and a NAND2 with an
+active-low one. The ten registers lie within 9 um of each other in the west
+strip (x 31 to 33 um, y 207 to 216 um), between groups spare_1_7, spare_1_8 and
+spare_1_9. The plan, from the stage's mapping on the base's final layout
+before the layout run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+   * - bits changed
+     - 10
+   * - spares taken
+     - 14: 6 OR2 (spare_1_7, spare_1_8 and spare_1_9, two each), 4 inverters
+       and 4 NAND2 (spare_1_8 and spare_1_9)
+   * - cells added, removed, moved or resized
+     - 0
+   * - reset copies loaded
+     - 4 nets: two active-high (4 and 2 new loads), two active-low (2 each)
+   * - nets rerouted
+     - at most 31: 10 old D nets, 10 new D nets, 4 inverter outputs, the 4
+       reset copies and the 3 groups' tie nets
+   * - farthest spare from its register
+     - 37 um (spare_1_7's OR2s, the third group)
+
+The touched nets lose their wires and are routed alone on M2 to M7, with the
+M7 bands as blockages. The router moves neighbouring wires when it clears
+its own violations, so it runs in a scratch session from the DEF in which
+every other net is held as special wiring, and the routed nets are then
+spliced into the patched DEF. The ECO's sign-off configuration
+(``signoff/perentie_psa_spare_eco.toml``) keeps base_layers, placement,
+clock_tree, ports, pins, pin_order, outline and M8, V8 and M9 against the
+base's final DEF, with goals of 0 cells added and at most 31 nets rerouted,
+and excepts nothing.
+
 Floorplan
 ---------
 
