@@ -111,7 +111,7 @@
       "+test=errors",
       "+test=ordering",
       "+test=timers",
-      "+test=core_reset",
+      "+test=core_reset +then=reset_values",
       "+test=link_reset",
       "+test=ahb_reset +seed=3",
       "+test=reset_sweep +seed=7",

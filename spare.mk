@@ -77,7 +77,8 @@ SPARE_ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(
 SPARE_ECO_RESET := u_rst_core.reset_q
 
 .PHONY: spare-eco-sources spare-eco-synth spare-eco-edits spare-eco-layout spare-eco-gds spare-eco-own-checks \
-	spare-eco-report spare-eco-unit spare-eco-function signoff-spare-eco release-2.1 release-2.0-check release-checks
+	spare-eco-report spare-eco-unit spare-eco-bench spare-eco-function signoff-spare-eco release-2.1 release-2.0-check release-checks \
+	spare-handoff spare-lef-check
 
 spare-eco-sources: $(SPARE_ECO)/design.json
 spare-eco-synth: $(SPARE_ECO_SYNTH)/$(TOP).v
@@ -150,6 +151,22 @@ spare-eco-own-checks: $(SPARE_ECO_FINAL)/$(TOP).gds
 	$(MAKE) --no-print-directory own-checks BUILD=$(SPARE) FINAL=$(SPARE_ECO_FINAL) CORE_PERIOD_PS=$(FAST_PERIOD_PS) \
 		CHECKS=$(SPARE_ECO)/checks FOUR_STATE_DESIGN=$(SPARE_ECO)/design.json SCAN_SHIFT_OUT=$(SPARE_ECO)/scan_shift
 
+# The reset values' unit test fails on release 2.0's RTL and passes on the patched copy
+spare-eco-unit: $(SPARE_ECO)/design.json
+	@scripts/reset_values_unit.sh $(ECO_SRC) $(SPARE_ECO)/unit_released > $(SPARE_ECO)/unit_released.log 2>&1; \
+		status=$$?; tail -3 $(SPARE_ECO)/unit_released.log; \
+		if [ $$status -eq 0 ]; then echo "reset values unit: release 2.0's RTL passed"; exit 1; fi; \
+		grep -q 'reset values: FAIL CPL_TIMEOUT reset value' $(SPARE_ECO)/unit_released.log || \
+			{ echo "reset values unit: release 2.0's RTL failed, but not on CPL_TIMEOUT's reset value"; exit 1; }
+	@scripts/reset_values_unit.sh $(SPARE_ECO_SRC) $(SPARE_ECO)/unit_patched > $(SPARE_ECO)/unit_patched.log 2>&1; \
+		status=$$?; tail -3 $(SPARE_ECO)/unit_patched.log; \
+		if [ $$status -ne 0 ]; then echo "reset values unit: the patched RTL failed"; exit 1; fi; \
+		echo "reset values unit: fails on release 2.0's RTL, passes on the patched RTL"
+
+# Testbench on the patched RTL, for the landing checks
+spare-eco-bench: $(SPARE_ECO)/design.json
+	signoff run $(SPARE_ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/spare-eco-bench
+
 # Testbench, coverage and mutants on the patched RTL
 spare-eco-function: $(SPARE_ECO)/design.json
 	signoff run $(SPARE_ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/spare-eco-function
@@ -168,6 +185,22 @@ signoff-spare-eco: $(SPARE_ECO)/design.json $(SPARE_ECO_FINAL)/$(TOP).gds
 # Release 2.1: the base signed off, then the ECO on it signed off
 release-2.1: signoff-spare
 	$(MAKE) --no-print-directory signoff-spare-eco
+
+# Hand-off views of release 2.1 from the ECO's database, read back, and the abstracts of the
+# base and the ECO against release 2.0's recorded LEF
+SPARE_HANDOFF := build/handoff-2.1
+FAST_LEF := runs/release_2.0/handoff_lef.md5
+spare-handoff: spare-eco-gds
+	$(MAKE) --no-print-directory handoff handoff-readback BUILD=$(SPARE) FINAL=$(SPARE_ECO_FINAL) \
+		CORE_PERIOD_PS=$(FAST_PERIOD_PS) HANDOFF=$(SPARE_HANDOFF)
+spare-lef-check: spare-handoff
+	$(MAKE) --no-print-directory $(SPARE)/handoff/$(TOP).lef BUILD=$(SPARE) FINAL=$(SPARE)/final HANDOFF=$(SPARE)/handoff
+	@recorded=$$(grep -v '^#' $(FAST_LEF) | cut -d' ' -f1); \
+		for lef in $(SPARE)/handoff/$(TOP).lef $(SPARE_HANDOFF)/$(TOP).lef; do \
+			sum=$$(md5sum < $$lef | cut -d' ' -f1); \
+			if [ "$$sum" != "$$recorded" ]; then echo "$$lef: MD5 $$sum, release 2.0's is $$recorded"; exit 1; fi; \
+			echo "$$lef: equal to release 2.0's (MD5 $$sum)"; \
+		done
 
 # Earlier releases rebuild to their recorded bytes (run once before a release)
 FAST_DATABASES := runs/release_2.0/databases.md5

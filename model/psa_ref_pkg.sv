@@ -298,11 +298,41 @@ package psa_ref_pkg;
     endcase
   endfunction
 
+  // Reset values of CPL_TIMEOUT and CRS_THRESHOLD, which depend on the release. Releases 1.2
+  // and 2.0 reset them to 65,536 (0x1_0000) and 16,384 (0x4000) in both grades. Release 2.1
+  // gives the 1.1875 GHz grade 73,248 (0x1_1E20) and 18,312 (0x4788), which keep release
+  // 1.2's times (Perentie-PSA specification, section Registers and times).
+  localparam logic [31:0] CPL_TIMEOUT_RESET_BASE   = 32'h0001_0000;
+  localparam logic [31:0] CRS_THRESHOLD_RESET_BASE = 32'h0000_4000;
+  localparam logic [31:0] CPL_TIMEOUT_RESET_FAST   = 32'h0001_1E20;
+  localparam logic [31:0] CRS_THRESHOLD_RESET_FAST = 32'h0000_4788;
+
+  logic [31:0] cpl_timeout_reset   = CPL_TIMEOUT_RESET_BASE;
+  logic [31:0] crs_threshold_reset = CRS_THRESHOLD_RESET_BASE;
+
+  // Grade whose reset values the model takes: "" for release 1.2's values, "fast" for the
+  // 1.1875 GHz grade of release 2.1. Returns 0 for a grade it does not know.
+  function automatic bit set_grade(string grade);
+    case (grade)
+      "": begin
+        cpl_timeout_reset = CPL_TIMEOUT_RESET_BASE;
+        crs_threshold_reset = CRS_THRESHOLD_RESET_BASE;
+        return 1'b1;
+      end
+      "fast": begin
+        cpl_timeout_reset = CPL_TIMEOUT_RESET_FAST;
+        crs_threshold_reset = CRS_THRESHOLD_RESET_FAST;
+        return 1'b1;
+      end
+      default: return 1'b0;
+    endcase
+  endfunction
+
   function automatic logic [31:0] register_reset(int offset);
     case (offset)
       REG_REQ_ID:          return 32'h0000_0100;
-      REG_CPL_TIMEOUT:     return 32'h0001_0000;
-      REG_CRS_THRESHOLD:   return 32'h0000_4000;
+      REG_CPL_TIMEOUT:     return cpl_timeout_reset;
+      REG_CRS_THRESHOLD:   return crs_threshold_reset;
       REG_MAX_PAYLOAD:     return 32'h0000_0001;
       REG_PCIE_CAP_OFFSET: return 32'h0070_0070;
       default:             return 32'h0;

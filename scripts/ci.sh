@@ -33,6 +33,9 @@ step eco-unit make eco-unit
 step eco-function make eco-function THREADS="$threads"
 step lane-margin make lane-margin
 step fast-bench make fast-bench THREADS="$threads"
+step check-scripts make check-scripts-fail
+step spare-eco-unit make spare-eco-unit
+step spare-eco-bench make spare-eco-bench THREADS="$threads"
 
 echo "ci: failed steps:${failures:- none}"
 echo "ci: $passed passed, $failed failed"
