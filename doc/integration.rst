@@ -529,30 +529,33 @@ the period) and the host streams keep 425 ps of input and output delay
 (50.5%), both stricter than the specification's 3% and 45%.
 
 The timer registers count core cycles, so their times follow the grade.
+Releases 1.2 and 2.0 have the same reset values in both grades. Release 2.1,
+the fast grade with spare cells, resets them to the values that give release
+1.2's times back.
 
 .. list-table::
    :header-rows: 1
 
    * - register
-     - reset value
-     - 1.0625 GHz
-     - 1.1875 GHz
-     - value for release 1.2's time in the fast grade
+     - reset value, releases 1.2 and 2.0
+     - 1.0625 GHz (release 1.2)
+     - 1.1875 GHz (release 2.0)
+     - reset value and time, release 2.1 (1.1875 GHz)
    * - CRS_THRESHOLD
      - 16,384
      - 15.4 us
      - 13.8 us
-     - 18,312 (0x4788)
+     - 18,312 (0x4788), 15.4 us
    * - CPL_TIMEOUT
      - 65,536
      - 61.7 us to 77.1 us
      - 55.2 us to 69.0 us
-     - 73,248 (0x1_1E20)
+     - 73,248 (0x1_1E20), 61.7 us to 77.1 us
    * - wait of tag allocation after core_rst_n
      - 81,920 cycles
      - 77.1 us
      - 69.0 us
-     - cannot be changed
+     - 91,560 cycles, 77.1 us
 
 The synchronizers' MTBF at the slow corner is at least 2.1e10 years for one
 clk_core synchronizer in the fast grade (1.4e12 years at 1.0625 GHz), and
@@ -606,9 +609,10 @@ live with them.
   in use that read can start a few cycles after the timeout. CPL_TIMEOUT
   must therefore cover the controller's completion time (see *Host
   controller settings*). After core_rst_n the register is back at its reset
-  value, and tag allocation waits 77.1 us, or 69.0 us in the fast grade,
-  which no register changes, so in the fast grade the controller's
-  completion time must stay under 69.0 us (review row DR-41).
+  value, and tag allocation waits 77.1 us in releases 1.2 and 2.1. In
+  release 2.0 it waits 69.0 us, which no register changes, so with release
+  2.0 the controller's completion time must stay under 69.0 us (review row
+  DR-41, fixed in release 2.1).
 - Lane skew at the limit. With exactly three words of skew at the pins the
   first lock can fail, and the block's own round that follows locks, which
   costs one round.
@@ -745,8 +749,14 @@ What sign-off leaves out or estimates:
   by scan test; the 16 chains and their order are as released. In release
   2.0 they are scan flops in the clk_core chains.
 - In release 2.0 the wait of tag allocation after core_rst_n is 69.0 us
-  (review row DR-41, see *Speed grades*), and a lane can count words in
-  LANE_DROP at its start when its synchronizers resolve late (DR-40).
+  (review row DR-41, see *Speed grades*). Release 2.1 fixes it with the
+  grade's own reset values, made in spare cells and metal on a layout of
+  its own. In every release a lane can count words in LANE_DROP at its
+  start when its synchronizers resolve late (DR-40).
+- Releases 1.2 and 2.0 have no spare cells. Release 2.1 has 1,044 in 58
+  groups, of which its ECO uses 14, and the rest are left for later
+  metal-only fixes (see the specification's section Spare cells and
+  metal-only changes).
 
 The hand-off views (``make handoff``) are described in the folder's own
 README.txt and were read back against the routed block before the release.

@@ -378,12 +378,12 @@ corrected, with OKAY even when it holds a double-bit error.
    * - 0x200C
      - CPL_TIMEOUT
      - RW
-     - 0x0001_0000
+     - 0x0001_0000, 0x0001_1E20 in release 2.1 (1.1875 GHz)
      - 23:0 completion timeout in core cycles
    * - 0x2010
      - CRS_THRESHOLD
      - RW
-     - 0x0000_4000
+     - 0x0000_4000, 0x0000_4788 in release 2.1 (1.1875 GHz)
      - 23:0 age in core cycles at which a configuration write gets CRS
    * - 0x2014
      - MAX_PAYLOAD

@@ -1377,7 +1377,8 @@ CRS_THRESHOLD and CPL_TIMEOUT are 24-bit counts of core cycles, up to
 15.8 ms. Their reset values give a CRS after 16,384 cycles (15.4 us) and a
 tag timeout between 62 us and 77 us (all and 5/4 of 65,536 cycles). Tag
 allocation after core_rst_n opens after exactly five ticks, 81,920 cycles
-(77 us).
+(77 us). Release 2.1 of the fast grade has other reset values (*Registers
+and times*).
 
 TIMER_COUNT, the number of timer entries, is a parameter of the top with a
 range of 16 to 48, planned at 32. Each entry costs about 330 cells after
@@ -1585,20 +1586,23 @@ Registers and times
 ~~~~~~~~~~~~~~~~~~~
 
 CRS_THRESHOLD and CPL_TIMEOUT count core cycles, so their reset values give
-shorter times in the fast grade. The values in the last column give
-release 1.2's times back. CPL_TIMEOUT is used as a multiple of 4, and
-73,248 is one. After core_rst_n the registers are at their reset values, so
-the wait of tag allocation after a core reset is 69.0 us in the fast grade
-and cannot be set longer.
+shorter times in the fast grade. Releases 1.2 and 2.0 have the same reset
+values, so in release 2.0 the wait of tag allocation after a core reset is
+69.0 us and cannot be set longer, since after core_rst_n the registers are
+at their reset values (review row DR-41). Release 2.1 of the fast grade
+resets them to the values of the last column, which give release 1.2's
+times back. CPL_TIMEOUT is used as a multiple of 4, and 73,248 is one, so
+the wait is 5 x 18,312 = 91,560 cycles. The change is made as a metal-only
+ECO (*Spare cells and metal-only changes*).
 
 .. list-table::
    :header-rows: 1
 
    * - register
-     - reset value
+     - reset value, releases 1.2 and 2.0
      - time at 1.0625 GHz
-     - time at 1.1875 GHz
-     - value for release 1.2's time
+     - time at 1.1875 GHz (release 2.0)
+     - reset value and time, release 2.1 at 1.1875 GHz
    * - CRS_THRESHOLD
      - 16,384 (0x4000)
      - 15.4 us
@@ -1609,16 +1613,16 @@ and cannot be set longer.
      - 61.7 us to 77.1 us
      - 55.2 us to 69.0 us
      - 73,248 (0x1_1E20), 61.7 us to 77.1 us
-   * - tag allocation after core_rst_n, 81,920 cycles
-     - from the reset value
+   * - tag allocation after core_rst_n, five ticks of CPL_TIMEOUT/4
+     - 81,920 cycles
      - 77.1 us
      - 69.0 us
-     - none
+     - 91,560 cycles, 77.1 us
    * - largest CRS_THRESHOLD or CPL_TIMEOUT, 2^24 - 1 cycles
      -
      - 15.8 ms
      - 14.1 ms
-     -
+     - 14.1 ms
 
 Figures at the fast grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
