@@ -132,6 +132,8 @@ $(SPARE_ECO_FINAL)/$(TOP).def: $(SPARE_ECO_FINAL)/eco.md5
 	CORE_PERIOD_PS=$(FAST_PERIOD_PS) ECO_DIR=$(SPARE_ECO) ECO_NETS=$(SPARE_ECO)/nets.txt \
 		$(LAYOUT) flow/metal_eco_final.tcl > $(SPARE_ECO)/metal_eco_final.log 2>&1 || (tail -20 $(SPARE_ECO)/metal_eco_final.log; exit 1)
 	@grep -E '^metal eco: ([0-9]+ nets|antenna|setup)|^final: clk_core' $(SPARE_ECO)/metal_eco_final.log
+	@grep -h -E '^(spare eco|metal eco|def splice)' $(SPARE_ECO)/edits.log $(SPARE_ECO)/metal_eco.log \
+		$(SPARE_ECO)/metal_eco_route.log $(SPARE_ECO)/metal_eco_final.log > $(SPARE_ECO)/eco_report.txt
 $(SPARE_ECO_FINAL)/$(TOP).odb $(SPARE_ECO_FINAL)/$(TOP).v $(SPARE_ECO_FINAL)/$(TOP).sdc $(SPARE_ECO_FINAL)/$(TOP).spef: $(SPARE_ECO_FINAL)/$(TOP).def
 $(SPARE_ECO_FINAL)/gds.md5: flow/gds.py $(SPARE_ECO_FINAL)/$(TOP).def FORCE
 	$(call stamp,$(CELL_GDS))
