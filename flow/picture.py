@@ -29,6 +29,7 @@ MACRO = 0xff9f1c
 BAND = 0x4f9dff
 PIN = 0x7ddc6f
 LABEL = 0xf2f2f2
+SPARE = 0xff4fd8
 
 
 class PictureError(Exception):
@@ -82,6 +83,7 @@ def placement(tokens, units):
 def read_def(path, macro_sizes, band_layer):
     units = die = None
     macros, bands, pins = [], [], []
+    spares = {}
     with open(path) as lines:
         for line in lines:
             words = line.split()
@@ -92,6 +94,10 @@ def read_def(path, macro_sizes, band_layer):
                 die = db.DBox(x0 / units, y0 / units, x1 / units, y1 / units)
             elif words[:1] == ["COMPONENTS"]:
                 for tokens in statements(lines):
+                    group = re.match(r"(spare_\d+_\d+)_", tokens[1]) if tokens[0] == "-" else None
+                    if group:
+                        x, y, _ = placement(tokens, units)
+                        spares.setdefault(group.group(1), []).append((x, y))
                     if tokens[0] == "-" and tokens[2] in macro_sizes:
                         x, y, orient = placement(tokens, units)
                         width, height = macro_sizes[tokens[2]]
@@ -123,7 +129,7 @@ def read_def(path, macro_sizes, band_layer):
         raise PictureError(f"{path}: no {band_layer} routing blockages in BLOCKAGES")
     if not pins:
         raise PictureError(f"{path}: no signal pins in PINS")
-    return die, macros, bands, pins
+    return die, macros, bands, pins, spares
 
 
 def read_macro_sizes(paths):
@@ -280,7 +286,7 @@ def main():
         if not os.path.isfile(path):
             raise PictureError(f"missing input {path}")
     macro_sizes = read_macro_sizes(arguments.lef)
-    die, macros, bands, pins = read_def(arguments.def_file, macro_sizes, arguments.band_layer)
+    die, macros, bands, pins, spares = read_def(arguments.def_file, macro_sizes, arguments.band_layer)
     groups, others = group_pins(pins)
     routing = routing_layers(arguments.layers, arguments.routing)
 
@@ -324,6 +330,13 @@ def main():
         macro_fill.insert(canvas.box(box))
         macro_edge.insert(canvas.ring(box, 2))
     die_edge.insert(canvas.ring(die, 1))
+
+    # Spare groups, a dot at each group's centre
+    spare_marks = canvas.layer(SPARE)
+    for places in spares.values():
+        x = sum(point[0] for point in places) / len(places)
+        y = sum(point[1] for point in places) / len(places)
+        spare_marks.insert(canvas.box(db.DBox(x - 1.5 * pixel, y - 1.5 * pixel, x + 1.5 * pixel, y + 1.5 * pixel)))
 
     # Pins: a tick for each, and a bar along each group's span
     pin_marks = canvas.layer(PIN)
@@ -370,13 +383,16 @@ def main():
     legend_text.insert(title.moved(canvas.box(die).right - title.bbox().right, 0))
     legend_y = die.bottom - 13 * pixel
     x = die.left
-    for entry in ("macro", f"{arguments.band_layer} band", "pins"):
+    entries = ["macro", f"{arguments.band_layer} band", "pins"] + (["spares"] if spares else [])
+    for entry in entries:
         swatch = db.DBox(x, legend_y - 4.5 * pixel, x + 9 * pixel, legend_y + 4.5 * pixel)
         if entry == "macro":
             macro_fill.insert(canvas.box(swatch))
             macro_edge.insert(canvas.ring(swatch, 2))
         elif entry == "pins":
             pin_marks.insert(canvas.box(swatch))
+        elif entry == "spares":
+            spare_marks.insert(canvas.box(swatch.enlarged(-2.5 * pixel, -2.5 * pixel)))
         else:
             band_fill.insert(canvas.box(swatch))
             band_lines.insert(canvas.hatch(swatch, 4, 1.2))
@@ -402,7 +418,7 @@ def main():
 
     view.save_image_with_options(arguments.output, arguments.width, height, oversampling=3, target=frame)
     print(f"picture: {arguments.output}, {arguments.width} x {height} pixels, {len(macros)} macros, "
-          f"{len(bands)} {arguments.band_layer} bands, {len(pins)} pins")
+          f"{len(bands)} {arguments.band_layer} bands, {len(pins)} pins, {len(spares)} spare groups")
     return 0
 
 
