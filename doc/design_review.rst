@@ -10,7 +10,8 @@ that open with the message model or the pipeline model were found by the
 protocol models of the link messages and of the reassembly tag pipeline.
 Rows DR-26 to DR-33 record changes to the architecture made while the RTL
 was written. Rows DR-40 and DR-41 come from the lane margin test and from
-the fast grade of clk_core. Weaknesses that are still open say so in the
+the fast grade of clk_core, and rows DR-42 to DR-44 from the plan of spare
+cells and metal-only changes. Weaknesses that are still open say so in the
 fix column.
 
 .. list-table::
@@ -225,5 +226,20 @@ fix column.
    * - DR-41
      - Fast grade: after core_rst_n the registers are at their reset values, so tag allocation waits 81,920 core cycles, 69.0 us at 1.1875 GHz against 77.1 us at 1.0625 GHz. A host whose completion time is between the two, served correctly by release 1.2 at reset values, can see a late completion of a read from before the reset taken for a new read on the fast grade.
      - moderate
-     - The specification's *Speed grades* gives the register values that keep release 1.2's times, and the integration notes state that the controller's completion time must stay under 69.0 us for the wait after a core reset in the fast grade, which no register changes.
-     - specification, section Speed grades (arithmetic from the reset values); unit test completion_path_tb checks the five-tick wait in cycles
+     - Fixed in release 2.1 as a metal-only ECO on the fast grade's base with spare cells (patch ``eco/fast_reset_values.patch``): CPL_TIMEOUT resets to 73,248 and CRS_THRESHOLD to 18,312 in that grade, so the wait is 91,560 cycles (77.1 us) and CRS comes after 15.4 us. Ten register bits go from 0 to 1 in reset, each made by an OR2, or an inverter and a NAND2, from the spares. Release 2.0 keeps the fault, and its integration notes ask for a completion time under 69.0 us.
+     - unit test ``tests/cases/eco/reset_values_tb.sv`` by ``make spare-eco-unit`` (reset values through AHB, the wait of 91,568 edges and a CRS at 18,312 cycles; fails on release 2.0's RTL); bench ``+test=core_reset +then=reset_values`` and ``+test=registers`` with ``+grade=fast`` in the ECO's runs, on the RTL and in gate simulation of the ECO's netlist; the ECO's sign-off (frozen base, equivalence with the resynthesized patched RTL)
+   * - DR-42
+     - Spare plan with one OR2 and one AND2 in a group: the ten DR-41 bits lie within 9 um of each other, and at one OR2 a group the fourth to tenth bits reach groups 35 to 60 um away, where the wire adds delay on the register write path and the reset copies run across the west strip.
+     - minor
+     - Two OR2 and two AND2 in every group, and the ECO stage may also take an inverter and a NAND2 or NOR2 where the reset copy near the spare has the other polarity, so one group takes up to four reset-value bits. The DR-41 bits take three groups, the farthest spare 37 um from its register.
+     - ECO report (``build/spare-eco/eco_report.txt``) and the ECO's slack in its sign-off
+   * - DR-43
+     - Spare plan: the metal-only ECO reroutes its touched nets on the routed base, and the router also moves neighbouring wires and clock trunks when it clears its own violations, whatever their wire type. [frozen] clock_tree and the nets_rerouted goal would then fail, and the base layers would no longer be those of the made wafers in a real flow.
+     - serious
+     - The ECO routes the touched nets in a scratch session from the patched DEF in which every other net is held as special wiring, and splices only the routed nets back into the patched DEF. The final DEF differs from the base's in those nets alone.
+     - ECO sign-off: frozen base_layers, placement, clock_tree and the layers M8, V8 and M9, and the goal nets_rerouted at most 31
+   * - DR-44
+     - Spare plan: a spare flop set dont_touch stops the tree builder, and spare tie nets left free can be buffered by repair, after which the spares connect to cells that are not spares and a later ECO must untie through them.
+     - minor
+     - The gates, tie cells and tie nets are set dont_touch. The flop is left free with its clock tied low, so that it is no sink of any tree and nothing repairs it.
+     - spare report on the base (``make spare-report``: every idle spare connects only to its own group's tie net)

@@ -740,6 +740,70 @@ timing exception, and those of the constraints scale with the period. The
 lane margin test (above) runs at both periods. Run r15 gives the figures
 (see *Runs*).
 
+Release 2.1, spare cells and the metal-only ECO
+-----------------------------------------------
+
+Release 2.1 changes only the reset values of CPL_TIMEOUT and CRS_THRESHOLD in
+the fast grade, so the bench learns the reset values of each release. The
+reference model takes them from ``+grade``: without it the values of
+releases 1.2 and 2.0 (65,536 and 16,384), and with ``+grade=fast`` those of
+release 2.1's fast grade (73,248 and 18,312). An unknown grade fails the run.
+``test=registers`` and every case that reads the registers after a reset
+check them against the model. The case ``reset_values`` runs after
+``test=core_reset`` in the same run, since the bench already has the twelve
+runs that sign-off takes. It writes other values into both registers, gives
+core_rst_n alone, reads both registers through AHB, holds a configuration
+write at the device past CRS_THRESHOLD and expects CRS, and counts the
+clk_core edges from core_rst_n to the first MRd on host_tx, which must be
+five ticks of CPL_TIMEOUT/4 plus 8 edges, within 2. The ECO's design
+description (build/spare-eco/design.json) adds ``+grade=fast`` to every run,
+so the ECO's sign-off runs the case on the patched RTL, in gate simulation on
+its resynthesized and routed netlists, and under its mutants. Release 1.2's
+and 2.0's configurations run it without ``+grade``.
+
+``make spare-eco-unit`` (in CI) runs ``tests/cases/eco/reset_values_tb.sv``
+on the whole block with a small device of its own, measured at the ports. On
+the patched copy it reads 73,248 and 18,312, gives CRS 18,313 cycles after
+the write's first word reached the device, and offers the first MRd 91,568
+edges after core_rst_n (91,560 plus 8), and it passes. On release 2.0's RTL
+it fails on all four figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 43 12
+
+   * - id
+     - requirement
+     - covered by
+     - status
+   * - SP-01
+     - In release 2.1's fast grade CPL_TIMEOUT resets to 73,248 and CRS_THRESHOLD to 18,312, and releases 1.2 and 2.0 keep 65,536 and 16,384
+     - ``test=registers`` and ``test=core_reset +then=reset_values``, with ``+grade=fast`` in the ECO's runs and without it in the others; ``make spare-eco-unit``
+     - covered
+   * - SP-02
+     - After core_rst_n, tag allocation waits five ticks of CPL_TIMEOUT/4 (91,560 cycles in release 2.1's fast grade), and a configuration write held by the device gets CRS at CRS_THRESHOLD
+     - ``reset_values`` case; ``make spare-eco-unit``
+     - covered
+   * - SP-03
+     - The ECO's netlist behaves as the patched RTL
+     - sign-off's equiv (with the resynthesized patched RTL) and rtl checks, and gate simulation of every run on both netlists
+     - covered
+   * - SP-04
+     - Every logic cell has each spare function within 30 um, no idle spare touches a functional net, and spares are at least 1% of the placed cells
+     - ``make spare-report`` on the base and ``make spare-eco-report`` on the ECO (with the spares taken), and the check's three bad inputs in CI
+     - covered
+   * - SP-05
+     - The ECO adds, removes, moves and resizes no cell, keeps the base's clock trees and the layers M8, V8 and M9, and reroutes at most 31 nets
+     - the ECO's sign-off, [frozen] against the base's final DEF with the goals cells_added and nets_rerouted
+     - covered
+
+The case counts the wait from a pin released between clock edges, so a
+synchronizer that resolves late, which would add one edge, is not seen. The
+CRS time is checked against the host model's window (-8 to +16 cycles) in
+the bench and within -1 to +3 cycles in the unit test, since the first word
+reaches the pins one core cycle and 2.5 to 3.5 link cycles after the entry
+starts counting.
+
 Bench cases to add
 ------------------
 
