@@ -302,8 +302,9 @@ check-scripts-fail:
 		else echo "$$script failed its bad input, but not with: $$expected"; exit 1; fi; \
 	done
 
-# Sign-off of release 1.1, then of release 1.2's ECO on its database (eco.mk)
-signoff: signoff-1.1 signoff-eco
+# Sign-off of release 1.1 and of release 1.2's ECO on its database (eco.mk), then of release
+# 2.1's base and its ECO (spare.mk): the signed-off release of each grade and its base
+signoff: signoff-1.1 signoff-eco signoff-spare signoff-spare-eco
 
 # Sign-off: the whole run of the command, then the own checks; it fails where any fails
 # The command's line names no $(MAKE), so that make -n does not start a run.
