@@ -77,7 +77,7 @@ SPARE_ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(
 SPARE_ECO_RESET := u_rst_core.reset_q
 
 .PHONY: spare-eco-sources spare-eco-synth spare-eco-edits spare-eco-layout spare-eco-gds spare-eco-own-checks \
-	spare-eco-report spare-eco-unit spare-eco-bench spare-eco-function signoff-spare-eco release-2.1 release-2.0-check release-checks \
+	spare-eco-report spare-eco-unit spare-eco-bench spare-eco-mutants spare-eco-function signoff-spare-eco release-2.1 release-2.0-check release-checks \
 	spare-handoff spare-lef-check
 
 spare-eco-sources: $(SPARE_ECO)/design.json
@@ -164,6 +164,16 @@ spare-eco-unit: $(SPARE_ECO)/design.json
 		status=$$?; tail -3 $(SPARE_ECO)/unit_patched.log; \
 		if [ $$status -ne 0 ]; then echo "reset values unit: the patched RTL failed"; exit 1; fi; \
 		echo "reset values unit: fails on release 2.0's RTL, passes on the patched RTL"
+
+# Mutants of the change: each of the ten reset bits put back alone must fail the unit test, and
+# release 2.0's sources, which lack the change, must stop the script
+spare-eco-mutants: $(SPARE_ECO)/design.json
+	scripts/reset_value_mutants.sh $(SPARE_ECO_SRC) $(SPARE_ECO)/mutants
+	@if scripts/reset_value_mutants.sh $(ECO_SRC) $(SPARE_ECO)/mutants_released > $(SPARE_ECO)/mutants_released.log 2>&1; then \
+		echo "reset value mutants: release 2.0's sources passed"; exit 1; fi; \
+		grep -q 'FAIL no reset value' $(SPARE_ECO)/mutants_released.log || \
+			{ echo "reset value mutants: release 2.0's sources failed, but not for the missing change"; exit 1; }; \
+		echo "reset value mutants: release 2.0's sources stop the script"
 
 # Testbench on the patched RTL, for the landing checks
 spare-eco-bench: $(SPARE_ECO)/design.json
