@@ -797,6 +797,12 @@ it fails on all four figures.
      - the ECO's sign-off, [frozen] against the base's final DEF with the goals cells_added and nets_rerouted
      - covered
 
+Sign-off's draw of mutants in the ECO's run r18 put none in the changed
+reset values, so ``make spare-eco-mutants`` puts each of the ten changed bits
+back to 0 alone in a copy of the patched sources and runs the unit test on
+it. All ten are caught, each on its register's value, and on release 2.0's
+sources, which lack the change, the script stops.
+
 The case counts the wait from a pin released between clock edges, so a
 synchronizer that resolves late, which would add one edge, is not seen. The
 CRS time is checked against the host model's window (-8 to +16 cycles) in
