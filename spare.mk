@@ -52,7 +52,8 @@ spare-classes: spare-layout
 
 # Whole sign-off of the base, then the own checks and the spare report; it fails where any fails.
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv.
-signoff-spare: fast-place
+# The base's [frozen] table starts from release 1.2's final DEF, which is built here too.
+signoff-spare: fast-place $(ECO_FINAL)/$(TOP).def
 	$(SPARE_MAKE) gds $(SPARE)/checks/timing_func_slow.txt
 	@signoff run $(SPARE_CONFIG) -j 8 $(SIGNOFF_RECORD) --out build/signoff/spare > build/signoff-spare.log 2>&1; \
 		echo $$? > build/signoff-spare.status
