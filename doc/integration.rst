@@ -518,11 +518,12 @@ Speed grades
 The block comes in two grades of clk_core, built from the same sources and
 constraints, with the same outline, pins, pin order, M7 bands and M8 and M9
 grid, so either takes the same place in the chip. Release 1.2 is the
-1.0625 GHz grade (0.9412 ns), and release 2.0 the 1.1875 GHz grade
-(0.8421 ns). hclk, clk_link, the lane clocks, the port budgets and the mode
+1.0625 GHz grade (0.9412 ns), and releases 2.0 and 2.1 the 1.1875 GHz grade
+(0.8421 ns). Release 2.1, with spare cells and the grade's own reset values
+of CPL_TIMEOUT and CRS_THRESHOLD, is the one to take for that grade. hclk, clk_link, the lane clocks, the port budgets and the mode
 shift are the same in both. The hand-off views of each grade are built from
 its own database, and its Liberty and SDC time clk_core at its own period.
-Release 2.0's abstract is byte-equal to release 1.2's.
+The abstracts of releases 2.0 and 2.1 are byte-equal to release 1.2's.
 
 In the fast grade clk_core keeps a setup uncertainty of 28.2 ps (3.35% of
 the period) and the host streams keep 425 ps of input and output delay
@@ -682,8 +683,13 @@ were built and read back from the same database.
      - 6.1%
      - 25%
 
-Release 2.0, the 1.1875 GHz grade, is signed off too. It has release 1.2's
-function, abstract, pins and supply straps, and is a layout of its own. Its
+Releases 2.0 and 2.1, the 1.1875 GHz grade, are signed off too. Release 2.0
+has release 1.2's function, abstract, pins and supply straps, and is a
+layout of its own. Release 2.1 is release 2.0's placement with 1,044 spare
+cells added and laid out again, with DR-41 fixed in 14 of those spares and
+in metal. Its figures come from run r20 (``make release-2.1`` on a clean
+checkout), on the ECO's layout, and they are in the README's table of
+targets. Its
 figures come from run r15, ``make release-2.0`` from a clean checkout, which
 run r16 repeated to the same database. The release run and the hand-off
 views of release 2.0 were built from that database and read back against
