@@ -1447,7 +1447,9 @@ Speed grades
 The block is built in two grades of clk_core from one set of sources and
 constraints. Release 1.2 runs clk_core at 0.9412 ns (1.0625 GHz). Release 2.0
 runs the same RTL, release 1.2's with the lane start change of *link_rx*, at
-0.8421 ns (1.1875 GHz). hclk, clk_link, the lane clocks and the mode
+0.8421 ns (1.1875 GHz). Release 2.1 is that grade with spare cells and its
+own reset values of CPL_TIMEOUT and CRS_THRESHOLD (*Registers and times*,
+*Spare cells and metal-only changes*). hclk, clk_link, the lane clocks and the mode
 ``shift`` are the same in both, and so are the outline, the pins and their
 order, the M7 bands and the M8 and M9 grid, so the chip can take either grade
 in the same place. The constraints read clk_core's period from
