@@ -207,7 +207,7 @@ spare-handoff: spare-eco-gds
 	$(MAKE) --no-print-directory handoff handoff-readback BUILD=$(SPARE) FINAL=$(SPARE_ECO_FINAL) \
 		CORE_PERIOD_PS=$(FAST_PERIOD_PS) HANDOFF=$(SPARE_HANDOFF)
 spare-lef-check: spare-handoff
-	$(MAKE) --no-print-directory $(SPARE)/handoff/$(TOP).lef BUILD=$(SPARE) FINAL=$(SPARE)/final HANDOFF=$(SPARE)/handoff
+	$(SPARE_MAKE) $(SPARE)/handoff/$(TOP).lef HANDOFF=$(SPARE)/handoff
 	@recorded=$$(grep -v '^#' $(FAST_LEF) | cut -d' ' -f1); \
 		for lef in $(SPARE)/handoff/$(TOP).lef $(SPARE_HANDOFF)/$(TOP).lef; do \
 			sum=$$(md5sum < $$lef | cut -d' ' -f1); \
