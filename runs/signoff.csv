@@ -50,3 +50,37 @@ perentie_psa_fast,setup_slack_ns,0.003205
 perentie_psa_fast,synth_cells,47288
 perentie_psa_fast,timed_endpoints,69400
 perentie_psa_fast,wire_length_um,733187
+perentie_psa_spare,bench_cfg_read_cycles,8
+perentie_psa_spare,bench_cpl_beats_per_kcycle,1000
+perentie_psa_spare,bench_tx_cycles_per_cpl,64
+perentie_psa_spare,cell_area_um2,10324.7
+perentie_psa_spare,core_area_um2,51444.7
+perentie_psa_spare,die_area_um2,53463.5
+perentie_psa_spare,excepted_endpoints,3276
+perentie_psa_spare,exceptions,19
+perentie_psa_spare,hold_slack_ns,0.000583
+perentie_psa_spare,max_delays_ns,23.2658
+perentie_psa_spare,multicycles,-1
+perentie_psa_spare,period_ns,0.8421
+perentie_psa_spare,power_mw,86.8639
+perentie_psa_spare,setup_slack_ns,0.003766
+perentie_psa_spare,synth_cells,47288
+perentie_psa_spare,timed_endpoints,69400
+perentie_psa_spare,wire_length_um,732881
+perentie_psa_spare_eco,bench_cfg_read_cycles,8
+perentie_psa_spare_eco,bench_cpl_beats_per_kcycle,1000
+perentie_psa_spare_eco,bench_tx_cycles_per_cpl,64
+perentie_psa_spare_eco,cell_area_um2,10324.7
+perentie_psa_spare_eco,core_area_um2,51444.7
+perentie_psa_spare_eco,die_area_um2,53463.5
+perentie_psa_spare_eco,excepted_endpoints,3276
+perentie_psa_spare_eco,exceptions,19
+perentie_psa_spare_eco,hold_slack_ns,0.000583
+perentie_psa_spare_eco,max_delays_ns,23.2658
+perentie_psa_spare_eco,multicycles,-1
+perentie_psa_spare_eco,period_ns,0.8421
+perentie_psa_spare_eco,power_mw,86.8642
+perentie_psa_spare_eco,setup_slack_ns,0.003766
+perentie_psa_spare_eco,synth_cells,47266
+perentie_psa_spare_eco,timed_endpoints,69400
+perentie_psa_spare_eco,wire_length_um,733236
