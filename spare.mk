@@ -142,11 +142,13 @@ $(SPARE_ECO_FINAL)/$(TOP).gds: $(SPARE_ECO_FINAL)/gds.md5
 	python3 flow/gds.py --def $(SPARE_ECO_FINAL)/$(TOP).def --top $(TOP) --tech $(KLAYOUT_TECH) \
 		--lef $(LAYOUT_FILES) --gds $(CELL_GDS) -o $@
 
-# Spare-cell report on the ECO's layout, with the spares that it took
+# Spare-cell report on the ECO's layout, with the spares that it took. The reach of the idle
+# spares that are left is printed, and the 30 um limit is judged on the base alone: the spares
+# that an ECO takes leave their neighbours further from the next ones.
 spare-eco-report: $(SPARE_ECO_FINAL)/$(TOP).def
 	@mkdir -p $(SPARE_ECO)/checks
 	python3 scripts/spare_report.py --def $(SPARE_ECO_FINAL)/$(TOP).def --lef $(LAYOUT_FILES) \
-		--used $(SPARE_ECO)/used_spares.txt > $(SPARE_ECO)/checks/spare_report.txt; \
+		--used $(SPARE_ECO)/used_spares.txt --reach-unjudged > $(SPARE_ECO)/checks/spare_report.txt; \
 		status=$$?; cat $(SPARE_ECO)/checks/spare_report.txt; exit $$status
 
 # Own checks on the ECO's layout

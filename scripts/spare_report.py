@@ -219,6 +219,8 @@ def main():
     parser.add_argument("--max-distance", type=float, default=30.0, help="um, Manhattan")
     parser.add_argument("--min-share", type=float, default=1.0, help="percent of the placed cells")
     parser.add_argument("--used", help="spares taken into the logic by an ECO, one instance a line")
+    parser.add_argument("--reach-unjudged", action="store_true",
+                        help="print the reach of the idle spares without the limit, as after an ECO")
     arguments = parser.parse_args()
     try:
         return report(arguments)
@@ -355,11 +357,15 @@ def report(arguments):
         far = logic[cell]
         print(f"{function:<9} {len(pool):>6} {distance:>10.2f} {euclidean:>10.2f}  {far.name} "
               f"({far.x:.2f}, {far.y:.2f}) -> {pool[spare].name}")
-        if distance > arguments.max_distance:
+        if distance > arguments.max_distance and not arguments.reach_unjudged:
             fail(f"reach {function}: {distance:.2f} um from {far.name} to {pool[spare].name}, "
                  f"over {arguments.max_distance:g} um")
-    print(f"distances are between cell centres; the limit is {arguments.max_distance:g} um Manhattan, "
-          f"Euclidean is for information")
+    if arguments.reach_unjudged:
+        print(f"distances are between cell centres, to the idle spares that are left; the limit of "
+              f"{arguments.max_distance:g} um holds for the base, before any spare is taken, and is not judged here")
+    else:
+        print(f"distances are between cell centres; the limit is {arguments.max_distance:g} um Manhattan, "
+              f"Euclidean is for information")
 
     # Ties: nets that reach an idle spare
     spare_raw = {component.raw: component for component in spares}
