@@ -1819,7 +1819,11 @@ added after scan stitching and so are in no chain. They stay in the netlist,
 so they are counted in the cells, the power and the SLVT share like any
 other cell. The own spare report (``make spare-report``) lists the groups,
 the worst distance from a logic cell to each function, that no idle spare
-touches a functional net, and the spares' share of cells and area.
+touches a functional net, and the spares' share of cells and area. On an
+ECO's layout (``make spare-eco-report``) it also checks that the spares
+taken are on functional nets, and prints the reach of the idle spares left
+without judging it, since the 30 um target holds for the base and every
+spare taken leaves its neighbours further from the next one.
 
 A spare flop
 ~~~~~~~~~~~~

@@ -790,7 +790,7 @@ it fails on all four figures.
      - covered
    * - SP-04
      - Every logic cell has each spare function within 30 um, no idle spare touches a functional net, and spares are at least 1% of the placed cells
-     - ``make spare-report`` on the base and ``make spare-eco-report`` on the ECO (with the spares taken), and the check's three bad inputs in CI
+     - ``make spare-report`` on the base; ``make spare-eco-report`` on the ECO, with the spares taken and the reach of those left printed but not judged; the check's three bad inputs in CI
      - covered
    * - SP-05
      - The ECO adds, removes, moves and resizes no cell, keeps the base's clock trees and the layers M8, V8 and M9, and reroutes at most 31 nets
