@@ -188,6 +188,46 @@ at the slow corner and hold at the fast corner; TNS is over all clocks.
      - 0
      - 51,445
      - 58,349
+   * - r17 (release 2.1's base, spare cells)
+     - release 2.0's sources (layout of 21c4406)
+     - whole sign-off, all but record passed (run without --record)
+     - +3.8 (sign-off)
+     - 0
+     - +0.6 (sign-off)
+     - 2 tracks at global route, router clean
+     - 0
+     - 51,445
+     - 58,502
+   * - r18 (DR-41 ECO on r17's database)
+     - release 2.0's sources with eco/fast_reset_values.patch (layout of 21c4406)
+     - metal-only ECO, whole sign-off, all but record passed (run without --record)
+     - +3.8 (sign-off)
+     - 0
+     - +0.6 (sign-off)
+     - router clean (31 nets routed again)
+     - 0
+     - 51,445
+     - 58,502
+   * - r19 (make release-2.1, clean checkout)
+     - as r17 and r18 (ea5c3f3, --record)
+     - base's whole sign-off, FAIL (frozen: no start DEF, release 1.2's not built)
+     - +3.8 (sign-off)
+     - 0
+     - +0.6 (sign-off)
+     - as r17
+     - 0
+     - 51,445
+     - 58,502
+   * - r20 (make release-2.1, r19's checkout at the fix)
+     - as r17 and r18 (041fd15, --record)
+     - releases 1.1 and 1.2 built, base and ECO, whole sign-offs, SIGNOFF PASS for both; the ECO's spare report failed on reach after the ECO (fixed in 2901f78, then passed); ECO release run SIGNOFF PASS
+     - +3.8 (sign-off)
+     - 0
+     - +0.6 (sign-off)
+     - as r17 and r18
+     - 0
+     - 51,445
+     - 58,502
 
 Each run has a record here: r01 (first placement), r02 and r03 (first whole
 sign-offs, with their report excerpts), r04 (grid attempts 1 and 2), r05
@@ -213,3 +253,11 @@ the grade's sign-off and its confirming run from a clean checkout, in
 ``r15_fast_grade.rst`` with excerpts and the layout picture in
 ``r15_fast_grade/``), and the release record ``release_2.0.rst``. Rows
 perentie_psa_fast of ``signoff.csv`` are run r15's.
+Release 2.1 adds r17 and r18 (the base with spare cells and the metal-only
+ECO of DR-41, in ``r17_spare_base.rst`` with the spare report, the class
+reports and the ECO's report in ``r17_spare_base/``), r19 (``make
+release-2.1`` from a clean checkout, whose base failed sign-off's frozen check
+for want of release 1.2's DEF) and r20 (the same target after the fix, with
+excerpts and the layout picture in ``r20_release_2.1/``), and the release
+record ``release_2.1.rst``. Rows perentie_psa_spare and
+perentie_psa_spare_eco of ``signoff.csv`` are run r20's.
