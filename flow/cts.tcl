@@ -1,6 +1,7 @@
 # Clock trees, SRAM clocks on the register tree, transmit lane trees, repair at both corners
 source flow/settings.tcl
 source flow/read_libraries.tcl
+source flow/macro_rows.tcl
 source flow/reports.tcl
 source flow/lanes.tcl
 read_db $build_dir/5_place.odb
@@ -555,6 +556,9 @@ foreach inst [lsort -unique $kept] {
 # Timing repair at both corners
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $clock_hold_margin
+if {$bank_strip_repair} {
+    puts "cts: [join_bank_strips] buffers at the bank pins join the bank strips"
+}
 detailed_placement
 check_placement -verbose
 

@@ -248,8 +248,9 @@ proc spread {pins layer edge from to} {
 set host_rx [concat host_rx_valid host_rx_ready host_rx_sop host_rx_eop [bus host_rx_keep 0 7] [bus host_rx_data 0 255]]
 set host_tx [concat host_tx_valid host_tx_ready host_tx_sop host_tx_eop [bus host_tx_keep 0 7] [bus host_tx_data 0 255]]
 set middle [expr {$core_bottom + $core_height / 2}]
-spread $host_rx $pin_layer_horizontal west $core_bottom $middle
-spread $host_tx $pin_layer_horizontal west $middle $core_top
+set host_margin [expr {$core_height * (1 - $host_pin_span) / 2}]
+spread $host_rx $pin_layer_horizontal west [expr {$core_bottom + $host_margin}] $middle
+spread $host_tx $pin_layer_horizontal west $middle [expr {$core_top - $host_margin}]
 
 set north [concat scan_en [bus scan_in 0 15] [bus scan_out 0 15] clk_core core_rst_n hclk hresetn \
     ahb_hsel [bus ahb_haddr 0 13] [bus ahb_htrans 0 1] ahb_hwrite [bus ahb_hsize 0 2] ahb_hready \

@@ -31,6 +31,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $clock_hold_margin
+if {$bank_strip_repair} {
+    puts "global_route: [join_bank_strips] buffers at the bank pins join the bank strips"
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/8_global_route_congestion.rpt
 estimate_parasitics -global_routing

@@ -1,6 +1,7 @@
 # Placement: global placement, scan stitching, repair and detailed placement
 source flow/settings.tcl
 source flow/read_libraries.tcl
+source flow/macro_rows.tcl
 read_db $build_dir/4_scan.odb
 read_sdc constraints/perentie_psa_func.sdc
 set_thread_count $threads
@@ -85,7 +86,15 @@ foreach {half y0 y1} [list \
 }
 
 # Global placement
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+set place_options [list -timing_driven -density $place_density -pad_left 1 -pad_right 1]
+if {$place_routability_driven} {
+    lappend place_options -routability_driven
+}
+global_placement {*}$place_options
+if {$spares_at_placement} {
+    source flow/spare_groups.tcl
+    puts [format "place: %d spare groups, %d grid points dropped, %d spare cells" $groups $dropped $spares]
+}
 source flow/scan_stitch.tcl
 
 # Ports and electrical repair
@@ -100,6 +109,9 @@ estimate_parasitics -placement
 # Timing repair at the slow and fast corners
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {$bank_strip_repair} {
+    puts "place: [join_bank_strips] buffers at the bank pins join the bank strips"
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

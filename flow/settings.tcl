@@ -72,6 +72,7 @@ set pin_channel 12.0
 set row_min_width 14.0
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set host_pin_span 1.0
 set tag_state_side west
 set tag_band_clearance 0.3
 
@@ -96,14 +97,26 @@ set bump_pad 16.0
 
 # Placement
 set place_density 0.62
+set place_routability_driven 0
 # The aligner's row registers and the cells that read the banks stand in two
 # strips at the mouths of the bank pin channels, for the high halves under the
 # north row and for the low halves over the south row, from the west side of
 # the bank 0 and 1 channel to the east side of the bank 2 and 3 channel.
 set bank_strip 10.0
+set bank_strip_repair 0
 set hold_margin 10
 set setup_margin 0
 set tie_cells [list TIEHIx1_ASAP7_75t_$primary_vt/H TIELOx1_ASAP7_75t_$primary_vt/L]
+
+# Spare cells
+# Release 2.1 adds them to a placed database in a stage of its own, with the
+# flop's clock tied. A base that has them from the start adds them at placement,
+# before the chains are stitched, and chains the flop on spare_flop_clock.
+set spare_pitch 25.0
+set spare_snap_limit 12.0
+set spares_at_placement 0
+set spare_flop_chained 0
+set spare_flop_clock clk_core
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # Scan
@@ -167,6 +180,11 @@ set klayout_tech $platform_dir/KLayout/asap7.lyt
 set cell_gds {}
 foreach vt $vt_flavours {
     lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+
+# A derivative's own settings, read over these
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
 }
 
 # Options that only the installed layout tool takes, from its hook file

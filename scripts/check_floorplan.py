@@ -363,14 +363,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="layout", required=True, help="DEF of the placed design")
     parser.add_argument("--floorplan-def", help="DEF of the floorplan, for its utilization")
-    parser.add_argument("--settings", required=True, help="flow settings")
+    parser.add_argument("--settings", required=True, nargs="+",
+                        help="flow settings; a later file's values replace an earlier one's")
     parser.add_argument("--chains", help="the stitcher's chain list, printed for reference")
     parser.add_argument("--grid-sources", help="bump points written by the grid stage")
     parser.add_argument("--signoff-config", help="sign-off configuration whose power.sources must equal them")
     arguments = parser.parse_args()
 
     report = Report()
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings:
+        settings.update(read_settings(path))
     sizes = lef_sizes()
     layout = Layout(arguments.layout)
     floorplan = Layout(arguments.floorplan_def) if arguments.floorplan_def else None
