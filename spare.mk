@@ -78,7 +78,7 @@ SPARE_ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(
 SPARE_ECO_RESET := u_rst_core.reset_q
 
 .PHONY: spare-eco-sources spare-eco-synth spare-eco-edits spare-eco-layout spare-eco-gds spare-eco-own-checks \
-	spare-eco-report spare-eco-unit spare-eco-bench spare-eco-mutants spare-eco-function signoff-spare-eco release-2.1 release-2.0-check release-checks \
+	spare-eco-report spare-eco-unit spare-eco-bench spare-eco-mutants spare-eco-function signoff-spare-eco release-2.1 release-2.0-check release-2.1-check release-checks \
 	spare-handoff spare-lef-check
 
 spare-eco-sources: $(SPARE_ECO)/design.json
@@ -221,4 +221,8 @@ spare-lef-check: spare-handoff
 FAST_DATABASES := runs/release_2.0/databases.md5
 release-2.0-check: fast-layout
 	md5sum -c $(FAST_DATABASES)
-release-checks: release-1.1-check release-1.2-check release-2.0-check
+SPARE_DATABASES := runs/release_2.1/databases.md5
+release-2.1-check: spare-layout
+	$(MAKE) --no-print-directory spare-eco-layout
+	md5sum -c $(SPARE_DATABASES)
+release-checks: release-1.1-check release-1.2-check release-2.0-check release-2.1-check
