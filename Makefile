@@ -51,11 +51,11 @@ $(BUILD)/3_pdn.md5: flow/pdn.tcl $(SETTINGS) $(BUILD)/2_bands.odb FORCE
 $(BUILD)/4_scan.md5: flow/scan_swap.tcl $(SETTINGS) $(BUILD)/3_pdn.odb FORCE
 	$(call stamp)
 ifeq ($(SPARE_START),)
-$(BUILD)/5_place.md5: flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/4_scan.odb FORCE
+$(BUILD)/5_place.md5: flow/place.tcl flow/scan_stitch.tcl flow/spare_groups.tcl flow/macro_rows.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/4_scan.odb FORCE
 	$(call stamp,$(CORE_PERIOD_PS))
 else
 # A base with spare cells starts from another build's placed database (spare.mk).
-$(BUILD)/5_place.md5: flow/spares.tcl $(SETTINGS) $(SDC_FUNC) $(SPARE_START) FORCE
+$(BUILD)/5_place.md5: flow/spares.tcl flow/spare_groups.tcl $(SETTINGS) $(SDC_FUNC) $(SPARE_START) FORCE
 	$(call stamp,$(CORE_PERIOD_PS))
 endif
 $(BUILD)/6_groute.md5: flow/groute.tcl flow/macro_rows.tcl $(SETTINGS) $(SDC_FUNC) $(BUILD)/5_place.odb FORCE
@@ -107,10 +107,11 @@ check-constraints: $(BUILD)/5_place.odb
 		if [ $$status -ne 0 ]; then exit 1; fi; \
 	done
 
+FLOORPLAN_CONFIG ?= signoff/$(TOP).toml
 check-floorplan: $(BUILD)/5_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/5_place.def --chains $(BUILD)/scan_chains.txt \
-		--settings flow/settings.tcl --floorplan-def $(BUILD)/1_floorplan.def \
-		--grid-sources $(BUILD)/power_sources.toml --signoff-config signoff/$(TOP).toml
+		--settings $(filter %.tcl,$(filter-out flow/read_libraries.tcl,$(SETTINGS))) --floorplan-def $(BUILD)/1_floorplan.def \
+		--grid-sources $(BUILD)/power_sources.toml --signoff-config $(FLOORPLAN_CONFIG)
 
 # The check must reject a floorplan with a turned macro, and supply sources
 # that are not the grid's bumps.
@@ -272,7 +273,7 @@ slvt-share: $(FINAL)/$(TOP).def
 
 outline-check: $(FINAL)/$(TOP).def
 	@mkdir -p $(CHECKS)
-	python3 scripts/outline_check.py --def $< --floorplan-def $(BUILD)/1_floorplan.def --lef $(LAYOUT_FILES) \
+	python3 scripts/outline_check.py --def $< --floorplan-def $(BUILD)/1_floorplan.def --lef $(LAYOUT_FILES) $(OUTLINE_ARGS) \
 		> $(CHECKS)/outline_check.txt; status=$$?; cat $(CHECKS)/outline_check.txt; exit $$status
 
 # Every own check runs, and the target fails if one did.
@@ -293,7 +294,10 @@ check-scripts-fail:
 		"outline_check.py --def $(BAD)/outline_check/square_core.def --lef $(LAYOUT_FILES)|FAIL outline aspect" \
 		"spare_report.py --def $(BAD)/spare_report/functional_net.def --lef $(LAYOUT_FILES)|FAIL spare spare_0_0_nand2_0 pin Y (output) is on functional net eco_fix_0" \
 		"spare_report.py --def $(BAD)/spare_report/far_cell.def --lef $(LAYOUT_FILES)|FAIL reach inv: 52.46 um from u_core.far_inv" \
-		"spare_report.py --def $(BAD)/spare_report/good.def --used $(BAD)/spare_report/used.txt --lef $(LAYOUT_FILES)|FAIL used spare spare_0_0_nand2_0 is still only tied"; do \
+		"spare_report.py --def $(BAD)/spare_report/good.def --used $(BAD)/spare_report/used.txt --lef $(LAYOUT_FILES)|FAIL used spare spare_0_0_nand2_0 is still only tied" \
+		"spare_report.py --def $(BAD)/spare_report/fix_hole.def --fix or2:3,inv:2 --fix-distance 40 --lef $(LAYOUT_FILES)|FAIL reach after a fix at spare_1_0, or2: 52.41 um from u_core.data_q" \
+		"spare_report.py --def $(BAD)/spare_report/chain_functional_d.def --flop-in-chain --lef $(LAYOUT_FILES)|FAIL spare flop spare_0_0_flop_0 pin D is on functional net u_core.n_sum" \
+		"spare_report.py --def $(BAD)/spare_report/chain_qn_logic.def --flop-in-chain --lef $(LAYOUT_FILES)|FAIL spare flop spare_1_0_flop_0 QN drives u_core.scan_out_buf/A, not a scan input"; do \
 		command="$${test%%|*}"; expected="$${test#*|}"; script="$${command%% *}"; \
 		if python3 scripts/$$command > $(CHECKS)/bad_$${script%.py}.log 2>&1; then \
 			echo "$$script passed its bad input"; exit 1; \
@@ -358,3 +362,4 @@ include handoff.mk
 include eco.mk
 include fast.mk
 include spare.mk
+include compact.mk

@@ -22,6 +22,10 @@ NET_HEAD = re.compile(r"\s*-\s+(\S+)((?:\s+\(\s*\S+\s+\S+(?:\s+\+\s*SYNTHESIZED)
 MEMBER = re.compile(r"\(\s*(\S+)\s+(\S+)")
 GROUP = re.compile(r"(spare_\d+_\d+)_")
 SWAPPED = {"E", "W", "FE", "FW"}
+SCAN_IN = re.compile(r"scan_in(\[\d+\])?$")
+SCAN_OUT = re.compile(r"scan_out(\[\d+\])?$")
+BUFFER = re.compile(r"^(BUF|HB)")
+FIX_ITEM = re.compile(r"([a-z0-9_]+):([1-9]\d*)")
 # Cell and spare pairs in one block of distances, 16 MB of float64
 CHUNK = 2_000_000
 
@@ -210,6 +214,97 @@ def nearest(cells, spares):
     return worst, worst_euclidean
 
 
+def nearest_few(cells, spares, count):
+    """Per cell, its count nearest spares by Manhattan distance, nearest first: distances and spare indices."""
+    count = min(count, len(spares))
+    distances = numpy.empty((len(cells), count))
+    indices = numpy.empty((len(cells), count), dtype=numpy.intp)
+    step = max(1, CHUNK // len(spares))
+    for start in range(0, len(cells), step):
+        chunk = cells[start:start + step]
+        block = numpy.abs(numpy.subtract.outer(chunk[:, 0], spares[:, 0]))
+        block += numpy.abs(numpy.subtract.outer(chunk[:, 1], spares[:, 1]))
+        if count < len(spares):
+            few = numpy.argpartition(block, count - 1, axis=1)[:, :count]
+        else:
+            few = numpy.broadcast_to(numpy.arange(len(spares)), block.shape)
+        values = numpy.take_along_axis(block, few, axis=1)
+        # Equal distances go to the lower spare index, as in nearest().
+        order = numpy.lexsort((few, values), axis=1)
+        distances[start:start + step] = numpy.take_along_axis(values, order, axis=1)
+        indices[start:start + step] = numpy.take_along_axis(few, order, axis=1)
+    return distances, indices
+
+
+def fix_counts(text):
+    counts = {}
+    for item in text.split(","):
+        match = FIX_ITEM.fullmatch(item.strip())
+        if not match:
+            raise argparse.ArgumentTypeError(f"'{item}' does not read function:count, e.g. or2:6")
+        if match.group(1) in counts:
+            raise argparse.ArgumentTypeError(f"{match.group(1)} is given twice")
+        counts[match.group(1)] = int(match.group(2))
+    return counts
+
+
+def apart(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def reach_after_fix(arguments, fix, logic, positions, spares, order, centres, fail):
+    listed = ", ".join(f"{function} {count}" for function, count in fix.items())
+    print()
+    print(f"reach after a fix of {listed}, taken in turn around each of the {len(order)} groups: from the group "
+          f"itself, then from the nearest groups")
+    print(f"{'function':<9} {'taken':>5} {'left':>5} {'manhattan':>10}  {'site':<12} farthest logic cell (x, y um) "
+          f"-> nearest spare left; groups taken")
+    for function, count in fix.items():
+        pool = [component for component in spares if component.spare[1] == function and not component.used]
+        if len(pool) <= count:
+            print(f"{function:<9} {count:>5} {0:>5} {'-':>10}")
+            if len(pool) < count:
+                fail(f"reach after a fix, {function}: a fix of {count} finds only {len(pool)} idle spares")
+            else:
+                fail(f"reach after a fix, {function}: a fix of {count} leaves none of the {len(pool)} idle spares")
+            continue
+        distances, indices = nearest_few(
+            positions, numpy.array([(component.x, component.y) for component in pool], dtype=float), count + 1)
+        by_group = {}
+        for index, component in enumerate(pool):
+            by_group.setdefault(component.spare[0], []).append(index)
+        rows = numpy.arange(len(logic))
+        worst = None
+        for site in order:
+            centre = centres[site]
+            taken = []
+            groups_taken = []
+            for group in sorted(order, key=lambda group: apart(centres[group], centre)):
+                if len(taken) == count:
+                    break
+                members = sorted(by_group.get(group, []),
+                                 key=lambda index: (apart((pool[index].x, pool[index].y), centre), pool[index].name))
+                if members:
+                    taken += members[:count - len(taken)]
+                    groups_taken.append(group)
+            hidden = numpy.zeros(len(pool), dtype=bool)
+            hidden[taken] = True
+            column = hidden[indices].argmin(axis=1)
+            reach = distances[rows, column]
+            cell = int(reach.argmax())
+            if worst is None or reach[cell] > worst[0]:
+                worst = (float(reach[cell]), site, cell, int(indices[cell, column[cell]]), groups_taken)
+        distance, site, cell, spare, groups_taken = worst
+        far = logic[cell]
+        print(f"{function:<9} {count:>5} {len(pool) - count:>5} {distance:>10.2f}  {site:<12} {far.name} "
+              f"({far.x:.2f}, {far.y:.2f}) -> {pool[spare].name}; {' '.join(groups_taken)}")
+        if distance > arguments.fix_distance:
+            fail(f"reach after a fix at {site}, {function}: {distance:.2f} um from {far.name} to {pool[spare].name}, "
+                 f"over {arguments.fix_distance:g} um")
+    print(f"groups are ordered by the distance between their centres; within a group the spares nearest the site "
+          f"go first; the limit is {arguments.fix_distance:g} um Manhattan")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="the final layout")
@@ -221,7 +316,18 @@ def main():
     parser.add_argument("--used", help="spares taken into the logic by an ECO, one instance a line")
     parser.add_argument("--reach-unjudged", action="store_true",
                         help="print the reach of the idle spares without the limit, as after an ECO")
+    parser.add_argument("--fix", type=fix_counts, metavar="FUNCTION:COUNT,...",
+                        help="spares a metal-only fix takes, e.g. or2:6,inv:4,nand2:4; reports the reach left "
+                             "after such a fix taken around each group in turn")
+    parser.add_argument("--fix-distance", type=float, help="um, Manhattan: the limit on the reach after a fix")
+    parser.add_argument("--flop-in-chain", action="store_true",
+                        help="idle spare flops may sit in scan chains: D tied in the group, SI from a scan output, "
+                             "QN to scan inputs only")
     arguments = parser.parse_args()
+    if arguments.fix and arguments.fix_distance is None:
+        parser.error("--fix needs --fix-distance")
+    if arguments.fix_distance is not None and not arguments.fix:
+        parser.error("--fix-distance needs --fix")
     try:
         return report(arguments)
     except InputError as error:
@@ -234,6 +340,10 @@ def report(arguments):
     known = list(MIX) + [function for function in functions if function not in MIX]
     alternatives = "|".join(re.escape(function) for function in sorted(known, key=len, reverse=True))
     spare_name = re.compile(rf"spare_(\d+)_(\d+)_({alternatives})_(\d+)")
+    fix = arguments.fix or {}
+    unknown = [function for function in fix if function not in known]
+    if unknown:
+        raise InputError(f"--fix names {' '.join(unknown)}, which is no spare function of: {' '.join(known)}")
     masters = read_lefs(arguments.lef)
     units, components, physical, nets = read_def(arguments.def_file)
     used_names = read_used(arguments.used) if arguments.used else []
@@ -301,12 +411,14 @@ def report(arguments):
         groups.setdefault(component.spare[0], []).append(component)
     order = sorted(groups, key=lambda group: tuple(int(part) for part in group.split("_")[1:]))
     rank = {function: index for index, function in enumerate(known)}
+    centres = {}
     print()
     print(f"{'group':<14} {'x um':>8} {'y um':>8} {'cells':>5}  masters (function order, * used)")
     for group in order:
         members = sorted(groups[group], key=lambda component: (rank[component.spare[1]], component.name))
         x = sum(component.x for component in members) / len(members)
         y = sum(component.y for component in members) / len(members)
+        centres[group] = (x, y)
         names = " ".join(SUFFIX.sub("", component.master) + ("*" if component.used else "") for component in members)
         print(f"{group:<14} {x:>8.2f} {y:>8.2f} {len(members):>5}  {names}")
     if not groups:
@@ -367,6 +479,10 @@ def report(arguments):
         print(f"distances are between cell centres; the limit is {arguments.max_distance:g} um Manhattan, "
               f"Euclidean is for information")
 
+    # Reach after a fix
+    if fix and logic:
+        reach_after_fix(arguments, fix, logic, positions, spares, order, centres, fail)
+
     # Ties: nets that reach an idle spare
     spare_raw = {component.raw: component for component in spares}
     pins_of = {}
@@ -397,19 +513,138 @@ def report(arguments):
             logic_found = logic_found or other is None or other.group is None or other.used
         return found, logic_found
 
+    def listing(names):
+        return ", ".join(names[:3]) + (f" and {len(names) - 3} more" if len(names) > 3 else "")
+
+    # Scan chains through the spare flops
+    chain = arguments.flop_in_chain
+    net_of = {}
+    if chain:
+        for net, members in nets:
+            for member in members:
+                net_of[member] = (unescape(net), members)
+
+    def chain_flop(component):
+        pins = masters[component.master].pins
+        return chain and component.spare[1] == "flop" and all(pin in pins for pin in ("D", "SI", "QN", "CLK", "SE"))
+
+    def member_name(instance, pin):
+        return f"PIN {unescape(pin)}" if instance == "PIN" else f"{unescape(instance)}/{pin}"
+
+    def is_output(instance, pin):
+        if instance == "PIN":
+            return not SCAN_OUT.match(unescape(pin))
+        other = components.get(instance)
+        return other is not None and masters[other.master].pins.get(pin, [None])[0] == "OUTPUT"
+
+    def non_scan_loads(component, members):
+        """Members of a flop's QN net other than scan flop SI pins and scan-out ports."""
+        found = []
+        for instance, pin in members:
+            other = components.get(instance) if instance != "PIN" else None
+            if other is component and pin == "QN":
+                continue
+            if instance == "PIN" and SCAN_OUT.match(unescape(pin)):
+                continue
+            if other is not None and other.master.startswith("SDF") and pin == "SI":
+                continue
+            found.append(member_name(instance, pin))
+        return found
+
+    def scan_source(members):
+        """Drivers of a net, followed back through buffers, and the number of buffers passed."""
+        buffers = 0
+        while True:
+            drivers = [(instance, pin) for instance, pin in members if is_output(instance, pin)]
+            # A ring of buffers stops here and shows as driven by a buffer.
+            if len(drivers) != 1 or drivers[0][0] == "PIN" or buffers == 16:
+                return drivers, buffers
+            driver = components[drivers[0][0]]
+            inputs = masters[driver.master].inputs()
+            if not BUFFER.match(driver.master) or len(inputs) != 1 or (driver.raw, inputs[0]) not in net_of:
+                return drivers, buffers
+            members = net_of[(driver.raw, inputs[0])][1]
+            buffers += 1
+
+    def check_chained(component, connected):
+        """Judges the scan connections of an idle spare flop: the pins judged, in a chain, SI through buffers."""
+        group = component.spare[0]
+        name = component.name
+        outside = [pin for pin in ("SI", "QN", "CLK", "SE")
+                   if pin in connected and outsiders(component, connected[pin][1])[0]]
+        judged = set(outside)
+
+        if "D" in connected:
+            judged.add("D")
+            net, members = connected["D"]
+            others, functional = outsiders(component, members)
+            ties = [instance for instance, pin in members
+                    if instance in spare_raw and spare_raw[instance].spare[0] == group
+                    and spare_raw[instance].spare[1] in ("tie_lo", "tie_hi")
+                    and direction(spare_raw[instance], pin) == "output"]
+            if others:
+                kind = "functional net" if functional else "net shared with another group"
+                fail(f"spare flop {name} pin D is on {kind} {net} with {listing(others)}, not on a tie net of {group}")
+            elif not ties:
+                fail(f"spare flop {name} pin D is on {net}, which no tie cell of {group} drives")
+
+        buffered = False
+        if "SI" in outside:
+            net, members = connected["SI"]
+            drivers, buffers = scan_source(members)
+            buffered = buffers > 0
+            through = f" through {buffers} buffer{'s' if buffers > 1 else ''}" if buffers else ""
+            names = [member_name(instance, pin) for instance, pin in drivers]
+            if not drivers:
+                fail(f"spare flop {name} SI is on {net}, which nothing drives{through}")
+            elif len(drivers) > 1:
+                fail(f"spare flop {name} SI is on {net}, which {listing(names)} drive together{through}")
+            else:
+                instance, pin = drivers[0]
+                if instance == "PIN":
+                    scan = bool(SCAN_IN.match(unescape(pin)))
+                else:
+                    scan = components[instance].master.startswith("SDF") and pin == "QN"
+                if not scan:
+                    fail(f"spare flop {name} SI is driven by {names[0]}{through}, not a scan output")
+
+        if "QN" in outside:
+            loads = non_scan_loads(component, connected["QN"][1])
+            if loads:
+                fail(f"spare flop {name} QN drives {listing(loads)}, not a scan input")
+
+        chained = "SI" in outside or "QN" in outside
+        if chained:
+            for pin in ("SI", "QN", "CLK", "SE"):
+                if pin in outside:
+                    continue
+                where = f"is on {connected[pin][0]}, within {group}" if pin in connected else "is not connected"
+                fail(f"spare flop {name} is in a scan chain, but its {pin} {where}")
+        return judged, chained, buffered
+
     print()
     idle = [component for component in spares if not component.used]
     failed_before = len(problems)
+    flops = in_chains = through_buffers = outside_group = 0
     for component in idle:
         connected = pins_of.get(component.name, {})
+        judged = set()
+        if chain_flop(component):
+            judged, chained, buffered = check_chained(component, connected)
+            flops += 1
+            in_chains += chained
+            through_buffers += buffered
+            outside_group += bool(judged - {"D"})
         for pin, (net, members) in sorted(connected.items()):
             others, functional = outsiders(component, members)
-            if not others:
+            if not others or pin in judged:
                 continue
             kind = "functional net" if functional else "net shared with another group"
-            listed = ", ".join(others[:3]) + (f" and {len(others) - 3} more" if len(others) > 3 else "")
-            fail(f"spare {component.name} pin {pin} ({direction(component, pin)}) is on {kind} {net} with {listed}")
+            fail(f"spare {component.name} pin {pin} ({direction(component, pin)}) is on {kind} {net} "
+                 f"with {listing(others)}")
         for pin in masters[component.master].inputs():
+            if pin in judged:
+                continue
             if pin not in connected:
                 fail(f"spare {component.name} pin {pin} (input) is not tied")
                 continue
@@ -423,13 +658,23 @@ def report(arguments):
     if not idle:
         print("ties: no idle spares")
     elif len(problems) == failed_before:
-        print(f"ties: the {len(idle)} idle spares connect only to their own group's nets")
+        print(f"ties: the {len(idle)} idle spares connect only to their own group's nets"
+              + (", but for the scan, clock and scan enable pins of spare flops" if outside_group else ""))
+    if chain:
+        print(f"scan chains: {in_chains} of {flops} idle spare flops are in a chain"
+              + (f", {through_buffers} of them with SI through buffers" if through_buffers else ""))
+
+    def scan_pin(component, pin, members):
+        if not chain_flop(component):
+            return False
+        return pin in ("SI", "CLK", "SE") or pin == "QN" and not non_scan_loads(component, members)
 
     for component in spares:
         if not component.used:
             continue
         connected = pins_of.get(component.name, {})
-        functional = sorted({net for pin, (net, members) in connected.items() if outsiders(component, members)[0]})
+        functional = sorted({net for pin, (net, members) in connected.items()
+                             if outsiders(component, members)[0] and not scan_pin(component, pin, members)})
         if functional:
             print(f"used: {component.name} ({component.master}) on {' '.join(functional)}")
         else:

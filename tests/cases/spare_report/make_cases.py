@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the spare report test layouts of this folder: good.def, functional_net.def and far_cell.def."""
+"""Writes the spare report test layouts of this folder."""
 import os
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -67,20 +67,27 @@ def rows(um):
     return round(um * 1000 / ROW) * ROW
 
 
-def spare_groups(components, nets):
-    for column, row in ((0, 0), (1, 0)):
-        group = f"spare_{column}_{row}"
-        x0, y0 = sites(15.0 + 40.0 * column), rows(15.0 + 40.0 * row)
+# Groups of the test layouts: name and lower left corner in um
+GROUPS = {"spare_0_0": (15.0, 15.0), "spare_1_0": (55.0, 15.0)}
+# Functions of which the layout's groups hold two spares
+DOUBLED = ("inv", "nand2", "nor2", "and2", "or2")
+
+
+def spare_groups(components, nets, groups=GROUPS, doubled=(), untied=()):
+    """Places the groups; the spare pins named in untied stay off their group's tie net."""
+    for group, (left, bottom) in groups.items():
+        x0, y0 = sites(left), rows(bottom)
         x = x0
         tie = [f"{group}_tie_lo_0 L"]
         for index, (function, master, width, inputs, output) in enumerate(MIX):
             if index == 7:
                 x, y0 = x0, y0 + ROW
-            name = f"{group}_{function}_0"
-            orient = "N" if (y0 // ROW) % 2 == 0 else "FS"
-            components.append((name, f"{master}_ASAP7_75t_L", "PLACED", x, y0, orient))
-            tie += [f"{name} {pin}" for pin in inputs]
-            x += (width + 4) * SITE
+            for copy in range(2 if function in doubled else 1):
+                name = f"{group}_{function}_{copy}"
+                orient = "N" if (y0 // ROW) % 2 == 0 else "FS"
+                components.append((name, f"{master}_ASAP7_75t_L", "PLACED", x, y0, orient))
+                tie += [f"{name} {pin}" for pin in inputs if f"{name} {pin}" not in untied]
+                x += (width + 4) * SITE
         nets.append((f"{group}_tie_lo", tie))
 
 
@@ -103,7 +110,7 @@ def write(path, components, nets, ports):
         out.write("END NETS\nEND DESIGN\n")
 
 
-def layout(logic, nets):
+def layout(logic, nets, **groups):
     components = []
     for name, master, x, y in logic:
         components.append((name, f"{master}_ASAP7_75t_L", "PLACED", sites(x), rows(y),
@@ -114,7 +121,7 @@ def layout(logic, nets):
     # The macro sits far from the groups; it must not count as logic.
     components.append(("u_ram", "fakeram_256x128", "FIXED", 120000, 8000, "N"))
     nets = [(name, list(members)) for name, members in nets]
-    spare_groups(components, nets)
+    spare_groups(components, nets, **groups)
     return components, nets
 
 
@@ -132,6 +139,40 @@ def main():
     changed.append(("far_out", ["u_core.far_inv Y", "PIN far_out"]))
     components, nets = layout(LOGIC + [FAR], changed)
     write(os.path.join(HERE, "far_cell.def"), components, nets, PORTS + ["far_out"])
+
+    # Three groups of the full mix: the logic reaches each function within 30 um, but a fix that
+    # takes the spares around one group leaves the cells beside it far from the rest.
+    groups = {"spare_0_0": (15.0, 15.0), "spare_1_0": (55.0, 15.0), "spare_2_0": (100.0, 15.0)}
+    components, nets = layout(LOGIC, NETS, groups=groups, doubled=DOUBLED)
+    write(os.path.join(HERE, "fix_hole.def"), components, nets, PORTS)
+
+    # Both spare flops in the scan chain: scan_in through its port buffer, spare_0_0's flop,
+    # the two logic flops, spare_1_0's flop and scan_out
+    chained = [f"{group}_flop_0 {pin}" for group in GROUPS for pin in ("CLK", "SE", "SI")]
+    logic = LOGIC + [("u_core.scan_in_buf", "BUFx2", 8.0, 22.0)]
+    chain = [(name, members + {"clk": ["spare_0_0_flop_0 CLK", "spare_1_0_flop_0 CLK"],
+                               "scan_en": ["spare_0_0_flop_0 SE", "spare_1_0_flop_0 SE"]}.get(name, []))
+             for name, members in NETS if name not in ("scan_in", "scan_out")]
+    chain += [
+        ("scan_in", ["PIN scan_in", "u_core.scan_in_buf A"]),
+        ("u_core.scan_in_q", ["u_core.scan_in_buf Y", "spare_0_0_flop_0 SI"]),
+        ("u_core.scan_0", ["spare_0_0_flop_0 QN", "u_core.data_q\\[0\\]$_DFF_P_ SI"]),
+        ("u_core.scan_2", ["u_core.data_q\\[1\\]$_DFF_P_ QN", "spare_1_0_flop_0 SI"]),
+    ]
+    scan_out = [("scan_out", ["spare_1_0_flop_0 QN", "PIN scan_out"])]
+    components, nets = layout(logic, chain + scan_out, untied=chained)
+    write(os.path.join(HERE, "chain_good.def"), components, nets, PORTS)
+
+    # spare_0_0's flop samples the sum instead of its tie
+    changed = [(name, members + (["spare_0_0_flop_0 D"] if name == "u_core.n_sum" else [])) for name, members in chain]
+    components, nets = layout(logic, changed + scan_out, untied=chained + ["spare_0_0_flop_0 D"])
+    write(os.path.join(HERE, "chain_functional_d.def"), components, nets, PORTS)
+
+    # spare_1_0's flop reaches scan_out through a port buffer
+    changed = chain + [("u_core.scan_out_q", ["spare_1_0_flop_0 QN", "u_core.scan_out_buf A"]),
+                       ("scan_out", ["u_core.scan_out_buf Y", "PIN scan_out"])]
+    components, nets = layout(logic + [("u_core.scan_out_buf", "BUFx2", 70.0, 20.0)], changed, untied=chained)
+    write(os.path.join(HERE, "chain_qn_logic.def"), components, nets, PORTS)
 
 
 if __name__ == "__main__":
