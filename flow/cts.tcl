@@ -294,14 +294,15 @@ proc hang {name sinks root master target {gate ""} {at_least ""}} {
 }
 
 # SRAM clock gates onto the register tree
-# Each macro clock pin is clocked at the mean latency of its clock's registers.
+# Each macro clock pin is clocked at the mean latency of its clock's registers,
+# moved by macro_clock_offset.
 set means {}
 dict for {name entry} $macro_gates {
     lassign $entry gate root sink
     if {![dict exists $means $root]} {
         dict set means $root [mean_latency $root]
     }
-    hang $name [list $sink] $root $sram_clock_gate [dict get $means $root] $gate
+    hang $name [list $sink] $root $sram_clock_gate [expr {[dict get $means $root] + $macro_clock_offset}] $gate
 }
 
 # Transmit lane trees
@@ -553,9 +554,23 @@ foreach inst [lsort -unique $kept] {
     set_dont_touch [get_cells [$inst getName]]
 }
 
+# With lane_nets_kept the nets between those cells are kept too, because hold
+# repair otherwise puts a buffer between a lane's inverter and its port buffer
+# and moves that pin 12 ps out of its lane's window.
+if {$lane_nets_kept} {
+    foreach inst [lsort -unique $kept] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                set_dont_touch [get_nets [$net getName]]
+            }
+        }
+    }
+}
+
 # Timing repair at both corners
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $clock_hold_margin
+repair_timing -hold -hold_margin $clock_hold_margin {*}$hold_options
 if {$bank_strip_repair} {
     puts "cts: [join_bank_strips] buffers at the bank pins join the bank strips"
 }

@@ -30,7 +30,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $clock_hold_margin
+repair_timing -hold -hold_margin $clock_hold_margin {*}$hold_options
 if {$bank_strip_repair} {
     puts "global_route: [join_bank_strips] buffers at the bank pins join the bank strips"
 }

@@ -90,6 +90,9 @@ set place_options [list -timing_driven -density $place_density -pad_left 1 -pad_
 if {$place_routability_driven} {
     lappend place_options -routability_driven
 }
+if {$place_keep_resize ne ""} {
+    lappend place_options -keep_resize_below_overflow $place_keep_resize
+}
 global_placement {*}$place_options
 if {$spares_at_placement} {
     source flow/spare_groups.tcl

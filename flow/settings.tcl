@@ -98,6 +98,9 @@ set bump_pad 16.0
 # Placement
 set place_density 0.62
 set place_routability_driven 0
+# Timing-driven placement buffers and sizes while it spreads the cells, and keeps
+# what it did below this overflow; empty for the placer's default.
+set place_keep_resize ""
 # The aligner's row registers and the cells that read the banks stand in two
 # strips at the mouths of the bank pin channels, for the high halves under the
 # north row and for the low halves over the south row, from the west side of
@@ -138,6 +141,7 @@ set clock_max_skew 30
 set tree_options {}
 set clock_ndr half
 set macro_clock_pins {clk wclk rclk}
+set macro_clock_offset 0.0
 set lane_buffer BUFx12_ASAP7_75t_L
 set sram_clock_gate ICGx4_ASAP7_75t_SL
 set capture_buffer BUFx12_ASAP7_75t_L
@@ -149,6 +153,10 @@ set capture_buffer BUFx12_ASAP7_75t_L
 # stands for about 60 ps there. Release 1.1 is built as released.
 set capture_mean_window [expr {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) eq "fast" ? 70.0 : ""}]
 set clock_hold_margin 5
+# Hold repair at the clock and global route stages pads only the ends that miss
+# the margin where hold_missed_only is set; the tool's option is in its hook file.
+set hold_missed_only 0
+set hold_options {}
 
 # Transmit lanes
 # The forwarded clock must fall within lane_window of its data at the pins, less
@@ -159,6 +167,7 @@ set lane_hold_uncertainty 8
 set lane_delay_cell BUFx2_ASAP7_75t_SL
 set lane_delay_limit 12
 set lane_scan_buffer BUFx2_ASAP7_75t_L
+set lane_nets_kept 0
 
 # Global and detailed route
 # Over the macro rows only M6 runs east to west, and a quarter of its tracks
