@@ -297,7 +297,7 @@ check-scripts-fail:
 		"spare_report.py --def $(BAD)/spare_report/good.def --used $(BAD)/spare_report/used.txt --lef $(LAYOUT_FILES)|FAIL used spare spare_0_0_nand2_0 is still only tied" \
 		"spare_report.py --def $(BAD)/spare_report/fix_hole.def --fix or2:3,inv:2 --fix-distance 40 --lef $(LAYOUT_FILES)|FAIL reach after a fix at spare_1_0, or2: 52.41 um from u_core.data_q" \
 		"spare_report.py --def $(BAD)/spare_report/chain_functional_d.def --flop-in-chain --lef $(LAYOUT_FILES)|FAIL spare flop spare_0_0_flop_0 pin D is on functional net u_core.n_sum" \
-		"spare_report.py --def $(BAD)/spare_report/chain_qn_logic.def --flop-in-chain --lef $(LAYOUT_FILES)|FAIL spare flop spare_1_0_flop_0 QN drives u_core.scan_out_buf/A, not a scan input"; do \
+		"spare_report.py --def $(BAD)/spare_report/chain_qn_logic.def --flop-in-chain --lef $(LAYOUT_FILES)|FAIL spare flop spare_1_0_flop_0 QN drives u_core.stray_and/A, not a scan input"; do \
 		command="$${test%%|*}"; expected="$${test#*|}"; script="$${command%% *}"; \
 		if python3 scripts/$$command > $(CHECKS)/bad_$${script%.py}.log 2>&1; then \
 			echo "$$script passed its bad input"; exit 1; \
@@ -318,6 +318,33 @@ signoff-1.1: $(FINAL)/$(TOP).gds $(DUMPS)
 	@grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' build/signoff-full.log
 	@$(MAKE) --no-print-directory own-checks; checks=$$?; \
 		test $$checks -eq 0 && test "$$(cat build/signoff-full.status 2>/dev/null)" = 0
+
+# Hold and repair buffers of a layout: the stage that put each in, the endpoints that each
+# hold buffer feeds, the hold slack at the clock stage with them taken out, and the repair
+# buffers by the net that they sit on
+BUFFER_TRACE = $(BUILD)/buffer_trace
+BUFFER_STAGES := 4_scan 5_place 7_cts 8_global_route 9_route 10_eco
+buffer-trace: $(FINAL)/$(TOP).def
+	@mkdir -p $(BUFFER_TRACE)
+	@for stage in $(BUFFER_STAGES) final; do \
+		db=$(BUILD)/$$stage.odb; if [ $$stage = final ]; then db=$(FINAL)/$(TOP).odb; fi; \
+		MODE=names DB=$$db OUT=$(BUFFER_TRACE)/names_$$stage.tsv $(LAYOUT) scripts/buffer_trace.tcl \
+			> $(BUFFER_TRACE)/names_$$stage.log 2>&1 || { tail -5 $(BUFFER_TRACE)/names_$$stage.log; exit 1; }; \
+	done
+	python3 scripts/buffer_classes.py newholds --before $(BUFFER_TRACE)/names_5_place.tsv \
+		--after $(BUFFER_TRACE)/names_7_cts.tsv --out $(BUFFER_TRACE)/holds_cts.txt
+	MODE=trace DB=$(FINAL)/$(TOP).odb SPEF=$(FINAL)/$(TOP).spef OUT=$(BUFFER_TRACE)/trace_final.tsv \
+		$(LAYOUT) scripts/buffer_trace.tcl > $(BUFFER_TRACE)/trace_final.log 2>&1 || { tail -5 $(BUFFER_TRACE)/trace_final.log; exit 1; }
+	MODE=slack DB=$(BUILD)/7_cts.odb REMOVE=all OUT=$(BUFFER_TRACE)/slack_7_cts_fast.tsv \
+		$(LAYOUT) scripts/buffer_trace.tcl > $(BUFFER_TRACE)/slack_7_cts_fast.log 2>&1 || { tail -5 $(BUFFER_TRACE)/slack_7_cts_fast.log; exit 1; }
+	@stages="place=$(BUFFER_TRACE)/names_5_place.tsv cts=$(BUFFER_TRACE)/names_7_cts.tsv groute=$(BUFFER_TRACE)/names_8_global_route.tsv \
+		route=$(BUFFER_TRACE)/names_9_route.tsv eco=$(BUFFER_TRACE)/names_10_eco.tsv final=$(BUFFER_TRACE)/names_final.tsv"; \
+	{ python3 scripts/buffer_classes.py holds --chain $$stages --trace $(BUFFER_TRACE)/trace_final.tsv && \
+	  python3 scripts/buffer_classes.py slack --slack $(BUFFER_TRACE)/slack_7_cts_fast.tsv && \
+	  python3 scripts/buffer_classes.py repairs --chain scan=$(BUFFER_TRACE)/names_4_scan.tsv $$stages \
+		--trace $(BUFFER_TRACE)/trace_final_repair.tsv; } > $(BUFFER_TRACE)/report.txt; \
+		status=$$?; cat $(BUFFER_TRACE)/report.txt; exit $$status
+.PHONY: buffer-trace
 
 # Picture of the final layout
 PICTURE ?= $(FINAL)/$(TOP).png

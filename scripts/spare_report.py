@@ -24,7 +24,8 @@ GROUP = re.compile(r"(spare_\d+_\d+)_")
 SWAPPED = {"E", "W", "FE", "FW"}
 SCAN_IN = re.compile(r"scan_in(\[\d+\])?$")
 SCAN_OUT = re.compile(r"scan_out(\[\d+\])?$")
-BUFFER = re.compile(r"^(BUF|HB)")
+# Repair may buffer a long scan link with buffers or inverter pairs.
+BUFFER = re.compile(r"^(BUF|HB|INV)")
 FIX_ITEM = re.compile(r"([a-z0-9_]+):([1-9]\d*)")
 # Cell and spare pairs in one block of distances, 16 MB of float64
 CHUNK = 2_000_000
@@ -537,17 +538,23 @@ def report(arguments):
         other = components.get(instance)
         return other is not None and masters[other.master].pins.get(pin, [None])[0] == "OUTPUT"
 
-    def non_scan_loads(component, members):
-        """Members of a flop's QN net other than scan flop SI pins and scan-out ports."""
+    def non_scan_loads(component, members, depth=0):
+        """Loads of a flop's QN net, followed through buffers, other than scan flop SI pins and scan-out ports."""
         found = []
         for instance, pin in members:
             other = components.get(instance) if instance != "PIN" else None
-            if other is component and pin == "QN":
+            if other is component and pin == "QN" or is_output(instance, pin):
                 continue
             if instance == "PIN" and SCAN_OUT.match(unescape(pin)):
                 continue
             if other is not None and other.master.startswith("SDF") and pin == "SI":
                 continue
+            # Hold buffers on the shift path and the scan-out port buffers are part of the chain.
+            if other is not None and BUFFER.match(other.master) and depth < 16:
+                outputs = [name for name, (kind, *_) in masters[other.master].pins.items() if kind == "OUTPUT"]
+                if len(outputs) == 1 and (other.raw, outputs[0]) in net_of:
+                    found += non_scan_loads(other, net_of[(other.raw, outputs[0])][1], depth + 1)
+                    continue
             found.append(member_name(instance, pin))
         return found
 

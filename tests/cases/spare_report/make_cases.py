@@ -168,10 +168,12 @@ def main():
     components, nets = layout(logic, changed + scan_out, untied=chained + ["spare_0_0_flop_0 D"])
     write(os.path.join(HERE, "chain_functional_d.def"), components, nets, PORTS)
 
-    # spare_1_0's flop reaches scan_out through a port buffer
-    changed = chain + [("u_core.scan_out_q", ["spare_1_0_flop_0 QN", "u_core.scan_out_buf A"]),
+    # spare_1_0's flop reaches scan_out through a port buffer, and through a hold buffer a logic gate too
+    changed = chain + [("u_core.scan_out_q", ["spare_1_0_flop_0 QN", "u_core.hold_buf A"]),
+                       ("u_core.hold_q", ["u_core.hold_buf Y", "u_core.scan_out_buf A", "u_core.stray_and A"]),
                        ("scan_out", ["u_core.scan_out_buf Y", "PIN scan_out"])]
-    components, nets = layout(logic + [("u_core.scan_out_buf", "BUFx2", 70.0, 20.0)], changed, untied=chained)
+    components, nets = layout(logic + [("u_core.hold_buf", "BUFx2", 66.0, 20.0), ("u_core.scan_out_buf", "BUFx2", 70.0, 20.0),
+                                       ("u_core.stray_and", "AND2x2", 70.0, 24.0)], changed, untied=chained)
     write(os.path.join(HERE, "chain_qn_logic.def"), components, nets, PORTS)
 
 
