@@ -209,12 +209,15 @@ check_power_grid -net VSS -floorplanning
 
 # Bumps
 # Each net has a bump every bump_pitch in both directions, the two nets offset by
-# half a pitch. A bump feeds every M9 strap of its net under its pad, at the bump's
-# height, and these points go to sign-off as the supply sources.
+# half a pitch, in both directions or with bump_columns_shared in y alone, so that
+# every column of bumps holds both nets. A bump feeds every M9 strap of its net
+# under its pad, at the bump's height, and these points go to sign-off as the
+# supply sources.
 set die [$block getDieArea]
 set half_pad [expr {round($bump_pad / 2 * $units)}]
 set sources {}
 foreach net {VDD VSS} first {0.25 0.75} {
+    set first_x [expr {$bump_columns_shared ? 0.25 : $first}]
     set straps {}
     foreach wire [[$block findNet $net] getSWires] {
         foreach box [$wire getWires] {
@@ -225,7 +228,7 @@ foreach net {VDD VSS} first {0.25 0.75} {
     }
     set points {}
     for {set y [expr {[$die yMin] + round($first * $bump_pitch * $units)}]} {$y < [$die yMax]} {incr y [expr {round($bump_pitch * $units)}]} {
-        for {set x [expr {[$die xMin] + round($first * $bump_pitch * $units)}]} {$x < [$die xMax]} {incr x [expr {round($bump_pitch * $units)}]} {
+        for {set x [expr {[$die xMin] + round($first_x * $bump_pitch * $units)}]} {$x < [$die xMax]} {incr x [expr {round($bump_pitch * $units)}]} {
             foreach strap [lsort -integer -unique $straps] {
                 if {abs($strap - $x) <= $half_pad} {
                     lappend points [format {["M9", %.3f, %.3f]} [expr {double($strap) / $units}] [expr {double($y) / $units}]]

@@ -94,6 +94,7 @@ set macro_stack_step {fakeram_256x128 1 fakeram7_2048x39 1 fakeregfile_64x64 1}
 set tag_state_stack_columns 8
 set bump_pitch 50.0
 set bump_pad 16.0
+set bump_columns_shared 0
 
 # Placement
 set place_density 0.62
