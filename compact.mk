@@ -15,14 +15,16 @@ COMPACT_HANDOFF := build/handoff-3.0
 COMPACT_OUTLINE := --utilization 65 --utilization-tolerance 1.0 --aspect 1.5 --aspect-tolerance 0.0333
 # A fix of the size of release 2.1's takes 6 OR2, 4 INV and 4 NAND2.
 COMPACT_SPARE_FIX := --fix or2:6,inv:4,nand2:4 --fix-distance 40
-COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT) DESIGN_JSON=$(COMPACT)/design.json \
+# The layout repeats exactly only at a fixed thread count.
+COMPACT_THREADS := 4
+COMPACT_MAKE = $(MAKE) --no-print-directory THREADS=$(COMPACT_THREADS) BUILD=$(COMPACT) DESIGN_JSON=$(COMPACT)/design.json \
 	CORE_PERIOD_PS=$(COMPACT_PERIOD_PS) FLOW_SETTINGS=$(COMPACT_SETTINGS) SETTINGS="$(SETTINGS) $(COMPACT_SETTINGS)" \
 	CHECKS=$(COMPACT)/checks SCAN_SHIFT_OUT=$(COMPACT)/scan_shift FOUR_STATE_DESIGN=$(COMPACT)/design.json \
 	OUTLINE_ARGS="$(COMPACT_OUTLINE)" FLOORPLAN_CONFIG=$(COMPACT_CONFIG)
 
 .PHONY: compact-sources compact-synth compact-floorplan compact-place compact-groute compact-cts \
-	compact-global-route compact-route compact-layout compact-gds compact-check-floorplan compact-own-checks \
-	compact-spare-report compact-classes compact-picture compact-bench compact-function signoff-compact \
+	compact-global-route compact-route compact-layout compact-gds compact-check-floorplan compact-early compact-own-checks \
+	compact-spare-report compact-classes compact-buffer-trace compact-picture compact-bench compact-function signoff-compact \
 	compact-handoff release-3.0
 
 compact-sources: $(COMPACT)/design.json
@@ -55,6 +57,12 @@ compact-gds: $(COMPACT)/design.json
 compact-check-floorplan: $(COMPACT)/design.json
 	$(COMPACT_MAKE) check-floorplan
 
+# Landing checks of the derivative: its constraints and floorplan on the placed layout, and
+# sign-off's early checks
+compact-early: $(COMPACT)/design.json
+	$(COMPACT_MAKE) check-constraints check-floorplan
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT)/5_place.def --out build/signoff-early-compact
+
 # Own checks on the final layout
 compact-own-checks: compact-gds
 	$(COMPACT_MAKE) own-checks
@@ -78,6 +86,10 @@ compact-classes: compact-layout
 			|| { tail -5 $(COMPACT)/classes/$${kind}_$$corner.log; exit 1; }; \
 		echo "compact, $$kind at the $$corner corner:"; cat $(COMPACT)/classes/$${kind}_$$corner.txt; \
 	done
+
+# Hold and repair buffers by class and stage
+compact-buffer-trace: compact-layout
+	$(COMPACT_MAKE) buffer-trace
 
 compact-picture: compact-gds
 	$(COMPACT_MAKE) picture PICTURE=$(COMPACT)/final/$(TOP).png
@@ -103,6 +115,8 @@ signoff-compact: $(COMPACT)/design.json $(ECO_FINAL)/$(TOP).def
 compact-handoff: compact-gds
 	$(COMPACT_MAKE) handoff handoff-readback HANDOFF=$(COMPACT_HANDOFF)
 
-# Release 3.0: built from a clean checkout, signed off, and its hand-off views read back
-release-3.0: signoff-compact
+# Release 3.0: built from a clean checkout, signed off with the release bars against the
+# recorded figures, every own check, and its hand-off views built and read back
+release-3.0: $(COMPACT)/design.json
+	$(MAKE) --no-print-directory signoff-compact SIGNOFF_RECORD=--release
 	$(MAKE) --no-print-directory compact-handoff

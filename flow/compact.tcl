@@ -7,16 +7,36 @@
 set core_width 163.296
 set core_height 252.990
 set core_utilization 0.65
-set core_aspect 1.5
+set core_aspect 1.55
 
 # Placement
+# Timing-driven placement keeps none of the buffering that it does while it
+# spreads the cells, and placement's own repair then buffers where the placed
+# design needs it: 3,227 repair buffers in the end against 5,459 (runs r23, r24).
 set place_density 0.72
+set place_keep_resize 0
 set bank_strip_repair 1
 
+# Clock tree and hold repair
+# The SRAM clocks come 40 ps ahead of the registers' mean, so that the aligner's
+# row registers launch into them with the macros' hold time covered, and hold
+# repair pads no end that meets its margin. The lanes' balanced port chains
+# keep their nets as well as their cells, so that hold repair puts no buffer
+# into them.
+set macro_clock_offset -40.0
+set hold_missed_only 1
+set lane_nets_kept 1
+
+# Supply bumps
+# Every bump column holds both nets, alternating every 25 um in y. With the nets
+# in columns of their own, the west strip outside its M7 band had only VDD's,
+# and its VSS current crossed to the next VSS column on M8: 7.3% drop (run r23).
+set bump_columns_shared 1
+
 # Spare cells
-# They go in at placement and their flop is chained. A 22 um grid keeps every
+# They go in at placement and their flop is chained. An 18 um grid keeps every
 # logic cell within the specification's reach even after a fix has emptied the
 # groups nearest to it.
 set spares_at_placement 1
 set spare_flop_chained 1
-set spare_pitch 22.0
+set spare_pitch 18.0

@@ -36,6 +36,7 @@ step fast-bench make fast-bench THREADS="$threads"
 step check-scripts make check-scripts-fail
 step spare-eco-unit make spare-eco-unit
 step spare-eco-bench make spare-eco-bench THREADS="$threads"
+step compact-flow make compact-early
 
 echo "ci: failed steps:${failures:- none}"
 echo "ci: $passed passed, $failed failed"

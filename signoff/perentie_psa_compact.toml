@@ -25,10 +25,10 @@ max = 43500
 figure = "period_ns"
 max = 0.9412
 
-# Release 1.2's 57,501 placed cells and the planned spares
+# Release 1.2's 57,501 placed cells and the 1,458 planned spares
 [[goal]]
 figure = "placed_cells"
-max = 58600
+max = 58959
 
 # Release 1.2's power on the workload
 [[goal]]
@@ -36,10 +36,10 @@ figure = "power_mw"
 max = 85.3
 
 # Supply sources: the bump points of the power grid stage (M9 straps under
-# 16 um pads, 50 um apart for each net)
+# 16 um pads, 50 um apart for each net, both nets in every column)
 [power]
-sources.VDD = [["M9", 8.910, 12.500], ["M9", 14.310, 12.500], ["M9", 19.710, 12.500], ["M9", 57.510, 12.500], ["M9", 62.910, 12.500], ["M9", 68.310, 12.500], ["M9", 106.110, 12.500], ["M9", 111.510, 12.500], ["M9", 116.910, 12.500], ["M9", 154.710, 12.500], ["M9", 160.110, 12.500], ["M9", 165.510, 12.500], ["M9", 8.910, 62.500], ["M9", 14.310, 62.500], ["M9", 19.710, 62.500], ["M9", 57.510, 62.500], ["M9", 62.910, 62.500], ["M9", 68.310, 62.500], ["M9", 106.110, 62.500], ["M9", 111.510, 62.500], ["M9", 116.910, 62.500], ["M9", 154.710, 62.500], ["M9", 160.110, 62.500], ["M9", 165.510, 62.500], ["M9", 8.910, 112.500], ["M9", 14.310, 112.500], ["M9", 19.710, 112.500], ["M9", 57.510, 112.500], ["M9", 62.910, 112.500], ["M9", 68.310, 112.500], ["M9", 106.110, 112.500], ["M9", 111.510, 112.500], ["M9", 116.910, 112.500], ["M9", 154.710, 112.500], ["M9", 160.110, 112.500], ["M9", 165.510, 112.500], ["M9", 8.910, 162.500], ["M9", 14.310, 162.500], ["M9", 19.710, 162.500], ["M9", 57.510, 162.500], ["M9", 62.910, 162.500], ["M9", 68.310, 162.500], ["M9", 106.110, 162.500], ["M9", 111.510, 162.500], ["M9", 116.910, 162.500], ["M9", 154.710, 162.500], ["M9", 160.110, 162.500], ["M9", 165.510, 162.500], ["M9", 8.910, 212.500], ["M9", 14.310, 212.500], ["M9", 19.710, 212.500], ["M9", 57.510, 212.500], ["M9", 62.910, 212.500], ["M9", 68.310, 212.500], ["M9", 106.110, 212.500], ["M9", 111.510, 212.500], ["M9", 116.910, 212.500], ["M9", 154.710, 212.500], ["M9", 160.110, 212.500], ["M9", 165.510, 212.500]]
-sources.VSS = [["M9", 33.210, 37.500], ["M9", 38.610, 37.500], ["M9", 44.010, 37.500], ["M9", 81.810, 37.500], ["M9", 87.210, 37.500], ["M9", 92.610, 37.500], ["M9", 130.410, 37.500], ["M9", 135.810, 37.500], ["M9", 141.210, 37.500], ["M9", 33.210, 87.500], ["M9", 38.610, 87.500], ["M9", 44.010, 87.500], ["M9", 81.810, 87.500], ["M9", 87.210, 87.500], ["M9", 92.610, 87.500], ["M9", 130.410, 87.500], ["M9", 135.810, 87.500], ["M9", 141.210, 87.500], ["M9", 33.210, 137.500], ["M9", 38.610, 137.500], ["M9", 44.010, 137.500], ["M9", 81.810, 137.500], ["M9", 87.210, 137.500], ["M9", 92.610, 137.500], ["M9", 130.410, 137.500], ["M9", 135.810, 137.500], ["M9", 141.210, 137.500], ["M9", 33.210, 187.500], ["M9", 38.610, 187.500], ["M9", 44.010, 187.500], ["M9", 81.810, 187.500], ["M9", 87.210, 187.500], ["M9", 92.610, 187.500], ["M9", 130.410, 187.500], ["M9", 135.810, 187.500], ["M9", 141.210, 187.500], ["M9", 33.210, 237.500], ["M9", 38.610, 237.500], ["M9", 44.010, 237.500], ["M9", 81.810, 237.500], ["M9", 87.210, 237.500], ["M9", 92.610, 237.500], ["M9", 130.410, 237.500], ["M9", 135.810, 237.500], ["M9", 141.210, 237.500]]
+sources.VDD = [["M9", 8.910, 12.500], ["M9", 14.310, 12.500], ["M9", 19.710, 12.500], ["M9", 57.510, 12.500], ["M9", 62.910, 12.500], ["M9", 68.310, 12.500], ["M9", 106.110, 12.500], ["M9", 111.510, 12.500], ["M9", 116.910, 12.500], ["M9", 154.710, 12.500], ["M9", 160.110, 12.500], ["M9", 8.910, 62.500], ["M9", 14.310, 62.500], ["M9", 19.710, 62.500], ["M9", 57.510, 62.500], ["M9", 62.910, 62.500], ["M9", 68.310, 62.500], ["M9", 106.110, 62.500], ["M9", 111.510, 62.500], ["M9", 116.910, 62.500], ["M9", 154.710, 62.500], ["M9", 160.110, 62.500], ["M9", 8.910, 112.500], ["M9", 14.310, 112.500], ["M9", 19.710, 112.500], ["M9", 57.510, 112.500], ["M9", 62.910, 112.500], ["M9", 68.310, 112.500], ["M9", 106.110, 112.500], ["M9", 111.510, 112.500], ["M9", 116.910, 112.500], ["M9", 154.710, 112.500], ["M9", 160.110, 112.500], ["M9", 8.910, 162.500], ["M9", 14.310, 162.500], ["M9", 19.710, 162.500], ["M9", 57.510, 162.500], ["M9", 62.910, 162.500], ["M9", 68.310, 162.500], ["M9", 106.110, 162.500], ["M9", 111.510, 162.500], ["M9", 116.910, 162.500], ["M9", 154.710, 162.500], ["M9", 160.110, 162.500], ["M9", 8.910, 212.500], ["M9", 14.310, 212.500], ["M9", 19.710, 212.500], ["M9", 57.510, 212.500], ["M9", 62.910, 212.500], ["M9", 68.310, 212.500], ["M9", 106.110, 212.500], ["M9", 111.510, 212.500], ["M9", 116.910, 212.500], ["M9", 154.710, 212.500], ["M9", 160.110, 212.500]]
+sources.VSS = [["M9", 6.210, 37.500], ["M9", 11.610, 37.500], ["M9", 17.010, 37.500], ["M9", 54.810, 37.500], ["M9", 60.210, 37.500], ["M9", 65.610, 37.500], ["M9", 108.810, 37.500], ["M9", 114.210, 37.500], ["M9", 119.610, 37.500], ["M9", 157.410, 37.500], ["M9", 162.810, 37.500], ["M9", 6.210, 87.500], ["M9", 11.610, 87.500], ["M9", 17.010, 87.500], ["M9", 54.810, 87.500], ["M9", 60.210, 87.500], ["M9", 65.610, 87.500], ["M9", 108.810, 87.500], ["M9", 114.210, 87.500], ["M9", 119.610, 87.500], ["M9", 157.410, 87.500], ["M9", 162.810, 87.500], ["M9", 6.210, 137.500], ["M9", 11.610, 137.500], ["M9", 17.010, 137.500], ["M9", 54.810, 137.500], ["M9", 60.210, 137.500], ["M9", 65.610, 137.500], ["M9", 108.810, 137.500], ["M9", 114.210, 137.500], ["M9", 119.610, 137.500], ["M9", 157.410, 137.500], ["M9", 162.810, 137.500], ["M9", 6.210, 187.500], ["M9", 11.610, 187.500], ["M9", 17.010, 187.500], ["M9", 54.810, 187.500], ["M9", 60.210, 187.500], ["M9", 65.610, 187.500], ["M9", 108.810, 187.500], ["M9", 114.210, 187.500], ["M9", 119.610, 187.500], ["M9", 157.410, 187.500], ["M9", 162.810, 187.500], ["M9", 6.210, 237.500], ["M9", 11.610, 237.500], ["M9", 17.010, 237.500], ["M9", 54.810, 237.500], ["M9", 60.210, 237.500], ["M9", 65.610, 237.500], ["M9", 108.810, 237.500], ["M9", 114.210, 237.500], ["M9", 119.610, 237.500], ["M9", 157.410, 237.500], ["M9", 162.810, 237.500]]
 
 [[mode]]
 name = "func"
