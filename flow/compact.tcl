@@ -18,12 +18,12 @@ set place_keep_resize 0
 set bank_strip_repair 1
 
 # Clock tree and hold repair
-# The SRAM clocks come 40 ps ahead of the registers' mean, so that the aligner's
-# row registers launch into them with the macros' hold time covered, and hold
-# repair pads no end that meets its margin. The lanes' balanced port chains
-# keep their nets as well as their cells, so that hold repair puts no buffer
-# into them.
-set macro_clock_offset -40.0
+# Hold repair pads no end that meets its margin. The SRAM clocks stay at the
+# registers' mean latency: 40 ps ahead of it they needed 800 fewer hold
+# buffers, but the north macros' pins then arrived up to 90 ps before the
+# latest register, and clk_core's skew with the macro pins was 116 ps (run
+# r24). The lanes' balanced port chains keep their nets as well as their
+# cells, so that hold repair puts no buffer into them.
 set hold_missed_only 1
 set lane_nets_kept 1
 
