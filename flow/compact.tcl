@@ -27,6 +27,12 @@ set bank_strip_repair 1
 set hold_missed_only 1
 set lane_nets_kept 1
 
+# Receive lanes
+# Each capture leaf stays within 70 ps of its lane's leaves, as in the fast
+# grade: without the floor lane 0's port registers were clocked 68.8 ps below
+# the lane's mean, against sign-off's 62.5 ps (5% of the lane period, run r25).
+set capture_mean_window 70.0
+
 # Supply bumps
 # Every bump column holds both nets, alternating every 25 um in y. With the nets
 # in columns of their own, the west strip outside its M7 band had only VDD's,
