@@ -10,8 +10,9 @@ that open with the message model or the pipeline model were found by the
 protocol models of the link messages and of the reassembly tag pipeline.
 Rows DR-26 to DR-33 record changes to the architecture made while the RTL
 was written. Rows DR-40 and DR-41 come from the lane margin test and from
-the fast grade of clk_core, and rows DR-42 to DR-44 from the plan of spare
-cells and metal-only changes. Weaknesses that are still open say so in the
+the fast grade of clk_core, rows DR-42 to DR-44 from the plan of spare
+cells and metal-only changes, and rows DR-45 to DR-52 from the plan and the
+first layouts of the compact derivative. Weaknesses that are still open say so in the
 fix column.
 
 .. list-table::
@@ -243,3 +244,43 @@ fix column.
      - minor
      - The gates, tie cells and tie nets are set dont_touch. The flop is left free with its clock tied low, so that it is no sink of any tree and nothing repairs it.
      - spare report on the base (``make spare-report``: every idle spare connects only to its own group's tie net)
+   * - DR-45
+     - Compact derivative with release 1.2's floorplan scaled to 65% and height over width 1.50: the middle band is 81 um and the west strip 26 um, and the placement stage's global route overflows by 301 tracks, against 12 on release 1.2's outline.
+     - serious
+     - Height over width 1.55, the top of the chip's range, for a band of 85 um (1.45 gave 1,125 tracks and 1.55 gave 255), and the buffers at the bank pins in the bank strips (DR-46): 143 tracks at that stage, 42 after the clock tree, and the router clean.
+     - runs r21 (placement trials) and r23 (global route and router of the whole layout)
+   * - DR-46
+     - Compact derivative: the buffers that repair puts on a bank macro's nets are legalized into the west strip, because the pin channels have no rows, and their wires cross bank 0 on M6 twice. Of the 262 nets over capacity at the west strip's edge, 86 are bank 0's write data.
+     - moderate
+     - Every buffer and inverter on a bank pin joins the bank strip of its half after each repair (``bank_strip_repair``), so its wire runs up the channel.
+     - run r21: overflow at the strip's edge (x 20 to 30 um) from 148 to 31 tracks
+   * - DR-47
+     - Compact derivative, first layout: 59,196 placed cells, of which 954 are spares, so 58,242 against release 1.2's 57,501, with 3,588 hold buffers and 5,306 repair buffers. 629 of the hold buffers feed the bank write data, against 374 in release 1.2.
+     - moderate
+     - The causes were traced (buffer trace). Hold repair at the clock and global route stages pads only ends that miss the margin (``hold_missed_only``), and timing-driven placement keeps none of its own buffering (``place_keep_resize 0``), from which most repair buffers came.
+     - runs r24 and r25: hold and repair buffers by stage, and the sign-off goal placed_cells at most 58,959 with the 1,458 spares
+   * - DR-48
+     - Spare plan of release 2.1 on the compact core: after one fix of DR-41's size has taken the spares nearest to it, the nearest OR2 is 55.7 um away beside the band's south-east corner (22 um grid). Release 2.1's base gives 64.4 um by the same measure.
+     - moderate
+     - An 18 um grid (81 groups, 1,458 spares), and the spare report judges the reach after such a fix at every group against 40 um.
+     - ``make compact-spare-report`` (36.4 um in r23); its bad input ``fix_hole.def`` in CI
+   * - DR-49
+     - Compact derivative with chained spare flops: hold repair and repair put buffers and inverters on the scan link after a spare flop, and a rule that wants the flop's QN on the next SI directly fails nine spare flops that are correctly chained.
+     - minor
+     - The spare report follows buffers and inverters from QN to the next scan input or scan_out, and still fails a QN that reaches any other input.
+     - ``make compact-spare-report`` (81 of 81 flops chained in r23); bad input ``chain_qn_logic.def`` in CI
+   * - DR-50
+     - Release 2.1's target ended after its first run for want of release 1.2's DEF, the [frozen] start, and needed an edit and a second run.
+     - moderate
+     - ``make release-3.0`` builds release 1.2's final DEF before the derivative's sign-off and stops at the first check that fails.
+     - ``make release-3.0`` from a clean checkout (run r24)
+   * - DR-51
+     - Compact derivative with the SRAM clock gates hung 40 ps ahead of the registers' mean latency, to cut the hold buffers at the bank inputs: on the routed layout the north macros and the staging memory arrive up to 90 ps ahead of the latest register, and clk_core's skew with the 13 macro pins is 116 ps against 80 ps.
+     - serious
+     - The gates stay at the registers' mean latency. The cause, a gate's latency that moves in steps of a tree level and an estimate 40 ps late for the north macros' clock wire, stays open, and so do the hold buffers that it costs.
+     - own clock report on run r24 (failed) and run r25
+   * - DR-52
+     - Compact derivative at 1.0625 GHz: the clock stage hangs each receive lane's capture flops on a leaf of their own, and on the compact outline lane 0's came 68.8 ps below the mean of the lane's port registers, against sign-off's 62.5 ps (5% of the lane period). Release 1.2's layout had the same structure with less spread.
+     - moderate
+     - As in the fast grade, each capture leaf is held within 70 ps of its lane's leaves at the clock stage (``capture_mean_window``).
+     - run r25's sign-off (clocks, port_skew failed) and run r26's

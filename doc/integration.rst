@@ -567,6 +567,86 @@ The minimum length of core_rst_n is 16 clk_core cycles in both grades,
 13.5 ns in the fast grade, which still covers the 10.8 ns that its slowest
 crossing (hclk) needs.
 
+Compact derivative
+------------------
+
+Release 3.0 is the 1.0625 GHz grade in a smaller die. Its function, clocks,
+modes, reset values, port budgets and controller settings are release 1.2's,
+and so are its ports, the edge of each port and their order along each edge,
+so the chip's buses connect to it as to release 1.2. What changes for the
+chip is the abstract:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - release 3.0
+   * - die
+     - 189.486 x 282.150 um (53,463.5 um2)
+     - 167.616 x 257.310 um (43,129.3 um2)
+   * - core, 2.160 um inside each die edge
+     - 185.166 x 277.830 um
+     - 163.296 x 252.990 um
+   * - host receive pins, west edge (M4)
+     - y 2.412 to 140.796
+     - y 2.412 to 128.412
+   * - host transmit pins, west edge (M4)
+     - y 141.324 to 279.708
+     - y 128.892 to 254.892
+   * - AHB-Lite, scan, clk_core, core_rst_n, hclk, hresetn, north edge (M5)
+     - x 2.364 to 47.100
+     - x 2.268 to 25.356
+   * - lanes, clk_link, link_rst_n, east edge (M4)
+     - y 171.132 to 279.612
+     - y 171.036 to 254.844
+   * - M7 bands reserved for the top
+     - 3 x 20.574 um
+     - 3 x 18.144 um at x 16.36, 61.83 and 107.30 um
+   * - supply bumps (16 um pads, 50 um for each net)
+     - 24 VDD and 20 VSS, each net in columns of its own
+     - 20 VDD and 20 VSS, both nets in every column (x 12.5, 62.5, 112.5, 162.5 um), alternating every 25 um in y
+
+On the east edge of release 3.0 the lanes keep their order and grouping
+(receive pins, then transmit pins, each forwarded clock in the middle of its
+17 pins), and clk_link and link_rst_n stand at y 212.652 and 213.228, between
+lanes 1 and 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - receive pins y (um)
+     - rx_fclk[i] y
+     - transmit pins y (um)
+     - tx_fclk[i] y
+   * - 0
+     - 171.036 to 180.876
+     - 176.268
+     - 181.452 to 191.292
+     - 186.636
+   * - 1
+     - 191.868 to 201.708
+     - 197.052
+     - 202.284 to 212.076
+     - 207.468
+   * - 2
+     - 213.804 to 223.644
+     - 219.036
+     - 224.220 to 234.060
+     - 229.452
+   * - 3
+     - 234.636 to 244.476
+     - 239.820
+     - 245.052 to 254.844
+     - 250.236
+
+The pin positions and the strap positions are in the release's LEF, and the
+bump points in its sign-off configuration. Release 3.0 has 1,458 spare cells
+in 81 groups on an 18 um grid, each group with a scan flop that is already in
+a scan chain, so a late fix in metal needs no new stitch. Its scan chains are
+release 1.2's sixteen, with the spare flops in the ten clk_core chains.
+
 Limits
 ------
 

@@ -1907,6 +1907,62 @@ clock_tree, ports, pins, pin_order, outline and M8, V8 and M9 against the
 base's final DEF, with goals of 0 cells added and at most 31 nets rerouted,
 and excepts nothing.
 
+Spares of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 (*Compact derivative*) has spare cells in its base from the
+start. The mix is the one above. The groups go in at placement, after
+global placement and before the scan chains are stitched
+(``spares_at_placement``), and are legalized with the rest of the cells, so
+the later stages place and route around them like any other cell.
+
+Each group's flop is chained (``spare_flop_chained``). Its clock pin joins
+clk_core and its scan enable joins scan_en when the group is placed, its D
+stays on the group's tie-low net, and its SI and QN are joined when the
+chains are stitched. The stitcher takes it like any other scan flop of
+clk_core, by location. Each of the ten clk_core chains therefore grows by
+the spare flops in its strip of the core, and their order stays the
+stitcher's: down the west half of the strip and back up the east half. A
+fix that takes the flop keeps it in its chain, so the new register is in
+scan test without a new stitch. Repair may size the flop up to drive a long
+scan link, and hold repair may pad its QN with buffers, as for any other
+scan flop. The flop is in the clk_core tree as one more sink, so the ECO's
+[frozen] clock_tree sees no new sink when the flop is taken.
+
+The grid is 18 um instead of 25 um. On the compact core the macros cover
+more of the rows, and the groups nearest a band's end or a macro corner are
+few. A fix of DR-41's size (6 OR2, 4 inverters and 4 NAND2) takes the two of
+a function from the group nearest to it, then from the next nearest, and
+leaves a hole in which the nearest OR2 can be three groups away. The spare
+report therefore gives a second reach figure. For every group in turn as a
+fix's site, it takes that fix's spares from the nearest groups, and reports
+the worst distance from a logic cell to the nearest spare of each function
+left. The targets, stated before the layout run, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - placement trials (run r21)
+   * - share of the placed cells
+     - at least 1%
+     - 81 groups, 1,458 spares, 2.6%
+   * - reach of every function on the base
+     - at most 30 um
+     - 19.0 to 19.9 um
+   * - reach after one fix of DR-41's size, anywhere
+     - at most 40 um
+     - 36.4 um (OR2, beside the north-west corner)
+   * - spare flops in a scan chain, D tied
+     - all
+     -
+
+At 22 um the fix figure was 55.7 um and at 20 um 52.3 um, beside the
+south-east and north-east corners of the band; at 16 um it was 40.1 um with
+1,728 spares. Release 2.1's base gives 64.4 um by the same measure, which it
+only prints.
+
 Floorplan
 ---------
 
@@ -1966,3 +2022,237 @@ of the clk_core registers. Each gate drives one macro clock pin. In r09 the
 macro clock pins arrive within the clk_core skew and insertion targets with
 the registers, and the gates' enables keep more than 200 ps of setup slack
 at the clock tree stage, so no enable had to be restructured.
+
+Compact derivative
+------------------
+
+Release 3.0 is release 1.2's function in a die about 19% smaller. In
+release 1.2 the macros take 17,666 um2 of the 51,445 um2 core and the
+standard cells about 10,300 um2 at the end, so the rows around the macros
+are only about 30% full. A chip that fits four adapters beside its
+controllers asks for the smaller block at the same function and clock, and
+a die that already has spare cells, because release 1.2 has none and could
+take no fix in metal.
+
+The derivative is built from release 1.2's sources, the patched copy that
+the fast grade also starts from, with release 1.2's reset values and
+clk_core at 0.9412 ns. Every clock, mode, interface budget and target of
+this specification holds unchanged. Its outline, floorplan, grid and spare
+cells are new. ``compact.mk`` builds it in ``build/compact``, with the
+settings of ``flow/compact.tcl`` read over the flow's own, and
+``signoff/perentie_psa_compact.toml`` signs it off.
+
+Outline
+~~~~~~~
+
+The starting utilization is counted as for release 1.1 (*Floorplan*,
+*Outline*): the synthesized cells, the growth from the scan flop swap and the
+macros over the core area. Release 1.2's netlist has 8,014 um2 of cells and
+1,188 um2 of scan growth, so with the macros 26,867 um2. At 65% that asks
+for a core of 41,334 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 3.0
+   * - core (um)
+     - 185.166 x 277.830
+     - 163.296 x 252.990 (3,024 sites, 937 rows)
+   * - height over width
+     - 1.500
+     - 1.549
+   * - die (um), eight rows of margin
+     - 189.486 x 282.150
+     - 167.616 x 257.310
+   * - die area (um2)
+     - 53,463
+     - 43,129 (19.3% less)
+   * - utilization at the floorplan
+     - 52.2%
+     - 65.0%
+   * - west strip, middle band (um)
+     - 45.1, 109.8
+     - 23.3, 85.0
+
+The aspect is at the top of the range that the chip allows (1.45 to 1.55)
+because the middle band, the core height less the two macro rows, carries
+most of the wires. At the placement stage's global route (run r21) the
+same placement settings overflowed by 1,125 tracks at 1.45, 301 at 1.50 and
+255 at 1.55, where release 1.2's outline gives 12. The west strip is what is
+left of the core width beyond the macro columns and it narrows to 23.3 um.
+
+Pins
+~~~~
+
+The ports are release 1.2's, on the same edges and in the same order, and
+the sign-off configuration holds ports and pin order against release 1.2's
+final DEF. The positions are spread again over the new edges: the host
+receive pins over the south half of the west edge and the host transmit
+pins over its north half (536 pins at a pitch of 0.47 um on M4), AHB-Lite,
+scan, the core and fabric clocks and resets over the west strip on the north
+edge (125 pins at 0.19 um on M5, four tracks a pin), and the lanes with
+clk_link and link_rst_n on the east edge above the shadow (146 pins in 84 um).
+
+Layers and grid
+~~~~~~~~~~~~~~~
+
+M1 to M7 carry signals. A third of the core's M7 tracks stays with the top in
+three bands of 18.144 um (54.4 um of 163.3 um), centred as before on the
+pinless side of bank 0 and on the joins of banks 1 and 2 and of bank 3 and
+the staging memory: x 16.36 to 34.51, 61.83 to 79.97 and 107.30 to
+125.44 um. M8 and M9 carry the grid only, with release 1.2's pattern: M1
+and M2 rails, M8 straps of 0.288 um on every third row pair, M9 straps of
+1.7 um every 5.4 um, a stack on every macro supply rail outside the bands,
+and the six M9 straps at the band edges drawn by the grid stage. Bumps stand
+every 50 um for each net, and every column of bumps holds both nets, which
+alternate every 25 um in y: columns at x 12.5, 62.5, 112.5 and 162.5 um,
+VDD at y 12.5 to 212.5 um and VSS at y 37.5 to 237.5 um, 20 bumps a net
+feeding 55 M9 strap points each (``bump_columns_shared``). With release
+1.2's pattern, in which each net has columns of its own, the west strip's
+part outside its M7 band had only a VDD column over it, and its VSS current
+crossed 25 um to the next VSS column on the M8 straps: VSS dropped 7.3% (run
+r23). These points
+are the configuration's supply sources, and the floorplan check holds them
+equal to the grid stage's.
+
+Floorplan
+~~~~~~~~~
+
+The data flow is release 1.2's, so the arrangement is too, designed again
+for the outline. The host pipes come in and leave on the west edge, the
+reassembly banks, the tag state and the splitter's staging memory lie
+between in two macro rows with the middle band between them, and the lanes
+leave on the east edge. The shadow stands against the east edge, with its
+pins facing its readers, the shadow arbiter and the completion builder, at
+the east end of the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - place (x, y um)
+     - orientation
+     - pins face
+   * - bank 0 low, high
+     - 25.43, 2.16 and 171.12
+     - MY
+     - east, channel 0/1
+   * - bank 1 low, high
+     - 54.18, 2.16 and 171.12
+     - R0
+     - west, channel 0/1
+   * - bank 2 low, high
+     - 70.90, 2.16 and 171.12
+     - MY
+     - east, channel 2/3
+   * - bank 3 low, high
+     - 99.65, 2.16 and 171.12
+     - R0
+     - west, channel 2/3
+   * - staging low, high
+     - 116.37, 2.16 and 171.12
+     - MY
+     - east, the shadow's channel
+   * - shadow
+     - 145.10, 2.16
+     - R0
+     - west, the shadow's channel
+   * - tag state
+     - 53.46, 114.62
+     - R0
+     - west, into the band
+
+Every macro has a halo of 2 um, which keeps the rows clear of the macros'
+stacks and gives the router room at the pins. The widths are these:
+
+- Pin channels, 12 um. Two facing macros have about 540 signal pins on an
+  84 um edge, and their wires leave the channel's mouth upwards or
+  downwards on M3 and M5 (333 and 250 tracks in 12 um). The channels have
+  no rows.
+- West strip, 23.3 um. It holds the host input registers, the decode and
+  the transmit output registers beside their pins. It is the core width
+  less five macro columns (83.6 um), three channels (36 um) and the shadow
+  (20.3 um).
+- Middle band, 85.0 um. It is the core height less the two macro rows.
+- Bank strips, 10 um at each row's edge from channel 0/1 to channel 2/3.
+  They hold the aligner's 256 row registers of each half, the cells that
+  drive the bank inputs and take their read data, and (new here) every
+  buffer that repair or hold repair puts on a bank pin (``bank_strip_repair``).
+  Left free, those buffers were legalized into the west strip beside bank 0,
+  because the channels have no rows, and their wires crossed bank 0 on M6
+  twice. At the west strip's edge that was 148 tracks of overflow, and 31 with the buffers in the strips (r21).
+- North-east corner, 30.4 um by 84 um, east of the staging memory's high
+  half and above the shadow. It holds the lane capture flops, the FIFO write
+  sides and the transmit output flops, each lane beside its pins, as in
+  release 1.2.
+
+The SRAM inputs' hold buffers stand in the bank strips, at the mouths of the
+channels, and the lane logic in the north-east corner.
+
+Clock tree and hold repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trace of releases 1.2, 2.0 and 2.1 (*Runs*, buffer trace) found two
+causes of the hold buffers at the bank inputs. The first is the latency of
+the macro clock pins against the aligner's row registers that launch into
+them: a gate hung one tree level later costs several hundred buffers, and
+the choice followed small changes of the tree. The second is padding: the
+clock stage's hold repair pads ends that already meet the margin, and the
+placement estimate of the north macros' 84 um clock wire is 38 to 46 ps
+later than the routed one.
+
+Release 3.0's hold repair at the clock and global route stages pads only the
+ends that miss the margin (``hold_missed_only``), and the routed database's
+ECO stage repairs hold on the extracted wires as in every release. The
+SRAM clock gates stay at the registers' mean latency. Hung 40 ps ahead of it
+(``macro_clock_offset``), they saved another 800 hold buffers at the clock
+stage, but on the routed layout the north macros and the staging memory then
+arrived up to 90 ps ahead of the latest register, and clk_core's skew with
+the 13 macro pins was 116 ps against the specification's 80 ps (run r24).
+A gate may only be hung on a leaf or a net of its branch, a step of 20 to
+40 ps, and the north macros' estimate is 40 ps late, so the early target
+did not land within the window. That cause stays open.
+
+Repair buffers have a cause of their own. Timing-driven global placement
+buffers and sizes the netlist while it spreads the cells and keeps the
+result, and in release 1.2 this gave most of the 5,080 repair buffers, 1,103
+of them on scan_en alone. Release 3.0 keeps none of it
+(``place_keep_resize 0``), and placement's repair then buffers the placed
+netlist where it needs it.
+
+Each receive lane's capture flops have a leaf of their own (*Receive lane
+timing*). As in the fast grade, the clock stage holds that leaf within 70 ps
+of the lane's leaves (``capture_mean_window``), because on the compact
+outline lane 0's came 68.8 ps below its port registers' mean without it,
+against sign-off's 62.5 ps (run r25).
+
+The transmit lanes' port chains are balanced in the clock stage and kept
+from repair. In release 3.0 the nets between those cells are kept as well
+(``lane_nets_kept``), because hold repair put a buffer into four of them
+after the balance, and those pins left their lanes' windows (run r23).
+
+Goals
+~~~~~
+
+The derivative's sign-off configuration holds these goals, set before its
+first layout run, with the specification's limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+   * - die_area_um2
+     - at most 43,500
+   * - period_ns
+     - at most 0.9412
+   * - placed_cells
+     - at most 58,959: release 1.2's 57,501 and the 1,458 spares
+   * - power_mw, on the workload
+     - at most 85.3, release 1.2's
+
+Its [frozen] table starts from release 1.2's final DEF and keeps ports and
+pin order, because the chip keeps its bus order while the abstract, the pin
+positions and the bumps change.

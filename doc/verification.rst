@@ -810,6 +810,61 @@ the bench and within -1 to +3 cycles in the unit test, since the first word
 reaches the pins one core cycle and 2.5 to 3.5 link cycles after the entry
 starts counting.
 
+Release 3.0, the compact derivative
+-----------------------------------
+
+Release 3.0 runs release 1.2's sources, the patched copy, at 0.9412 ns in a
+new outline, so the testbench, its twelve runs and the models are release
+1.2's. What is new is the layout and its spare cells, and those are checked
+by sign-off and by the own checks on the derivative's build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 43 12
+
+   * - id
+     - requirement
+     - covered by
+     - status
+   * - CP-01
+     - The derivative behaves as release 1.2
+     - sign-off of ``signoff/perentie_psa_compact.toml``: bench, mutants and coverage on the patched RTL, gate simulation of every run on the synthesis and final netlists, equivalence and the rtl check
+     - covered
+   * - CP-02
+     - Ports and their order on each edge are release 1.2's
+     - the derivative's sign-off, [frozen] ports and pin_order against release 1.2's final DEF
+     - covered
+   * - CP-03
+     - Die at most 43,500 um2, height over width 1.45 to 1.55, 65% at the floorplan, pins on their edges, macros in R0 or MY, M7 bands and layers
+     - goal die_area_um2; ``outline-check`` with the derivative's figures and ``check-floorplan`` on its placed layout and settings
+     - covered
+   * - CP-04
+     - Every logic cell has each spare function within 30 um on the base and within 40 um after any fix of DR-41's size, spares are at least 1% of the placed cells, and every spare flop is in a scan chain with its D tied
+     - ``make compact-spare-report``; the check's bad inputs ``fix_hole.def``, ``chain_functional_d.def`` and ``chain_qn_logic.def`` in CI
+     - covered
+   * - CP-05
+     - Scan shift passes through every chain with the spare flops in it
+     - ``scan-shift`` on the derivative's final netlist and chains
+     - covered
+   * - CP-06
+     - Clock skew and insertion with the 13 macro clock pins, lane mismatch and pin skew, clock slew, SLVT share and the four-state run
+     - the own checks on the derivative's build
+     - covered
+   * - CP-07
+     - Static IR drop at most 3% per rail with the new bumps, and power on the workload at most release 1.2's 85.3 mW
+     - the derivative's sign-off: grid and power checks, goal power_mw, sources equal to the grid stage's bumps
+     - covered
+   * - CP-08
+     - Placed cells at most release 1.2's 57,501 and the 1,458 spares
+     - the derivative's sign-off, goal placed_cells
+     - covered
+
+The compact outline changes no logic, so no new bench case was added. The
+spare flops' D is tied and their QN reaches only the next scan input, so in
+the function they hold 0 from the first clock edge. The four-state run reads
+the RTL and so does not see them, and sign-off's gate simulation of every run
+on the final netlist does.
+
 Bench cases to add
 ------------------
 
