@@ -16,6 +16,23 @@ perentie_psa,setup_slack_ns,0.004072
 perentie_psa,synth_cells,47300
 perentie_psa,timed_endpoints,69352
 perentie_psa,wire_length_um,737861
+perentie_psa_compact,bench_cfg_read_cycles,8
+perentie_psa_compact,bench_cpl_beats_per_kcycle,1000
+perentie_psa_compact,bench_tx_cycles_per_cpl,64
+perentie_psa_compact,cell_area_um2,10274.7
+perentie_psa_compact,core_area_um2,41312.3
+perentie_psa_compact,die_area_um2,43129.3
+perentie_psa_compact,excepted_endpoints,3276
+perentie_psa_compact,exceptions,19
+perentie_psa_compact,hold_slack_ns,0.000312
+perentie_psa_compact,max_delays_ns,23.4442
+perentie_psa_compact,multicycles,-1
+perentie_psa_compact,period_ns,0.9412
+perentie_psa_compact,power_mw,85.3647
+perentie_psa_compact,setup_slack_ns,0.003655
+perentie_psa_compact,synth_cells,47578
+perentie_psa_compact,timed_endpoints,69562
+perentie_psa_compact,wire_length_um,725890
 perentie_psa_eco,bench_cfg_read_cycles,8
 perentie_psa_eco,bench_cpl_beats_per_kcycle,1000
 perentie_psa_eco,bench_tx_cycles_per_cpl,64
