@@ -642,7 +642,14 @@ lanes 1 and 2.
      - 250.236
 
 The pin positions and the strap positions are in the release's LEF, and the
-bump points in its sign-off configuration. Release 3.0 has 1,458 spare cells
+bump points in its sign-off configuration.
+
+Release 3.0 is not signed off. Its whole sign-off passes every check but
+its power goal: 85.36 mW on the workload against release 1.2's 85.3 mW,
+because its 81 spare flops are clocked in every cycle (run r26). Its static
+IR drop is 1.89% on VDD and 2.55% on VSS, its worst setup and hold slack
++3.7 ps and +0.3 ps, and clk_core's skew with the macro pins 78.3 ps at the
+slow corner. Release 3.0 has 1,458 spare cells
 in 81 groups on an 18 um grid, each group with a scan flop that is already in
 a scan chain, so a late fix in metal needs no new stitch. Its scan chains are
 release 1.2's sixteen, with the spare flops in the ten clk_core chains.

@@ -2256,3 +2256,50 @@ first layout run, with the specification's limits:
 Its [frozen] table starts from release 1.2's final DEF and keeps ports and
 pin order, because the chip keeps its bus order while the abstract, the pin
 positions and the bumps change.
+
+Figures of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+From run r26, whose whole sign-off passed every check but the power goal,
+and the own checks on its layout (*Runs*, r24 to r26):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 3.0
+   * - die, utilization at the floorplan and at the end
+     - 53,463 um2, 52.2%, 54.4%
+     - 43,129 um2, 65.3%, 67.9%
+   * - worst setup and hold slack, every mode and corner (sign-off)
+     - +4.1 ps, +0.7 ps
+     - +3.7 ps, +0.3 ps
+   * - clk_core skew and insertion at the slow corner, macro pins included
+     - 61.5 and 309.4 ps
+     - 78.3 and 302.0 ps
+   * - hclk, clk_link skew and insertion at the slow corner
+     - 1.4 and 62.6 ps, 30.1 and 103.6 ps
+     - 0.7 and 57.6 ps, 23.7 and 96.1 ps
+   * - receive mismatch, transmit pin skew (worst lane)
+     - 29.4 ps, 19.3 ps
+     - 43.3 ps, 19.3 ps
+   * - SLVT share
+     - 6.1%
+     - 6.1%
+   * - static IR drop VDD, VSS
+     - 1.40%, 1.88%
+     - 1.89%, 2.55%
+   * - power on the workload
+     - 85.3 mW
+     - 85.4 mW, over the goal of 85.3 mW by 0.06 mW
+   * - placed cells: spares, hold buffers, repair buffers
+     - 57,501: none, 3,280, 5,080
+     - 56,968: 1,458, 2,703, 3,213
+   * - spare reach on the base, after a fix of DR-41's size
+     - no spares
+     - 20.3 um, 36.3 um
+
+The power goal is missed by the spare flops, which release 1.2 does not
+have: clocked in every cycle in their chains, the 81 of them take 0.11 mW.
+

@@ -853,7 +853,7 @@ by sign-off and by the own checks on the derivative's build.
    * - CP-07
      - Static IR drop at most 3% per rail with the new bumps, and power on the workload at most release 1.2's 85.3 mW
      - the derivative's sign-off: grid and power checks, goal power_mw, sources equal to the grid stage's bumps
-     - covered
+     - IR covered; power open (85.36 mW in run r26)
    * - CP-08
      - Placed cells at most release 1.2's 57,501 and the 1,458 spares
      - the derivative's sign-off, goal placed_cells
