@@ -228,6 +228,76 @@ at the slow corner and hold at the fast corner; TNS is over all clocks.
      - 0
      - 51,445
      - 58,502
+   * - r21 (compact trials at placement)
+     - 89bf35b, scratch settings
+     - placement and its global route in scratch folders: outline 1.45 to 1.55, density, host pin span, buffers at the bank pins, spare grids, SRAM clock offsets at the clock stage
+     - +98.9 to +145.5 (flow, placement)
+     - 0
+     - not read
+     - 1,125 to 143 tracks (placement stage)
+     - not run
+     - 41,312 to 41,339
+     - 53,134 to 55,985 at placement
+   * - r22 (compact, first layout)
+     - 89bf35b
+     - final layout, sign-off slack and electrical only
+     - +4.0 (sign-off)
+     - 0
+     - +0.6 (sign-off)
+     - 81 tracks, router clean
+     - 0
+     - 41,323
+     - 59,196 (954 spares)
+   * - r23 (compact, 18 um spares, SRAM clocks 40 ps early)
+     - 89bf35b and working tree
+     - whole sign-off with --record: SIGNOFF FAIL on the transmit lanes' ports and VSS IR (7.31%); figures not kept
+     - -4.1 (sign-off, tx_data)
+     - -0.013
+     - -3.9 (sign-off, tx_data)
+     - 42 tracks, router clean
+     - 0
+     - 41,312
+     - 58,514 (1,458 spares)
+   * - r24 (compact, lane nets kept, placement buffering dropped, shared bump columns)
+     - 9ad46d4
+     - final layout; own clock report failed (clk_core skew 116.3 ps with the macro pins); sign-off stopped
+     - +60.0 (flow, final)
+     - 0
+     - +2.8 (flow, final)
+     - 86 tracks, router clean
+     - 0
+     - 41,312
+     - 56,004 (1,458 spares)
+   * - r25 (compact, SRAM clocks at the mean)
+     - bf24059
+     - whole sign-off with --record: SIGNOFF FAIL on lane 0's receive port skew (68.8 ps) and power (85.45 mW); IR 1.89% and 2.55%; figures not kept
+     - +3.8 (sign-off)
+     - 0
+     - +0.1 (sign-off)
+     - 175 tracks, router clean
+     - 0
+     - 41,312
+     - 57,664 (1,458 spares)
+   * - r26 (compact, capture leaf floor)
+     - 5288c65
+     - whole sign-off with --record: 28 passed, power goal 85.36 mW against 85.3 mW (on pending); every own check and the spare report pass
+     - +3.7 (sign-off)
+     - 0
+     - +0.3 (sign-off)
+     - 173 tracks, router clean
+     - 0
+     - 41,312
+     - 56,968 (1,458 spares)
+   * - r27 (make release-3.0, clean checkout)
+     - d9be8f8
+     - releases 1.1 and 1.2 built, the derivative rebuilt to r26's bytes, whole sign-off SIGNOFF OPEN (29 passed, record 19 of 19, power goal open), own checks, spare report, hand-off read-back
+     - +3.7 (sign-off)
+     - 0
+     - +0.3 (sign-off)
+     - 173 tracks, router clean
+     - 0
+     - 41,312
+     - 56,968 (1,458 spares)
 
 Each run has a record here: r01 (first placement), r02 and r03 (first whole
 sign-offs, with their report excerpts), r04 (grid attempts 1 and 2), r05
@@ -261,3 +331,16 @@ for want of release 1.2's DEF) and r20 (the same target after the fix, with
 excerpts and the layout picture in ``r20_release_2.1/``), and the release
 record ``release_2.1.rst``. Rows perentie_psa_spare and
 perentie_psa_spare_eco of ``signoff.csv`` are run r20's.
+Release 3.0, the compact derivative, adds r21 (the placement trials that
+chose its outline, floorplan settings and spare grid, in
+``r21_compact_floorplan.rst``), r22 and r23 (its first two whole layouts,
+in ``r22_compact_first_layouts.rst`` with r23's sign-off excerpt in
+``r23_compact/``), r24 to r26 (the layouts with the fixes, and r26's
+sign-off, in ``r25_compact.rst`` with excerpts, the congestion map and the
+layout picture in ``r25_compact/`` and ``r26_compact/``), and the buffer
+trace of releases 1.2, 2.0 and 2.1 (``buffer_trace.rst``). Rows
+perentie_psa_compact of ``signoff.csv`` are run r26's.
+Run r27 is ``make release-3.0`` from a clean checkout, recorded in
+``release_3.0.rst`` with its excerpts and hand-off read-back in
+``release_3.0/``.
+
