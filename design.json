@@ -115,7 +115,7 @@
       "+test=link_reset",
       "+test=ahb_reset +seed=3",
       "+test=reset_sweep +seed=7",
-      "+test=lane_stop",
+      "+test=lane_stop +then=lane_stop_edge",
       "+test=registers"
     ]
   },
