@@ -202,7 +202,7 @@ fix column.
    * - DR-36
      - Pipeline model: a tag times out on the fourth tick, which can be only 3/4 of CPL_TIMEOUT after its MRd, while host completions are assumed to arrive within CPL_TIMEOUT. With all 64 tags in use, tag_alloc gives the timed-out tag to the next read a few cycles after its release, and a late completion of the first read is taken for the new read and fails it.
      - serious
-     - A tag times out on the fifth tick, between all of CPL_TIMEOUT and 5/4 of it, so a completion within CPL_TIMEOUT of its MRd is decoded before its tag's timeout. Tag allocation after core_rst_n waits five ticks as well.
+     - A tag times out on the fifth tick, between all of CPL_TIMEOUT and 5/4 of it, so a completion within CPL_TIMEOUT of its tag being given out is decoded before its tag's timeout. Tag allocation after core_rst_n waits five ticks as well.
      - unit test completion_path_tb (answer at 0.8 CPL_TIMEOUT with every tag in use); pipeline model
    * - DR-37
      - Found while fixing DR-32: while link_rst_n holds the adapter's lanes in reset they send idle words (frame 0000, data zero), and a device in the middle of a forwarded request counts them as its payload. A piece cut at the pins is therefore completed with zeros and written before the flush word arrives, and a configuration write cut after its first word becomes a write of 0 to register 0 of its function.

@@ -354,20 +354,24 @@ Resets
      - 16 cycles of 1.25 ns (20 ns), with every rx_fclk running
      - resets the lanes, empties both FIFOs and starts an alignment round. Device messages complete in staging are kept and sent, and a partial one is dropped. Lane words that arrive while a lane is in reset are dropped and counted in LANE_DROP.
 
-Each reset is active low and may be asserted and released at any time,
-alone or with the others, because every domain synchronizes it. Every clock
-must run while a reset that reaches its domain is asserted, with one
-exception: an rx_fclk may stop at any time, a reset included. core_rst_n
+Each reset is active low and may be asserted and released at any time, alone
+or with the others, because every domain synchronizes it. Every clock must
+run while a reset that reaches its domain is asserted, with one exception:
+an rx_fclk may stop while link_rst_n is asserted. Every rx_fclk runs while
+link_rst_n is released and for the reset's 16 cycles, and the skew between
+the lanes changes only while link_rst_n is asserted. A lane clock that stops
+at any other time loses that lane's words, and the lanes then slip against
+each other in a way that no check of the link format can show. core_rst_n
 and link_rst_n reach each lane's write side through synchronizers on that
 lane's rx_fclk, so a lane whose clock stops just as a reset arrives is reset
 when its clock returns. The core reads the lane only from the fifth edge of
 its alive toggle after the core's own reset, by which time the late reset
 has been done, so the lane gives no stale word (review row DR-39, fixed in
-release 1.2). Release 1.1 lacks this fix, and with it every rx_fclk must give
-at least three rising edges after core_rst_n falls. While the logic
+release 1.2). Release 1.1 lacks this fix, and with it every rx_fclk must
+give at least three rising edges after core_rst_n falls. While the logic
 behind a port is in reset the port takes no transfer: host_rx_ready is low,
-AHB transfers get ERROR, and lane words are dropped. A shorter pulse than the
-minimum is not supported, and resets that come close together have the
+AHB transfers get ERROR, and lane words are dropped. A shorter pulse than
+the minimum is not supported, and resets that come close together have the
 limit given in *Limits*.
 
 Port budgets
@@ -439,7 +443,7 @@ Host controller settings
      - longer than the emulated device takes to answer
      - Host reads to the device never get CRS. They wait for the device, which can take far longer than a real one, and only this timeout ends a lost answer. The shadow's Device Capabilities 2 reads with every range (A to D) and the disable advertised.
    * - CPL_TIMEOUT
-     - longer than the controller takes to return the completions of the block's own reads, a multiple of 4 for an exact bound
+     - longer than the time from the block offering an MRd on host_tx to its last completion arriving, including any time that host_tx_ready is low, and a multiple of 4 for an exact bound
      - A completion after its tag timed out is dropped, or taken for the next read once the tag is given out again. The reset value times a read out after 62 us to 77 us, or 55 us to 69 us in the fast grade, where 73,248 (0x1_1E20) gives 62 us to 77 us.
 
 Within the credit limit no request is refused while no timer entry is held
@@ -454,8 +458,8 @@ full, and NP_REFUSED counts what was refused.
 After reset the registers are at their reset values. Software loads both
 functions' configuration spaces into the shadow, sets REQ_ID to the block's
 bus and device number, MAX_PAYLOAD, PCIE_CAP_OFFSET and the write masks, and
-then sets SHADOW_LOADED. Until then every configuration request is answered
-with CRS.
+then sets SHADOW_LOADED. Until then every Type 0 configuration request to
+function 0 or 1 is answered with CRS.
 
 Device side of the link
 -----------------------
@@ -480,17 +484,20 @@ the adapter keeps in its own direction:
 - Frames. In every message to the adapter each word after the first has
   frame 0000, so lane 3's frame bit is set only in an alignment word.
 - Skew. The four lanes may arrive up to three link words apart at the
-  adapter's pins.
+  adapter's pins. The skew may change, and an rx_fclk may stop, only while
+  link_rst_n is asserted.
 - Credits. After each round the device holds the free credits that the
   adapter's alignment word gives (at most 256 row, 16 header and 8 request
   credits). Each completion or write takes one header credit and one row
   credit per 32 bytes of payload, and each read takes one request credit.
   The device gives its posted-write credits (at most 255) in its own
   alignment word and returns them with credit-return words.
-- Answers. A device completion carries the entry number and generation of
-  the forwarded request and the whole answer. The device must keep these
-  fields as received, since an answer that matches no live entry is
-  dropped.
+- Requests. A device read or write of one dword carries last byte enables
+  0000, and the adapter uses its first byte enables.
+- Answers. The device answers each forwarded request once. A device
+  completion carries the entry number and generation of the forwarded
+  request and the whole answer. The device must keep these fields as
+  received, since an answer that matches no live entry is dropped.
 - Filler. Messages to the device can hold filler words after their first
   word, which the device skips. Read data has no header, and the rows of a
   failed or timed-out read carry data that the device must ignore. A filler

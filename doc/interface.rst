@@ -146,7 +146,7 @@ TLPs that the block accepts on host_rx:
      - CplD from the shadow (SC), Cpl with CRS before SHADOW_LOADED, Cpl with CA on a double-bit error
    * - CfgWr0 to function 0 or 1
      - 010, 00100
-     - shadow updated under the write mask, forwarded to the device; Cpl when the device answers, or CRS (see *Collisions*); Cpl with CA, not forwarded, when the word holds a double-bit error and the write does not replace every bit (all four byte enables and a write mask of all ones)
+     - shadow updated under the write mask, forwarded to the device with the host's data and first byte enables whatever the mask keeps; Cpl when the device answers, or CRS (see *Collisions*); Cpl with CA, not forwarded, when the word holds a double-bit error and the write does not replace every bit (all four byte enables and a write mask of all ones)
    * - other configuration, IO, atomic and locked requests, and reserved types
      - any other
      - Cpl with Unsupported Request, nothing forwarded
@@ -159,8 +159,8 @@ TLPs that the block accepts on host_rx:
    * - Cpl, CplD for a tag that the block issued
      - 000/010, 01010
      - stored by tag; leaves to the device in tag order
-   * - messages and other posted TLPs
-     - 001/011, 10xxx
+   * - messages and other posted TLPs, and the malformed TLPs of Fmt 000 or 010 with a message type
+     - 0xx, 10xxx
      - dropped, counted in UNSUPPORTED
    * - TLPs with a prefix, CplLk, CplDLk, and completions with a 4-dword header
      - 1xx, any; 000/010, 01011; 001/011, 01010
@@ -213,15 +213,20 @@ TLPs that the block sends on host_tx:
      - a piece of a device write
      - requester ID REQ_ID, tag 0, TC 0, attributes 0, never crossing a Max_Payload_Size boundary
 
-Every completion that the block sends has a 3-dword header, and its
-completer ID is REQ_ID plus the function number of the request. An MRd or
-MWr has a 4-dword header only when its own address is at or above 4 GB. A
-zero-length device read (length 1, no byte enabled) is sent as a zero-length
-MRd. The first byte enables of an MWr piece are the device's first byte
+Every completion that the block sends has a 3-dword header. Its completer
+ID is REQ_ID plus the function number for a configuration request to
+function 0 or 1, and REQ_ID for a host MRd. An Unsupported Request answer
+carries REQ_ID plus bit 16 of the request's header dword 2, which is bit 0
+of the function number in a configuration request. An MRd or MWr has a
+4-dword header only when its own address is at or above 4 GB. A zero-length
+device read (length 1, no byte enabled) is sent as a zero-length MRd. The
+first byte enables of an MRd or MWr piece are the device's first byte
 enables for the first piece and 1111 otherwise, and its last byte enables
 are the device's last byte enables for the last piece and 1111 otherwise. A
-piece of one dword has last byte enables 0000 and first byte enables that
-are the AND of the two.
+piece of one dword has last byte enables 0000. A device read or write of one
+dword carries last byte enables 0000, and the block uses its first byte
+enables alone. A one-dword last piece of a longer read or write carries the
+device's last byte enables as its first byte enables and 0000 as its last.
 
 Link messages
 -------------
@@ -266,9 +271,10 @@ included.
 
 Forwarded request header 0: W[1:0] kind (0 MRd, 1 MWr, 2 CfgWr), W[7:2]
 timer entry, W[8] generation, W[18:9] length in dwords (0 means 1024),
-W[22:19] first byte enables, W[26:23] last byte enables, W[27] function,
-W[63:32] zero. Header 1: the address (MRd and MWr; bits 1:0 zero) or, for
-CfgWr, the register number in W[11:2]. MWr carries no entry (W[8:2] zero).
+W[22:19] first byte enables, W[26:23] last byte enables, W[27] function (0
+for MRd and MWr), W[63:32] zero. Header 1: the address (MRd and MWr; bits
+1:0 zero) or, for CfgWr, the register number in W[11:2]. MWr carries no
+entry (W[8:2] zero).
 
 A host write leaves as pieces of at most 64 dwords, cut every 64 dwords from
 the start of its payload, and each piece is one forwarded request that
@@ -389,7 +395,7 @@ corrected, with OKAY even when it holds a double-bit error.
      - MAX_PAYLOAD
      - RW
      - 1
-     - 1:0 0 128 B, 1 256 B, 2 512 B, 3 reserved (stored, and taken as 512 B)
+     - 1:0 0 128 B, 1 256 B, 2 512 B, 3 reserved (stored, and taken as 512 B); a write applies from the next MWr that the block cuts, also inside a device write
    * - 0x2018
      - PCIE_CAP_OFFSET
      - RW
@@ -419,7 +425,7 @@ corrected, with OKAY even when it holds a double-bit error.
      - UNSUPPORTED
      - RO
      - 0
-     - 15:0 host TLPs dropped or answered UR
+     - 15:0 host TLPs that the block drops at decode, and host requests that it answers with UR itself because of their type or function
    * - 0x2034
      - LANE_DROP
      - RO
@@ -452,12 +458,15 @@ alignment word it counts only words that are not idle.
 
 An ECC_INJECT bit index counts in the 39-bit stored word, so 0 to 31 flip
 data bits and 32 to 38 flip check bits. An index of 39 or more flips
-nothing.
+nothing. The same index in bit A and bit B, with both flip bits set, flips
+that bit once.
 
 CPL_TIMEOUT and CRS_THRESHOLD are taken when a countdown starts, so a write
 changes only later requests. The tag timeout uses CPL_TIMEOUT rounded down
-to a multiple of 4 (C, and a value below 4 counts as 4). It expires between
-C + 1 and 5C/4 core cycles after the tag's MRd is issued, so a value that is
+to a multiple of 4 (C, and a value below 4 counts as 4). It counts from the
+tag being given out, a few cycles before its MRd is offered on host_tx, so
+any time in which host_tx_ready holds the MRd counts too. The tag expires
+between C + 1 and 5C/4 core cycles after it is given out, so a value that is
 not a multiple of 4 can end a tag up to 2 cycles before CPL_TIMEOUT.
 Software that needs an exact bound writes a multiple of 4. After core_rst_n
 the first MRd is issued no earlier than 5C/4 cycles after the core leaves
@@ -476,7 +485,7 @@ Collisions
    * - AHB and host on one shadow word in the same cycle
      - the host goes first; the AHB access sees the host's result
    * - an AHB access while a host request is offered to the shadow
-     - the AHB access waits until the host request's completion or forward is taken
+     - the AHB access waits until no host request is offered to the shadow, so a stream of host configuration requests holds the AHB bus until it ends
    * - AHB write to CTRL and a host configuration read in the same cycle
      - order free; the read sees SHADOW_LOADED before or after the write
    * - AHB write to a write-mask register and a host write to the word it masks
@@ -492,7 +501,7 @@ Collisions
    * - a retry and the CPL_TIMEOUT expiry of its answered entry in the same cycle
      - order free; the retry completes with the device's status or is forwarded as a new request
    * - a configuration write that matches no entry while the link is down
-     - CRS at once, not forwarded; an MRd waits in the non-posted queue instead
+     - the shadow is written, then CRS at once, not forwarded; an MRd waits in the non-posted queue instead, and a write behind it is matched only once it reaches the head
    * - CRS threshold and the device's answer at the same time
      - the one that wins the host_tx grant is sent; the other is dropped, so each request gets exactly one completion. An answer that comes when the CRS is granted, or after, is kept for the retry and not counted
    * - a device answer for an entry whose cancellation completion is waiting

@@ -114,9 +114,11 @@ three flops with no reset of their own (a two-flop synchronizer of the pin
 and the flop that drives the domain's reset), so both the assertion and the
 release reach the domain on the third edge of its clock after the pin
 changes. Every clock must run while its reset is asserted, except that an
-rx_fclk may stop at any time: its lane is reset when the clock returns, and
-the core reads it only once it has been reset and seen to run (see
-*link_rx*).
+rx_fclk may stop while link_rst_n is asserted. Every rx_fclk runs while
+link_rst_n is released and for the reset's 16 cycles, and the skew between
+the lanes changes only while link_rst_n is asserted. A lane whose clock
+stopped is reset when the clock returns, and the core reads it only once it
+has been reset and seen to run (see *link_rx*).
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +207,7 @@ The decode stage reads the header of the first beat and routes the TLP:
      - request path (posted)
    * - Cpl, CplD with a 3-dword header
      - cpl_aligner
-   * - messages and other posted types, TLPs with a prefix (Fmt 1xx), CplLk, CplDLk, and completions with a 4-dword header
+   * - messages and any other TLP of Type 10xxx, TLPs with a prefix (Fmt 1xx), CplLk, CplDLk, and completions with a 4-dword header
      - dropped, counted in UNSUPPORTED
 
 A completion is never answered, which is why the malformed and locked ones
@@ -389,8 +391,10 @@ ticks every cycle. A tag times out on the fifth tick after its issue. The
 first tick can come in the cycle after the issue, so the timeout falls
 between all of CPL_TIMEOUT and 5/4 of it (4 x CPL_TIMEOUT[23:2] + 1 to
 5 x CPL_TIMEOUT[23:2] cycles). Every host completion is assumed to arrive
-within CPL_TIMEOUT of its MRd, and such a completion is then always decoded
-before its tag's timeout, and so before the tag can be given out again.
+within CPL_TIMEOUT of its tag being given out, a few cycles before the MRd
+is offered on host_tx, so any wait of the MRd for host_tx_ready counts. Such
+a completion is then always decoded before its tag's timeout, and so before
+the tag can be given out again.
 This matters because a timed-out tag is not held back until the other 63
 have been used. With every tag in use, tag_alloc waits on the head tag and
 gives it to the next read a few cycles after its release, and a completion
@@ -532,13 +536,21 @@ the entries before it is sent:
   non-posted queue cannot move (see *host_rx_decode*) gets CRS at once in
   the same way and is also counted in NP_REFUSED.
 
+A retry is matched only at the head of the queue, so behind a request that
+waits for a free timer entry it waits too, until an entry is freed. When the
+entry freed is its original's, after CPL_TIMEOUT in ANSWERED, the retry
+matches nothing and is forwarded as a new write, and the device receives the
+write twice.
+
 The device's answer to an entry in CRS_SENT, or to one whose CRS is granted
 in the same cycle, moves the entry to ANSWERED. It is not sent to the host
 and is not counted in DEV_CPL_DROP. An answer to an entry in CANCEL_WANTED,
 or one that matches no live entry or whose generation differs, is dropped
 and counted in DEV_CPL_DROP. With the round numbers of *Alignment* an answer
 can no longer arrive for an entry that an alignment round freed, so the
-generation bit is a guard against a device that answers twice.
+generation bit is a guard against a device that answers twice. It catches a
+second answer only until the entry has been given out twice more, and the
+answer is then taken for the entry's new request.
 
 A forwarded request that the device never answers keeps its entry until the
 next alignment round, and a configuration write retried against it keeps
@@ -592,7 +604,9 @@ config_shadow
 The shadow holds both functions' 4 KB configuration spaces in one 2048x39
 macro, 32 data bits and 7 check bits (SEC-DED, Hsiao code) per dword. Word
 address = function * 1024 + register number. The arbiter serves the host
-and AHB in turn, host first when both wait.
+first, and an AHB access waits until no host request is offered to
+config_shadow. A stream of host configuration requests therefore holds an
+AHB access, and the AHB bus, until the stream ends.
 
 The stored word holds the data in bits 31:0 and the check bits in 38:32.
 Check bit i is the parity of the data bits selected by its row of the table
@@ -632,7 +646,7 @@ floorplan.
 
 The arbiter serves one operation at a time. A host request holds the shadow
 until its completion or its forward is taken, and an AHB access holds it
-until its acknowledge. An AHB access waits while a host request is offered.
+until its acknowledge.
 
 Configuration writes are always read-modify-write, because the write mask
 can keep any bit. The word is read, corrected, merged under the first byte
@@ -657,10 +671,11 @@ written nor forwarded. An AHB read returns the stored word corrected and
 records single and double-bit errors as a host read does, with an OKAY
 response in both cases.
 
-Until AHB sets SHADOW_LOADED in CTRL, every configuration request is
-answered with Configuration Request Retry Status and nothing is forwarded.
-Requests that are not configuration requests (IO, atomic, locked and
-reserved types) get Unsupported Request even before SHADOW_LOADED is set.
+Until AHB sets SHADOW_LOADED in CTRL, every Type 0 configuration request to
+function 0 or 1 is answered with Configuration Request Retry Status and
+nothing is forwarded. The requests that config_shadow answers with
+Unsupported Request (other functions, Type 1, IO, atomic, locked and
+reserved types) get it even before SHADOW_LOADED is set.
 
 splitter
 ~~~~~~~~
@@ -758,9 +773,6 @@ reading. Either of these, and a lane 3 mark dropped for want of a lock, also
 starts an alignment round. The receiver does not hunt at the start of a
 round that the device's request started, because the lanes are in step when
 that request is decoded and hunting would drop the requests that follow it.
-If a device reset moved the device's lanes, the next alignment word shows
-them out of step, and the loss of alignment starts a round of the adapter's
-own.
 
 While the adapter is in an alignment round, link_rx drops every message from
 the device except alignment requests and alignment words, up to the word
@@ -802,11 +814,12 @@ credit bits when the next row is late. Every filler word has W zero. The
 adapter sends 8 idle words ahead of each alignment word. A round that the
 adapter starts itself, after its own reset or a loss of lane alignment,
 opens with the flush word of *Alignment*, followed by the alignment request.
-The request is repeated every 340 core cycles (256 link cycles) with the
-current round number until the round ends. A round started by the device's
-request sends no requests. An alignment word that the adapter owes outside a
-round goes out at the next message boundary, ahead of any forwarded request,
-read data or credit return, so the device sees it before anything new.
+The request is repeated every 340 core cycles (256 link cycles at
+1.0625 GHz, 229 in the fast grade) with the current round number until the
+round ends. A round started by the device's request sends no requests. An
+alignment word that the adapter owes outside a round goes out at the next
+message boundary, ahead of any forwarded request, read data or credit
+return, so the device sees it before anything new.
 
 While link_cancel is high, link_tx takes and drops the forwarded request
 words and the read data rows that are offered to it, and it sends no
@@ -930,8 +943,9 @@ alignment word.
    Staged complete messages are kept.
 2. After its own reset or a loss of lane alignment it sends an alignment
    request (frame 0011) with its round number before its alignment word,
-   and repeats it every 256 link cycles with the same number until the
-   round ends. The adapter sends its flush word (see below) ahead of the
+   and repeats it with the same number until the round ends, the device
+   every 256 link cycles and the adapter every 340 core cycles (see
+   *link_tx*). The adapter sends its flush word (see below) ahead of the
    first request. A request whose number equals the last one received is a
    repeat and is ignored. In the adapter a round started by the device's
    request ends the repeats of an earlier request of its own, because the
@@ -1009,8 +1023,8 @@ has seen, and words that the device sent before the reset may still be on
 their way. It therefore takes its number from the device:
 
 1. After core_rst_n the round number is 0. The round opens with the flush
-   word of number 0, then the alignment request of number 1, repeated every
-   256 link cycles.
+   word of number 0, then the alignment request of number 1, repeated until
+   the round ends.
 2. The first alignment word that the adapter receives after the flush word
    has been sent ends no round and sets no credits. The adapter takes its
    round number from that word's echo, as in the table below, owes a word

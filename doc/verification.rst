@@ -359,7 +359,7 @@ Link
      - the device model (a flush word first after every reset of the block, no request before the round ends, no MWr beyond the credits), in every run; device_path_tb (power-up, link_rst_n in read data, two device resets, a device reset with a forwarded write, overlapping resets); link model
      - covered
    * - LK-04
-     - Our alignment request is repeated every 256 link cycles until the round ends
+     - Our alignment request is repeated every 340 core cycles until the round ends
      - no case loses a request, and no check times the repeats
      - not covered
    * - LK-05
@@ -896,7 +896,7 @@ DR-33 were.
 - ``test=link_reset``: device resets during read data, with a forwarded
   configuration write on the link, and twice in quick succession (LK-06). A
   device that ignores our first alignment request, so that the repeat must
-  come 256 link cycles later (LK-04).
+  come 340 core cycles later (LK-04).
 - ``test=reset_sweep``: core_rst_n with link_rst_n, and core_rst_n with
   hresetn (RS-11). core_rst_n and link_rst_n asserted at each of eight core
   cycles after the completion that closes a read is taken, so that a read
