@@ -248,7 +248,7 @@ FUNC_DUMPS := $(foreach corner,$(CORNERS),$(CHECKS)/timing_func_$(corner).txt)
 DUMPS := $(FUNC_DUMPS) $(foreach corner,$(CORNERS),$(CHECKS)/timing_shift_$(corner).txt)
 OWN_CHECKS := clock-report lane-skew clock-slew slvt-share outline-check scan-shift four-state
 
-.PHONY: $(OWN_CHECKS) own-checks check-scripts-fail signoff signoff-1.1
+.PHONY: $(OWN_CHECKS) own-checks check-scripts-fail signoff
 
 $(CHECKS)/timing_%.txt: scripts/timing_dump.tcl $(FINAL)/$(TOP).def $(SDC_FUNC) $(SDC_SHIFT)
 	@mkdir -p $(CHECKS)
@@ -306,18 +306,36 @@ check-scripts-fail:
 		else echo "$$script failed its bad input, but not with: $$expected"; exit 1; fi; \
 	done
 
-# Sign-off of release 1.1 and of release 1.2's ECO on its database (eco.mk), then of release
-# 2.1's base and its ECO (spare.mk): the signed-off release of each grade and its base
-signoff: signoff-1.1 signoff-eco signoff-spare signoff-spare-eco
+# Release 1.2's final layout, built from the last commit that carries its sources and
+# checked against its recorded checksums; the [frozen] tables start from it.
+RELEASE_12_COMMIT := 200d0c23b82603c7f9d3c89afd1187ef3453ca78
+RELEASE_12 := build/release-1.2
+RELEASE_12_DEF := $(RELEASE_12)/build/eco/final/$(TOP).def
+$(RELEASE_12_DEF):
+	rm -rf $(RELEASE_12)
+	git clone -q --no-checkout . $(RELEASE_12)
+	git -C $(RELEASE_12) checkout -q $(RELEASE_12_COMMIT)
+	$(MAKE) -C $(RELEASE_12) --no-print-directory release-1.1-check release-1.2-check THREADS=4 > $(RELEASE_12).log 2>&1 \
+		|| (tail -20 $(RELEASE_12).log; exit 1)
+	@grep -c ': OK$$' $(RELEASE_12).log | sed 's/^/release 1.2: recorded files matched: /'
+release-1.2-def: $(RELEASE_12_DEF)
+.PHONY: release-1.2-def
 
-# Sign-off: the whole run of the command, then the own checks; it fails where any fails
+# Sign-off: the whole run of the command, then the own checks; it fails where any fails.
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, and
+# SIGNOFF_RECORD=--release holds the run to the release bars.
 # The command's line names no $(MAKE), so that make -n does not start a run.
-signoff-1.1: $(FINAL)/$(TOP).gds $(DUMPS)
-	@signoff run signoff/$(TOP).toml -j 8 --out build/signoff/full > build/signoff-full.log 2>&1; \
+signoff: $(FINAL)/$(TOP).gds $(DUMPS) $(RELEASE_12_DEF)
+	@signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_RECORD) --out build/signoff/full > build/signoff-full.log 2>&1; \
 		echo $$? > build/signoff-full.status
 	@grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' build/signoff-full.log
 	@$(MAKE) --no-print-directory own-checks; checks=$$?; \
 		test $$checks -eq 0 && test "$$(cat build/signoff-full.status 2>/dev/null)" = 0
+
+# Release 1.3: the whole sign-off with every own check, then the hand-off views, read back
+release-1.3: signoff
+	$(MAKE) --no-print-directory handoff handoff-readback
+.PHONY: release-1.3
 
 # Hold and repair buffers of a layout: the stage that put each in, the endpoints that each
 # hold buffer feeds, the hold slack at the clock stage with them taken out, and the repair
@@ -385,8 +403,41 @@ scan-shift-fails: $(FINAL)/$(TOP).v
 
 .PHONY: four-state four-state-fails scan-shift scan-shift-fails
 
+# The receive lane's start: its unit test, and its margin over a fourth edge with
+# synchronizers that can resolve a change one edge late, at both clk_core grades. The
+# RTL passes, and a copy that starts a lane on its fourth alive edge gives stale words.
+lane-start-unit:
+	@mkdir -p build/lanes
+	@scripts/lane_start_unit.sh . build/lanes/unit > build/lanes/unit.log 2>&1; \
+		status=$$?; tail -3 build/lanes/unit.log; exit $$status
+
+lane-margin:
+	@mkdir -p build/lanes
+	@scripts/lane_margin_unit.sh . build/lanes/margin_fifth 0.9412 0.8421 > build/lanes/margin_fifth.log 2>&1; \
+		status=$$?; grep '^lane margin' build/lanes/margin_fifth.log; \
+		if [ $$status -ne 0 ]; then echo "lane margin: the fifth edge failed"; exit 1; fi
+	@scripts/lane_margin_unit.sh --fourth-edge . build/lanes/margin_fourth 0.9412 0.8421 > build/lanes/margin_fourth.log 2>&1; \
+		status=$$?; grep '^lane margin' build/lanes/margin_fourth.log; \
+		if [ $$status -eq 0 ]; then echo "lane margin: the fourth edge passed"; exit 1; fi; \
+		test $$(grep -c '^lane margin: .*FAIL' build/lanes/margin_fourth.log) -eq 2 || \
+			{ echo "lane margin: the fourth edge did not fail at both periods"; exit 1; }; \
+		grep -q 'stale word' build/lanes/margin_fourth.log || { echo "lane margin: the fourth edge failed, but not on a stale word"; exit 1; }; \
+		echo "lane margin: the fifth edge passes, the fourth gives stale words"
+
+# The same runs counting every word lost at a lane's start as a failure; the RTL fails
+# it (a write side can see its FIFO full for a few cycles after its reset), which is
+# listed as open in the design review.
+lane-margin-strict:
+	STRICT_DROPS=1 scripts/lane_margin_unit.sh . build/lanes/margin_strict 0.9412 0.8421
+
+# Testbench at the 1.1875 GHz grade's clk_core period
+FAST_BENCH := build/fast
+$(FAST_BENCH)/design.json: $(DESIGN_JSON) scripts/grade_design.py
+	@mkdir -p $(FAST_BENCH)
+	python3 scripts/grade_design.py $(DESIGN_JSON) --period-ns 0.8421 -o $@
+fast-bench: $(FAST_BENCH)/design.json
+	signoff run signoff/perentie_psa_fast.toml --only lock,design,bench -j $(THREADS) --out build/signoff/fast-bench
+
+.PHONY: lane-start-unit lane-margin lane-margin-strict fast-bench
+
 include handoff.mk
-include eco.mk
-include fast.mk
-include spare.mk
-include compact.mk

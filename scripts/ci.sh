@@ -29,14 +29,10 @@ step flow make flow-ci THREADS="$threads"
 step equivalence make equivalence THREADS="$threads"
 step early make early
 step four-state make four-state
-step eco-unit make eco-unit
-step eco-function make eco-function THREADS="$threads"
+step lane-start-unit make lane-start-unit
 step lane-margin make lane-margin
 step fast-bench make fast-bench THREADS="$threads"
 step check-scripts make check-scripts-fail
-step spare-eco-unit make spare-eco-unit
-step spare-eco-bench make spare-eco-bench THREADS="$threads"
-step compact-flow make compact-early
 
 echo "ci: failed steps:${failures:- none}"
 echo "ci: $passed passed, $failed failed"

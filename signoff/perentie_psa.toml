@@ -6,6 +6,13 @@ synth = "build/flow/synth/perentie_psa.v"
 def = "build/flow/final/perentie_psa.def"
 gds = "build/flow/final/perentie_psa.gds"
 
+# Release 1.3 takes release 1.2's place in the chip
+[frozen]
+start = "build/release-1.2/build/eco/final/perentie_psa.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
+reason = "release 1.3 replaces release 1.2 in place, so its abstract and supply straps are release 1.2's"
+
 # Supply sources: the bump points of the power grid stage (M9 straps under
 # 16 um pads, 50 um apart for each net)
 [power]
