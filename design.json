@@ -106,15 +106,15 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=config",
+      "+test=config +then=ur_function",
       "+test=reassembly",
       "+test=errors",
-      "+test=ordering",
-      "+test=timers",
+      "+test=ordering +then=np_limit",
+      "+test=timers +then=entry_stall,cfg_retry_data",
       "+test=core_reset +then=reset_values",
-      "+test=link_reset",
-      "+test=ahb_reset +seed=3",
-      "+test=reset_sweep +seed=7",
+      "+test=link_reset +then=cut_round,credit_round",
+      "+test=ahb_reset +seed=3 +then=ahb_reset_next",
+      "+test=reset_sweep +seed=7 +then=lost_answer",
       "+test=lane_stop +then=lane_stop_edge",
       "+test=registers"
     ]
