@@ -385,17 +385,27 @@ module splitter
     out_entry_q <= cm_entry;
   end
 
+  logic answer_last;
+
+  assign answer_last = split_valid & split_ready & out_answer_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       answer_done <= 1'b0;
       write_sent <= 1'b0;
     end else begin
-      answer_done <= split_valid & split_ready & out_answer_q;
+      answer_done <= answer_last;
       write_sent <= split_valid & split_ready & out_write_q;
     end
   end
 
-  assign answer_entry = out_entry_q;
+  // The entry is registered with answer_done, because the next message's first beat can
+  // reload out_entry_q on the same edge that takes this answer's last beat.
+  always_ff @(posedge clk) begin
+    if (answer_last) begin
+      answer_entry <= out_entry_q;
+    end
+  end
 
   // Row window, loaded from the macro output
   logic fetch_q;
