@@ -165,6 +165,9 @@ module request_path
   logic [3:0]   np_count;
   logic         np_push;
   logic         np_pop;
+  logic         np_sending;
+  logic         np_full_waiting;
+  logic         np_one_short;
   logic [5:0]   head_stamp_q;
   logic [5:0]   accepted_q;
   logic [5:0]   posted_waiting_q;
@@ -217,12 +220,16 @@ module request_path
   // down. A full queue whose head can still leave only makes the next read
   // wait, because a burst at line rate fills the queue before its first
   // request has taken a timer. np_full counts the request that enters in
-  // this cycle.
-  assign np_stuck       = ~(free_valid & link_up & ~link_cancel);
-  assign np_full        = np_stuck
-                        & ((np_count == 4'(NP_ENTRIES))
-                        | ((np_count == 4'(NP_ENTRIES - 1)) & ((down_valid & down_is_read) | cfg_fwd_valid)));
-  assign cfg_fwd_refuse = ~np_room & np_stuck;
+  // this cycle. A head that is being sent already holds its timer entry and
+  // leaves within a few cycles, so it is not counted as waiting.
+  assign np_sending      = (send_state == NP_ADDR) | (send_state == NP_DATA);
+  assign np_full_waiting = (np_count == 4'(NP_ENTRIES)) & ~np_sending;
+  assign np_one_short    = ((np_count == 4'(NP_ENTRIES)) & np_sending)
+                         | ((np_count == 4'(NP_ENTRIES - 1)) & ~np_sending);
+  assign np_stuck        = ~(free_valid & link_up & ~link_cancel);
+  assign np_full         = np_stuck
+                         & (np_full_waiting | (np_one_short & ((down_valid & down_is_read) | cfg_fwd_valid)));
+  assign cfg_fwd_refuse  = ~np_room & np_stuck & ~np_sending;
 
   // Posted write builder. Rows hold payload dwords 8r to 8r+7, so each row
   // joins the header-shifted tail of one beat with the head of the next, and
@@ -347,11 +354,14 @@ module request_path
   assign oldest_rows   = 4'((8'(oldest_length) + 8'd7) >> 3);
 
   // A piece leaves the queue when link_tx reports its last word out of the
-  // transmit FIFO. While a round lasts the sender starts over from the oldest
-  // piece still queued, so a piece that the round cut goes again whole and
-  // ahead of the later ones. Pieces that did get out are reported long before
-  // the round can end, because the device answers only words behind them.
-  assign rewind           = link_cancel & out_load & (send_state == IDLE);
+  // transmit FIFO. link_tx takes no forwarded word while link_cancel is high,
+  // so a round drops the sender out of any message at once, and in every
+  // cycle of the round the sender is pointed back at the oldest piece still
+  // queued. A piece that the round cut then goes again whole and ahead of the
+  // later ones, however short the round. Pieces that did get out are
+  // reported long before the round can end, because the device answers only
+  // words behind them.
+  assign rewind           = link_cancel;
   assign oldest_read_next = oldest_read + 3'(piece_left);
   assign oldest_row_next  = oldest_row + (piece_left ? oldest_rows[2:0] : 3'd0);
   assign posted_left_next = posted_left + 6'(piece_left & oldest_last);
@@ -551,7 +561,9 @@ module request_path
     endcase
   end
 
+  // A head cut by a round leaves too, since the round cancels its timer entry
   assign np_pop = (out_load & ((send_state == NP_ADDR & ~np_head.cfg) | send_state == NP_DATA))
+                | (link_cancel & np_sending)
                 | check_answered;
 
   always_ff @(posedge clk) begin
@@ -559,13 +571,14 @@ module request_path
       send_state <= IDLE;
       fwd_valid  <= 1'b0;
       read_word  <= 5'd0;
+    end else if (rewind) begin
+      send_state <= IDLE;
+      fwd_valid  <= 1'b0;
+      read_word  <= {oldest_row_next, 2'b00};
     end else if (out_load) begin
       case (send_state)
         IDLE: begin
           fwd_valid <= posted_go | np_go;
-          if (rewind) begin
-            read_word <= {oldest_row_next, 2'b00};
-          end
           if (posted_go) begin
             send_state <= POSTED_ADDR;
           end else if (np_go) begin
