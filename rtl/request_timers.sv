@@ -24,11 +24,15 @@ module request_timers
   input  logic                   alloc_valid,
   input  timer_info_t            alloc_info,
   input  logic [9:0]             alloc_reg_num,
+  input  logic [31:0]            alloc_data,
+  input  logic [3:0]             alloc_first_be,
 
   // Configuration write at the head of the non-posted queue
   input  logic                   check_valid,
   input  logic                   check_func,
   input  logic [9:0]             check_reg_num,
+  input  logic [31:0]            check_data,
+  input  logic [3:0]             check_first_be,
   input  logic [15:0]            check_requester_id,
   input  logic [9:0]             check_tag,
   input  logic [2:0]             check_tc,
@@ -92,6 +96,7 @@ module request_timers
   logic         gen        [TIMER_COUNT];
   timer_info_t  info       [TIMER_COUNT];
   logic [9:0]   reg_num    [TIMER_COUNT];
+  logic [35:0]  write_key  [TIMER_COUNT];
   logic [1:0]   status     [TIMER_COUNT];
   logic [TIMER_COUNT-1:0] expired;
   logic [TIMER_COUNT-1:0] counting;
@@ -124,6 +129,10 @@ module request_timers
   logic                   retry_success;
   logic [1:0]             answered_status;
   logic [2:0]             retry_status;
+
+  // Entry contents
+  timer_info_t            alloc_entry;
+  logic [15:0]            alloc_key_high;
 
   // Shared entry read
   logic [ENTRY_WIDTH-1:0] read_entry;
@@ -172,6 +181,10 @@ module request_timers
         read_state = state[entry];
         read_gen   = gen[entry];
       end
+    end
+    if (read_info.cfg_write) begin
+      read_info.lower_addr = 7'd0;
+      read_info.byte_count = 13'd4;
     end
   end
 
@@ -285,12 +298,26 @@ module request_timers
     end
   end
 
+  // A configuration write has no use for the lower address and byte count,
+  // so their 20 bits hold the low part of its data, and only the rest of the
+  // data and the byte enables take flops of their own. The shared read puts
+  // the write's fixed values back.
+  always_comb begin
+    alloc_entry = alloc_info;
+    if (alloc_info.cfg_write) begin
+      {alloc_entry.byte_count, alloc_entry.lower_addr} = alloc_data[19:0];
+    end
+  end
+
+  assign alloc_key_high = {alloc_first_be, alloc_data[31:20]};
+
   // Request information and age, each on its own gated clock
   for (genvar entry = 0; entry < TIMER_COUNT; entry++) begin : g_entry
     logic        info_clk;
     logic        age_clk;
     timer_info_t info_q;
     logic [9:0]  reg_num_q;
+    logic [15:0] key_high_q;
     logic [23:0] time_left_q;
 
     clock_gate u_info_gate (
@@ -301,8 +328,9 @@ module request_timers
     );
 
     always_ff @(posedge info_clk) begin
-      info_q    <= alloc_info;
-      reg_num_q <= alloc_reg_num;
+      info_q     <= alloc_entry;
+      reg_num_q  <= alloc_reg_num;
+      key_high_q <= alloc_key_high;
     end
 
     // The age counts down from CRS_THRESHOLD after allocation. The grant of
@@ -337,9 +365,10 @@ module request_timers
       end
     end
 
-    assign info[entry]    = info_q;
-    assign reg_num[entry] = reg_num_q;
-    assign status[entry]  = status_q;
+    assign info[entry]      = info_q;
+    assign reg_num[entry]   = reg_num_q;
+    assign write_key[entry] = {key_high_q, info_q.byte_count, info_q.lower_addr};
+    assign status[entry]    = status_q;
   end
 
   // Free entry for the next allocation. Every forwarded request is at least
@@ -385,7 +414,8 @@ module request_timers
     free_gen   <= pick_gen;
   end
 
-  // Retry match on requester ID, function and register number
+  // Retry match on requester ID, function, register number, data and byte
+  // enables
   always_comb begin
     live_match     = '0;
     answered_match = '0;
@@ -393,7 +423,8 @@ module request_timers
       if (info[entry].cfg_write
           && info[entry].requester_id == check_requester_id
           && info[entry].func == check_func
-          && reg_num[entry] == check_reg_num) begin
+          && reg_num[entry] == check_reg_num
+          && write_key[entry] == {check_first_be, check_data}) begin
         live_match[entry]     = (state[entry] == PENDING) | (state[entry] == CRS_WANTED)
                               | (state[entry] == CRS_SENT) | (state[entry] == CANCEL_WANTED);
         answered_match[entry] = (state[entry] == ANSWERED);
