@@ -1,8 +1,8 @@
 // Core side of the AHB slave: control and status registers, counters, write
 // masks, and shadow accesses through the configuration shadow's arbiter. A
 // request is taken when the synchronized request toggle differs from the
-// acknowledge toggle, and answered by copying it into the acknowledge toggle
-// once the read data is held.
+// acknowledge toggle, and answered by flipping the acknowledge toggle once the
+// read data is held.
 module core_regs
   import psa_pkg::*;
 (
@@ -52,6 +52,7 @@ module core_regs
   state_t state;
   logic   handshake_reset;
   logic   req_seen;
+  logic   ack_owed;
 
   // Request held in the core domain
   logic [13:2] addr;
@@ -130,13 +131,22 @@ module core_regs
     end
   end
 
-  // Acknowledge follows the request toggle. After hresetn alone the core
-  // finishes an access in flight, but the toggles stay at zero.
+  // hresetn alone lets the core finish an access in flight but clears
+  // ack_owed, so its end cannot acknowledge a transfer that the bus side
+  // starts after the reset. That transfer is taken once the core is idle.
+  always_ff @(posedge clk) begin
+    if (handshake_reset) begin
+      ack_owed <= 1'b0;
+    end else if (state == IDLE && req_seen != ack_toggle) begin
+      ack_owed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (handshake_reset) begin
       ack_toggle <= 1'b0;
-    end else if ((state == ACCESS && addr[13]) || (state == SHADOW && shadow_ack)) begin
-      ack_toggle <= req_seen;
+    end else if (ack_owed && ((state == ACCESS && addr[13]) || (state == SHADOW && shadow_ack))) begin
+      ack_toggle <= ~ack_toggle;
     end
   end
 
