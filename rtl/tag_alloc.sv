@@ -48,6 +48,8 @@ module tag_alloc
   // Tag and outputs
   logic [5:0]  next_tag_q;
   logic        tag_free_q;
+  logic [21:0] timeout_q;
+  logic        timeout_changed;
   logic        mrd_valid_q;
   logic [31:0] mrd_dw0_q;
   logic [31:0] mrd_dw1_q;
@@ -127,8 +129,18 @@ module tag_alloc
 
   assign dev_read_ready = !active_q && !link_cancel;
   assign take_read      = dev_read_valid && dev_read_ready;
-  assign issue          = active_q && planned_q && tag_free_q && (!mrd_valid_q || mrd_ready) && !link_cancel;
+  assign issue          = active_q && planned_q && tag_free_q && (!mrd_valid_q || mrd_ready) && !link_cancel
+                        && !timeout_changed;
   assign four_dw        = addr_q[63:32] != 32'd0;
+
+  // A change of CPL_TIMEOUT drops an announced tag in the same cycle as
+  // reassembly withdraws it, and reassembly announces the tag again once the
+  // new value is in force
+  assign timeout_changed = regs.cpl_timeout[23:2] != timeout_q;
+
+  always_ff @(posedge clk) begin
+    timeout_q <= regs.cpl_timeout[23:2];
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -148,7 +160,9 @@ module tag_alloc
       if (issue) begin
         next_tag_q <= next_tag_q + 6'd1;
       end
-      if (tag_free_valid) begin
+      if (timeout_changed) begin
+        tag_free_q <= 1'b0;
+      end else if (tag_free_valid) begin
         tag_free_q <= 1'b1;
       end else if (issue) begin
         tag_free_q <= 1'b0;

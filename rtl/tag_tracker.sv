@@ -87,16 +87,36 @@ module tag_tracker
     end
   end
 
-  // Timeout prescaler, one tick every CPL_TIMEOUT/4 cycles
+  // Timeout prescaler, one tick every period_q cycles, where period_q is
+  // CPL_TIMEOUT[23:2] as in force
+  logic [21:0] period_q;
+  logic        period_wanted;
+  logic        period_load;
   logic [21:0] prescale_q;
   logic [21:0] prescale_next;
   logic        tick;
   logic [2:0]  startup_q;
   logic        startup_done;
+  logic        pending_q;
+  logic        all_expired;
 
   assign prescale_next = prescale_q + 22'd1;
-  assign tick          = prescale_next >= tick_period;
+  assign tick          = prescale_next >= period_q;
   assign startup_done  = startup_q == 3'd5;
+
+  // A new CPL_TIMEOUT is taken only once every busy tag has timed out or none
+  // is busy, so that each tag counts with the value in force at its issue,
+  // and no tag is announced meanwhile. Reset loads the register's reset value
+  // through the port, so the start-up wait follows it whatever is written
+  // during the wait.
+  assign period_wanted = tick_period != period_q;
+  assign period_load   = period_wanted && startup_done && !pending_q && all_expired;
+
+  always_ff @(posedge clk) begin
+    if (reset || period_load) begin
+      period_q <= tick_period;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -122,6 +142,8 @@ module tag_tracker
   logic [6:0] mark3_q;
   logic [6:0] mark4_q;
   logic [6:0] cancel_q;
+
+  assign all_expired = expired_q == busy_count;
 
   function automatic logic [6:0] less_freed(input logic [6:0] count, input logic freed);
     less_freed = count != 7'd0 && freed ? count - 7'd1 : count;
@@ -181,14 +203,16 @@ module tag_tracker
 
   // Announcement. One tag at a time is offered to tag_alloc, and only while
   // reassembly can take its issue at once. After reset nothing is offered
-  // for five ticks, so that late completions of older tags are dropped.
+  // for five ticks, so that late completions of older tags are dropped. A
+  // change of CPL_TIMEOUT withdraws an offered tag that has not been issued,
+  // in the same cycle as tag_alloc drops it, and the tag is offered again
+  // once the new value is in force.
   logic       announce;
-  logic       pending_q;
   logic       free_valid_q;
   logic [5:0] free_tag_q;
   logic       cancel_done_q;
 
-  assign announce = !pending_q && !announce_hold && !busy_count[6] && startup_done;
+  assign announce = !pending_q && !announce_hold && !busy_count[6] && startup_done && !period_wanted;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -200,7 +224,7 @@ module tag_tracker
       cancel_done_q <= link_cancel;
       if (announce) begin
         pending_q <= 1'b1;
-      end else if (issue_valid) begin
+      end else if (issue_valid || period_wanted) begin
         pending_q <= 1'b0;
       end
     end
