@@ -12,7 +12,7 @@ module cfg_completion_build
   input  logic [31:0] data,
   input  logic [11:0] byte_count,
   input  logic [6:0]  lower_addr,
-  input  logic        func,
+  input  logic [2:0]  func,
   input  logic [15:0] requester_id,
   input  logic [9:0]  tag,
   input  logic [2:0]  tc,

@@ -46,6 +46,7 @@ module config_shadow
 
   // Arbitration
   logic        busy;
+  logic [2:0]  request_func;
   logic        host_accept;
   logic        ahb_accept;
   logic        host_local;
@@ -58,6 +59,7 @@ module config_shadow
   logic        op_local_pending;
   logic [2:0]  op_local_status;
   logic        op_read_refused;
+  logic [2:0]  op_func;
   logic [31:0] op_merge_mask;
   logic        op_devcap;
 
@@ -102,11 +104,15 @@ module config_shadow
   assign ahb_accept  = ahb_req & ~busy & ~cfg_req_valid;
   assign host_local  = cfg_req.unsupported | cfg_req.read_refused | ~regs.shadow_loaded;
 
+  // Only functions 0 and 1 reach the shadow, and the whole number goes into the completer ID
+  assign request_func = 3'(cfg_req.func);
+
   // Write mask lookup, entries that match are ORed together
   always_comb begin
     mask_bits = 32'd0;
     for (int entry = 0; entry < MASK_COUNT; entry++) begin
-      if (masks[entry].valid && masks[entry].func == cfg_req.func && masks[entry].reg_num == cfg_req.reg_num) begin
+      if (masks[entry].valid && masks[entry].func == request_func[0]
+          && masks[entry].reg_num == cfg_req.reg_num) begin
         mask_bits |= masks[entry].bits;
       end
     end
@@ -118,7 +124,7 @@ module config_shadow
     end
   end
 
-  assign cap_dword  = (cfg_req.func ? {1'b0, regs.pcie_cap_dw1} : {1'b0, regs.pcie_cap_dw0}) + 9'd9;
+  assign cap_dword  = (request_func[0] ? {1'b0, regs.pcie_cap_dw1} : {1'b0, regs.pcie_cap_dw0}) + 9'd9;
   assign devcap_hit = (cfg_req.reg_num == {1'b0, cap_dword});
 
   // Operation register
@@ -138,7 +144,7 @@ module config_shadow
 
   always_ff @(posedge clk) begin
     if (host_accept) begin
-      op_req.func         <= cfg_req.func;
+      op_req.func         <= request_func[0];
       op_req.reg_num      <= cfg_req.reg_num;
       op_req.first_be     <= cfg_req.first_be;
       op_req.data         <= cfg_req.data;
@@ -150,6 +156,7 @@ module config_shadow
       op_write        <= cfg_req.write;
       op_local_status <= cfg_req.read_refused ? CPL_CA : cfg_req.unsupported ? CPL_UR : CPL_CRS;
       op_read_refused <= cfg_req.read_refused;
+      op_func         <= request_func;
       op_merge_mask   <= mask_bits & byte_mask;
       op_devcap       <= devcap_hit;
     end else if (ahb_accept) begin
@@ -176,7 +183,7 @@ module config_shadow
 
   always_ff @(posedge clk) begin
     if (host_accept) begin
-      ram_addr <= {cfg_req.func, cfg_req.reg_num};
+      ram_addr <= {request_func[0], cfg_req.reg_num};
     end else if (ahb_accept) begin
       ram_addr <= ahb_addr;
     end
@@ -281,7 +288,7 @@ module config_shadow
     .data         (read_data),
     .byte_count   (op_read_refused ? op_req.data[11:0] : 12'd4),
     .lower_addr   (op_read_refused ? op_req.data[18:12] : 7'd0),
-    .func         (op_req.func),
+    .func         (op_func),
     .requester_id (op_req.requester_id),
     .tag          (op_req.tag),
     .tc           (op_req.tc),

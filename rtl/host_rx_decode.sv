@@ -90,6 +90,7 @@ module host_rx_decode
   logic is_cpl_family;
   logic is_cpl;
   logic is_cfg0;
+  logic is_config;
   logic cfg_function_ok;
 
   assign is_prefix       = fmt[2];
@@ -98,6 +99,7 @@ module host_rx_decode
   assign is_cpl_family   = tlp_type[4:1] == 4'b0101;
   assign is_cpl          = is_cpl_family && !tlp_type[0] && !fmt[0];
   assign is_cfg0         = tlp_type == 5'b00100 && !fmt[0];
+  assign is_config       = tlp_type[4:1] == 4'b0010;
   assign cfg_function_ok = dw2[18:17] == 2'b00;
 
   // Locked completions and malformed completions are dropped like messages,
@@ -129,7 +131,7 @@ module host_rx_decode
   assign cfg_decoded.write        = fmt[1];
   assign cfg_decoded.unsupported  = !(is_cfg0 && cfg_function_ok) && !is_memory;
   assign cfg_decoded.read_refused = is_memory;
-  assign cfg_decoded.func         = dw2[16] && !is_memory;
+  assign cfg_decoded.func         = is_config ? dw2[18:16] : 3'd0;
   assign cfg_decoded.reg_num      = {dw2[11:8], dw2[7:2]};
   assign cfg_decoded.first_be     = dw1[3:0];
   assign cfg_decoded.data         = is_memory ? {13'd0, refused_lower_addr, refused_byte_count} : dw3;

@@ -14,12 +14,13 @@ package psa_pkg;
 
   // Configuration request, host_rx_decode to config_shadow. An MRd that finds
   // the non-posted queue full comes this way too, as read_refused, with its
-  // lower address and byte count in data[18:12] and data[11:0].
+  // lower address and byte count in data[18:12] and data[11:0]. func is the
+  // whole function number, for the completer ID; only 0 and 1 reach the shadow.
   typedef struct packed {
     logic        write;
     logic        unsupported;
     logic        read_refused;
-    logic        func;
+    logic [2:0]  func;
     logic [9:0]  reg_num;
     logic [3:0]  first_be;
     logic [31:0] data;

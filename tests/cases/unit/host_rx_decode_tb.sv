@@ -147,7 +147,7 @@ module host_rx_decode_tb;
         cfg_req_t req;
         req.write        = fmt[1];
         req.unsupported  = !(tlp_type == 5'b00100 && !fmt[0] && dw2[18:17] == 2'b00);
-        req.func         = dw2[16];
+        req.func         = (tlp_type[4:1] == 4'b0010) ? dw2[18:16] : 3'd0;
         req.reg_num      = {dw2[11:8], dw2[7:2]};
         req.first_be     = dw1[3:0];
         req.data         = first_beat.data[127:96];
@@ -158,7 +158,7 @@ module host_rx_decode_tb;
         req.read_refused = refused;
         if (refused) begin
           req.unsupported = 1'b0;
-          req.func        = 1'b0;
+          req.func        = '0;
           req.data        = {13'd0, lower_addr_of(fmt[0] ? dw3 : dw2, dw1[3:0]),
                              byte_count_of(int'(dw0[9:0]), dw1[3:0], dw1[7:4])};
         end
