@@ -1,9 +1,10 @@
 // Transmit side of the link: message build on clk_core, one FIFO into clk_link, lane flops.
 // At each message boundary the builder takes, in priority, the alignment word or request, a
 // forwarded host request, read data or a credit-return word, and stays with that message to its
-// last word. Continuation words of read data carry one credit of each kind, and a late row or
-// request word is covered by filler words so that the device never takes an idle for data.
-// The request path is told when the last word of a posted piece has left the FIFO.
+// last word. Continuation words of read data carry one credit of each kind. We never send an
+// idle word: the lanes carry filler words between messages, ahead of each alignment word, in
+// reset and wherever a row or request word is late, so that the device cannot complete a message
+// that we cut. The request path is told when the last word of a posted piece has left the FIFO.
 module link_tx
   import psa_pkg::*;
 (
@@ -43,7 +44,7 @@ module link_tx
   input  read_row_t    read_row
 );
 
-  // Idle words ahead of an alignment word, so that the far end's lanes cannot lock early
+  // Filler words ahead of an alignment word, so that the far end's lanes cannot lock early
   localparam logic [3:0] ALIGN_GAP = 4'd8;
   localparam logic [3:0] FRAME_FILLER = 4'b1000;
 
@@ -65,7 +66,6 @@ module link_tx
   logic         push;
   logic [63:0]  push_data;
   logic [3:0]   push_frame;
-  logic         push_more;
   logic [2:0]   credit_bits;
   logic         use_credits;
   logic         send_credit_word;
@@ -85,7 +85,6 @@ module link_tx
     push = 1'b0;
     push_data = '0;
     push_frame = FRAME_IDLE;
-    push_more = 1'b0;
     use_credits = 1'b0;
     send_credit_word = 1'b0;
     send_align_word = 1'b0;
@@ -109,7 +108,6 @@ module link_tx
           push = space;
           push_data = fwd_word.word;
           push_frame = FRAME_FORWARD;
-          push_more = ~fwd_word.last;
           fwd_ready = space;
           if (space & ~fwd_word.last) begin
             state_next = BUILD_FORWARD;
@@ -120,7 +118,6 @@ module link_tx
           push = space;
           push_data = row_word;
           push_frame = {2'b01, read_row.status};
-          push_more = 1'b1;
           if (space) begin
             state_next = BUILD_READ;
           end
@@ -135,6 +132,7 @@ module link_tx
       // The word waits again if a new round or a request comes first
       BUILD_GAP: begin
         push = space & align_word;
+        push_frame = FRAME_FILLER;
         if (~align_word) begin
           state_next = BUILD_IDLE;
         end else if (gap_q == '0) begin
@@ -154,7 +152,6 @@ module link_tx
         end else if (fwd_valid) begin
           push = space;
           push_data = fwd_word.word;
-          push_more = ~fwd_word.last;
           fwd_ready = space;
           if (space & fwd_word.last) begin
             state_next = BUILD_IDLE;
@@ -162,7 +159,6 @@ module link_tx
         end else begin
           push = space;
           push_frame = FRAME_FILLER;
-          push_more = 1'b1;
         end
       end
 
@@ -173,7 +169,6 @@ module link_tx
           push = space;
           push_data = row_word;
           push_frame = {1'b0, credit_bits};
-          push_more = ~(row_done & read_row.last);
           use_credits = space;
           read_row_ready = space & row_done;
           if (space & row_done & read_row.last) begin
@@ -182,7 +177,6 @@ module link_tx
         end else begin
           push = space;
           push_frame = {1'b1, credit_bits};
-          push_more = 1'b1;
           use_credits = space;
         end
       end
@@ -218,7 +212,9 @@ module link_tx
     end
   end
 
-  // Credits owed to the device, replaced by the free space when the alignment word goes out
+  // Credits owed to the device. The alignment word gives the free space, which already counts
+  // the row, header or request whose free pulse arrives with the word, so the counts restart
+  // from zero there.
   logic [2:0] credits_used;
 
   assign credits_used = use_credits ? credit_bits : 3'b000;
@@ -229,9 +225,9 @@ module link_tx
       header_credits_q <= '0;
       request_credits_q <= '0;
     end else if (send_align_word) begin
-      row_credits_q <= {8'h0, row_free};
-      header_credits_q <= {4'h0, header_free};
-      request_credits_q <= {3'h0, request_free};
+      row_credits_q <= '0;
+      header_credits_q <= '0;
+      request_credits_q <= '0;
     end else if (send_credit_word) begin
       row_credits_q <= {8'h0, row_free};
       header_credits_q <= {4'h0, header_free};
@@ -245,19 +241,19 @@ module link_tx
 
   // Crossing into clk_link
   logic        link_valid;
-  logic [68:0] link_entry;
+  logic [67:0] link_entry;
   logic [3:0]  wr_pointer;
   logic [3:0]  wr_read_pointer;
 
   async_fifo #(
-    .WIDTH (69)
+    .WIDTH (68)
   ) u_fifo (
     .test_enable     (test_enable),
     .wr_clk          (clk),
     .wr_reset        (reset),
     .wr_valid        (push),
     .wr_ready        (space),
-    .wr_data         ({push_more, push_frame, push_data}),
+    .wr_data         ({push_frame, push_data}),
     .wr_pointer      (wr_pointer),
     .wr_read_pointer (wr_read_pointer),
     .rd_clk          (clk_link),
@@ -297,21 +293,14 @@ module link_tx
     end
   end
 
-  // Lane output flops, with filler while the FIFO is empty inside a message
-  logic more_q;
-
+  // Lane output flops, with filler while in reset or while the FIFO is empty
   always_ff @(posedge clk_link) begin
-    if (link_side_reset) begin
-      more_q <= 1'b0;
-      tx_frame <= FRAME_IDLE;
+    if (link_side_reset | ~link_valid) begin
+      tx_frame <= FRAME_FILLER;
       tx_data <= '0;
-    end else if (link_valid) begin
-      more_q <= link_entry[68];
+    end else begin
       tx_frame <= link_entry[67:64];
       tx_data <= link_entry[63:0];
-    end else begin
-      tx_frame <= more_q ? FRAME_FILLER : FRAME_IDLE;
-      tx_data <= '0;
     end
   end
 

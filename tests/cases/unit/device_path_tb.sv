@@ -604,8 +604,8 @@ module device_path_tb;
   logic logging = 1'b0;
   logic [255:0] row_data [2];
 
-  // Pieces that link_tx reports out of its FIFO. The device counts a piece whole that it finished
-  // with the idle words of our link reset, which link_tx does not report.
+  // Pieces that link_tx reports out of its FIFO, and pieces that the device took whole with words
+  // sent while our lanes were in reset, of which there must be none: our lanes send filler then.
   int pieces_left = 0;
 
   always @(posedge clk_core) begin
@@ -990,8 +990,8 @@ module device_path_tb;
     check_credits("after link_rst_n in read data");
 
     // link_rst_n in the middle of a posted piece: the FIFO is emptied and link_tx reports no
-    // piece out, while a whole piece before it is reported once. The device takes the idle words
-    // that our lanes send in reset for the rest of the cut piece.
+    // piece out, while a whole piece before it is reported once. Our lanes send filler words in
+    // reset, so the cut piece stays unfinished until the flush word.
     wait (adapter_credits > 0 && link_up);
     adapter_credits--;
     forward({37'h0, 4'hF, 4'hF, 10'd2, 7'h0, 2'd1}, {32'h0, 32'h0000_5000}, 1, 32'h7100_0000);
@@ -1025,8 +1025,8 @@ module device_path_tb;
       if (pieces_left != reported) begin
         fail($sformatf("%0d pieces reported out across a link reset that cut the piece", pieces_left - reported));
       end
-      if (pieces_padded != 1) begin
-        fail($sformatf("%0d pieces finished with idle words of the link reset, expected 1", pieces_padded));
+      if (pieces_padded != 0) begin
+        fail($sformatf("%0d pieces finished with words of the link reset, expected none", pieces_padded));
       end
       for (int lane = 0; lane < 4; lane++) begin
         if (reset_words[lane] == words[lane]) begin
