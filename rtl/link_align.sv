@@ -2,7 +2,8 @@
 // with a new round number, or when the receiver loses lane alignment. It keeps link_cancel high
 // until we have sent an alignment word in the round and received one that echoes our round
 // number, and only such a word sets the posted credits. core_rst_n clears the round number, so
-// after it we take our number from the first alignment word that the device sends us.
+// after it we take our number from the first alignment word that the device sends us. An answer
+// that does not arrive in time is treated as a loss of the lanes and starts a round of ours.
 module link_align (
   input  logic       clk,
   input  logic       reset,
@@ -35,6 +36,9 @@ module link_align (
   // 256 link cycles of 1.25 ns in core cycles of 0.9412 ns
   localparam logic [8:0] REQUEST_INTERVAL = 9'd339;
 
+  // Four request intervals for the device's answer
+  localparam logic [10:0] ANSWER_WAIT = 11'd1359;
+
   logic [1:0] round_q;
   logic       fresh_q;
   logic       begin_q;
@@ -50,6 +54,11 @@ module link_align (
   logic [8:0] interval_q;
   logic       request_q;
 
+  logic        waiting_q;
+  logic [10:0] wait_q;
+  logic        answer_late_q;
+
+  logic       lost;
   logic       new_number;
   logic       start_round;
   logic       restart_fresh;
@@ -64,11 +73,12 @@ module link_align (
   logic       cancelled;
 
   // Received numbers
+  assign lost = rx_lost | answer_late_q;
   assign new_number = ~seen_valid_q | (rx_number != seen_q);
-  assign start_round = ~begin_q & ((rx_align_req & new_number) | rx_lost);
-  assign restart_fresh = fresh_q & rx_lost & ~begin_q;
-  assign learn = rx_align_word & fresh_q & ~begin_q & ~flush_q & ~rx_lost;
-  assign match = rx_align_word & ~fresh_q & in_round_q & rx_echo_valid & (rx_echo == round_q) & ~rx_lost;
+  assign start_round = ~begin_q & ((rx_align_req & new_number) | lost);
+  assign restart_fresh = fresh_q & lost & ~begin_q;
+  assign learn = rx_align_word & fresh_q & ~begin_q & ~flush_q & ~lost;
+  assign match = rx_align_word & ~fresh_q & in_round_q & rx_echo_valid & (rx_echo == round_q) & ~lost;
   assign ending = in_round_q & sent_q & (echoed_q | match) & ~start_round;
   assign restart = start_round | learn;
   assign word_taken = tx_align_word_taken & ~flush_q;
@@ -126,7 +136,7 @@ module link_align (
     end else begin
       begin_q <= 1'b0;
 
-      if (start_round & rx_lost) begin
+      if (start_round & lost) begin
         flush_q <= 1'b1;
       end else if (tx_align_word_taken) begin
         flush_q <= 1'b0;
@@ -139,7 +149,7 @@ module link_align (
 
       if (start_round) begin
         in_round_q <= 1'b1;
-        ours_q <= rx_lost | fresh_q;
+        ours_q <= lost | fresh_q;
       end else if (ending) begin
         in_round_q <= 1'b0;
       end
@@ -175,7 +185,7 @@ module link_align (
   assign asking = in_round_q & ours_q & ~begin_q;
 
   always_ff @(posedge clk) begin
-    if (reset | ~asking | rx_lost) begin
+    if (reset | ~asking | lost) begin
       interval_q <= '0;
       request_q <= 1'b0;
     end else begin
@@ -190,6 +200,26 @@ module link_align (
       end else if (tx_align_req_taken) begin
         request_q <= 1'b0;
       end
+    end
+  end
+
+  // Answer timer, from our first request of a round of ours, or from our word in a round that
+  // the device started, to the word that echoes our number (any word before the number is
+  // learned after core_rst_n). A device that lost our request or whose answer we lost ignores
+  // every repeat, so only a new round gets an answer.
+  always_ff @(posedge clk) begin
+    if (reset | restart | match | echoed_q | ~in_round_q) begin
+      waiting_q <= 1'b0;
+      wait_q <= '0;
+      answer_late_q <= 1'b0;
+    end else begin
+      if (tx_align_req_taken | word_taken) begin
+        waiting_q <= 1'b1;
+      end
+      if (waiting_q) begin
+        wait_q <= wait_q + 11'd1;
+      end
+      answer_late_q <= waiting_q & (wait_q == ANSWER_WAIT);
     end
   end
 

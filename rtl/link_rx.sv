@@ -290,17 +290,32 @@ module link_rx
     end
   end
 
-  // Loss of alignment and dropped words
+  // Loss of alignment and dropped words. An overflow while hunting is a loss too, because the
+  // word that it dropped may be the device's answer, and a word that locks in that cycle is
+  // discarded. A lane that waits on its part overflows on every word of a busy stream, so only
+  // the first overflow of a hunt is reported, to keep each burst to one new round number. A
+  // later answer lost in the same hunt is left to the answer timer of link_align.
+  logic loss;
+  logic loss_reported_q;
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_nonidle
     assign nonidle[lane] = |head[lane];
   end
 
+  assign loss = misaligned | mark_timeout | ((|overflow) & ~loss_reported_q);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       lost <= 1'b0;
+      loss_reported_q <= 1'b0;
       lane_drop_inc <= 1'b0;
     end else begin
-      lost <= misaligned | mark_timeout | (~hunting_q & (|overflow));
+      lost <= loss;
+      if (loss) begin
+        loss_reported_q <= 1'b1;
+      end else if (lock & ~enter_hunt) begin
+        loss_reported_q <= 1'b0;
+      end
       lane_drop_inc <= (hunting_q & ~lock & (|(pop & nonidle))) | (|overflow);
     end
   end
