@@ -11,8 +11,9 @@ protocol models of the link messages and of the reassembly tag pipeline.
 Rows DR-26 to DR-33 record changes to the architecture made while the RTL
 was written. Rows DR-40 and DR-41 come from the lane margin test and from
 the fast grade of clk_core, rows DR-42 to DR-44 from the plan of spare
-cells and metal-only changes, and rows DR-45 to DR-52 from the plan and the
-first layouts of the compact derivative. Weaknesses that are still open say so in the
+cells and metal-only changes, rows DR-45 to DR-52 from the plan and the
+first layouts of the compact derivative, and rows DR-53 to DR-62 from faults
+seen at the ports of releases 1.2 to 3.0 and repaired in release 1.3. Weaknesses that are still open say so in the
 fix column.
 
 .. list-table::
@@ -207,8 +208,8 @@ fix column.
    * - DR-37
      - Found while fixing DR-32: while link_rst_n holds the adapter's lanes in reset they send idle words (frame 0000, data zero), and a device in the middle of a forwarded request counts them as its payload. A piece cut at the pins is therefore completed with zeros and written before the flush word arrives, and a configuration write cut after its first word becomes a write of 0 to register 0 of its function.
      - moderate
-     - None (open). The piece is sent again whole after the round, which repairs the data, and a configuration write cut this way is answered to the host with CRS and retried. A fix needs a lane word in reset that the device skips inside a message (a filler word), which changes the link format at both ends.
-     - not covered: the bench's device model is told of the adapter's reset and drops the message
+     - Fixed in release 1.3 by DR-57: the lanes send filler words in reset and wherever idle words went before, and the device skips them, so the cut piece stays unfinished until the flush word.
+     - device model's cut-message check in every run (DR-57)
    * - DR-38
      - Message model, after the DR-32 fix: the device loses lane alignment and starts a round of its own, and drops the pieces that the adapter sends before the device's alignment request reaches it. The adapter has seen those pieces leave the transmit FIFO and does not send them again, so the write reaches the device in part. A device reset does the same, where the loss is expected.
      - moderate
@@ -284,3 +285,53 @@ fix column.
      - moderate
      - As in the fast grade, each capture leaf is held within 70 ps of its lane's leaves at the clock stage (``capture_mean_window``).
      - run r25's sign-off (clocks, port_skew failed) and run r26's
+   * - DR-53
+     - Ports, device writes and completions staged while host_tx_ready is low half the time, link_rst_n, and host_tx draining during the round: the alignment word gives 256 free rows and the next credit-return word one row more, so the device holds 257 row credits. The owed counters were loaded at the word with the free pulses of that cycle, which the free space already counted.
+     - serious
+     - The alignment word gives the free space and clears every credit owed, so space freed before it is never returned again.
+     - bench ``+then=credit_round`` in the link_reset run, and the device model's credit bounds in every run
+   * - DR-54
+     - Ports, six forwarded configuration writes answered while host_tx_ready is held low for 4,000 cycles: one timer entry stays in ANSWER_SENDING for good, a later round never gets cancel_done_timers, and the link stays down. The splitter named the answer's entry from a register that the next message's first beat reloads on the edge that takes the answer's last beat.
+     - serious
+     - The entry is registered together with the answer's end.
+     - bench ``+then=entry_stall`` in the timers run
+   * - DR-55
+     - Ports, 16 forwarded requests answered while link_rst_n makes the receiver hunt: a lane FIFO overflows while hunting, the word that locks in that cycle (the device's one answer) is discarded and no loss is raised, and the adapter repeats a request that the device ignores, so the round never ends. A lost answer had no recovery at all.
+     - serious
+     - An overflow while hunting is a loss of alignment (the first of each hunt). An answer timer of 1,360 core cycles in every round starts a new round of the adapter's own when the answering word does not come; the device answers within 512 link cycles, and an expiry with the answer still on its way counts as a reset in the limit of resets in quick succession.
+     - bench ``+then=lost_answer`` in the reset_sweep run; message model with a lost alignment word and the timer (deadlock without it)
+   * - DR-56
+     - Ports, release 1.2's clocks, a 130-dword host write and link_rst_n in the cycle after its last beat: the round ends while the request path is still inside the cut piece, whose last word link_tx then drops, so the piece is never reported out or rewound and the posted path stops.
+     - serious
+     - The request path stops and points back at the oldest queued piece in every cycle of a round, whatever state it is in, so the cut piece goes again whole after any round.
+     - bench ``+then=cut_round`` in the link_reset run
+   * - DR-57
+     - Ports, link_rst_n or core_rst_n while read data or a forwarded request is on the transmit lanes: the idle words sent in reset and ahead of the flush word complete the message at the device, which writes zeros or takes the read as good. This is also DR-37.
+     - serious
+     - The adapter sends filler words (frame 1000) wherever it sent idle words, and its lane flops reset to a filler word, so a frame of 0000 is always a message word and a cut message stays unfinished until the alignment word. The link format and the device's rules change with it.
+     - device model's cut-message check in every run; bench cases cut_read_round and cut_piece_core in the link_reset and core_reset runs; unit test device_path_tb
+   * - DR-58
+     - Ports, a controller within its non-posted limit of TIMER_COUNT plus 8, with posted writes in between: an MRd is refused with CA, because the head being sent counts in the queue and holds a timer entry as well.
+     - moderate
+     - A head that is being sent is not counted among the 8 requests that wait.
+     - bench ``+then=np_limit`` in the ordering run
+   * - DR-59
+     - Ports, an AHB shadow write held in the core behind host requests, then hresetn alone and a new transfer: the old access's end acknowledges the new transfer with OKAY, and the new transfer is never carried out.
+     - moderate
+     - Only an access taken after the last hresetn is acknowledged, and a transfer started after the reset is taken once the old access has ended.
+     - bench ``+then=ahb_reset_next`` in the ahb_reset run
+   * - DR-60
+     - Ports, a configuration write answered after CRS, then another write of other data to the same register: the second write is answered with the first one's status and never forwarded, so the device and the shadow disagree.
+     - serious
+     - A retry matches only with equal data and first byte enables, kept in each entry.
+     - bench ``+then=cfg_retry_data`` in the timers run
+   * - DR-61
+     - Ports, CPL_TIMEOUT lowered while a read is out, or written at once after core_rst_n: the running timeouts and the wait after the reset follow the new value, so a read times out early and the first MRd after a reset comes after 5,008 cycles.
+     - moderate
+     - The prescaler period is taken into force only while no tag is out, and no tag is given out while a new value waits; reset loads the reset value. A write while tags are out delays tag allocation until they end.
+     - bench cases cpl_timeout_write in the errors run and reset_values
+   * - DR-62
+     - Ports, a configuration request to function 2 to 7: the UR completion's completer ID adds only bit 0 of the function number.
+     - minor
+     - The whole function number reaches the completion.
+     - bench ``+then=ur_function`` in the config run, and the host model's check of every UR completer ID

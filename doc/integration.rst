@@ -348,7 +348,7 @@ Resets
    * - hresetn
      - hclk
      - 16 hclk cycles (40 ns)
-     - returns the AHB slave to idle with hreadyout high. An access that has reached the core side is finished there, a register write included, but is not acknowledged. A transfer that a master starts within three hclk edges after the pin rises gets ERROR.
+     - returns the AHB slave to idle with hreadyout high. An access that has reached the core side is finished there, a register write included, but is not acknowledged; a later transfer waits for it and is then carried out. A transfer that a master starts within three hclk edges after the pin rises gets ERROR.
    * - link_rst_n
      - clk_link and rx_fclk[3:0]
      - 16 cycles of 1.25 ns (20 ns), with every rx_fclk running
@@ -475,12 +475,20 @@ the adapter keeps in its own direction:
   forgets every forwarded request that it has not answered and every read
   whose data it has not received, keeps the host writes that it has fully
   received, and sends an alignment word that echoes that number with its
-  free posted-write space. It ends its round, and takes its posted credits,
+  free posted-write space. It sends each alignment word that it owes within
+  512 link cycles of receiving the request or word with the new number. The
+  adapter repeats its request every 340 core cycles (256 link cycles at
+  1.0625 GHz, 229 in the fast grade), and when no answer has come 1,360
+  core cycles after its first request, it starts a new round with a new
+  number. It ends its round, and takes its posted credits,
   only from an adapter word whose echo equals its own round number, and it
   owes the adapter a word that echoes each new round number that it
   receives. While in a round it drops every message from the adapter except
   alignment requests and words, and it sends nothing new.
 - Idle gap. Every alignment word follows at least 8 idle words (frame 0000).
+  The adapter sends filler words (frame 1000, W zero) where the device sends
+  idle words: between messages, ahead of each alignment word and while its
+  transmit side is in reset.
 - Frames. In every message to the adapter each word after the first has
   frame 0000, so lane 3's frame bit is set only in an alignment word.
 - Skew. The four lanes may arrive up to three link words apart at the
@@ -498,8 +506,11 @@ the adapter keeps in its own direction:
   completion carries the entry number and generation of the forwarded
   request and the whole answer. The device must keep these fields as
   received, since an answer that matches no live entry is dropped.
-- Filler. Messages to the device can hold filler words after their first
-  word, which the device skips. Read data has no header, and the rows of a
+- Filler. The device skips every filler word (frame bit 3 set, W zero, not
+  an alignment word), between messages and after the first word of a
+  message, and counts only words with frame bit 3 clear as words of a
+  message. A message that the adapter cut short therefore stays unfinished
+  until the adapter's next alignment word, at which the device drops it. Read data has no header, and the rows of a
   failed or timed-out read carry data that the device must ignore. A filler
   word with all three credit bits has frame 1111, as an alignment word
   does, and the device tells them apart by W[63:48], which is 0xA11C in an
@@ -672,7 +683,10 @@ live with them.
   an alignment request leaving the block to the device's answering alignment
   word arriving. In any such time the block and the device together may
   reset at most twice, counting core_rst_n, link_rst_n and every reset of
-  the device, and core_rst_n at most once. With more, for example core_rst_n
+  the device, and core_rst_n at most once. An expiry of the block's answer
+  timer while the device's answer is still on its way counts as such a
+  reset, which a device that answers within 512 link cycles never causes.
+  With more, for example core_rst_n
   followed by two device resets, a forwarded request can be lost until the
   next round. Its timer entry stays held, a configuration write then gets
   CRS on every retry, and a read ends at the controller's completion
@@ -687,13 +701,6 @@ live with them.
   again after a later write's. The repeat writes the same bytes to the same
   addresses. That is harmless to memory, but a device register whose write
   has a side effect sees it twice.
-- A piece cut at the pins is first completed with zeros. While link_rst_n
-  holds the block's transmit lanes they send idle words, which a device in
-  the middle of a forwarded request counts as payload. The cut piece is
-  then written with zeros in its tail before the flush word arrives, and is
-  put right when the block sends it again after the round. A configuration
-  write cut after its first word becomes a write of 0 to register 0 of its
-  function, and the host gets CRS for it and retries (review row DR-37).
 - Pieces lost in a round of the device. When the device starts a round of
   its own (its reset, or a loss of lane alignment at the device), it drops
   the pieces that reach it before its alignment request reaches the block,
@@ -840,8 +847,9 @@ What sign-off leaves out or estimates:
 - Antenna rules are not checked, because the kit has none.
 - The macros have only typical timing views, which sign-off derates by 10%,
   so their timing and power are estimates.
-- The review rows that remain open (DR-34, DR-37, DR-38) are limits of the
-  protocol given in *Limits*. DR-39 is fixed in release 1.2 and open in
+- The review rows that remain open (DR-34, DR-38) are limits of the
+  protocol given in *Limits*. DR-37 is fixed in release 1.3 (DR-57) and
+  open in releases 1.1 to 3.0. DR-39 is fixed in release 1.2 and open in
   release 1.1, which needs every rx_fclk to give three edges after
   core_rst_n falls (see *Resets*).
 - In release 1.2 the ECO's twelve new flops are plain flops and join no

@@ -214,10 +214,9 @@ TLPs that the block sends on host_tx:
      - requester ID REQ_ID, tag 0, TC 0, attributes 0, never crossing a Max_Payload_Size boundary
 
 Every completion that the block sends has a 3-dword header. Its completer
-ID is REQ_ID plus the function number for a configuration request to
-function 0 or 1, and REQ_ID for a host MRd. An Unsupported Request answer
-carries REQ_ID plus bit 16 of the request's header dword 2, which is bit 0
-of the function number in a configuration request. An MRd or MWr has a
+ID is REQ_ID plus the function number of the request (0 to 7) for a
+configuration request, the Unsupported Request answer to functions 2 to 7
+included, and REQ_ID for a host MRd or any other request. An MRd or MWr has a
 4-dword header only when its own address is at or above 4 GB. A zero-length
 device read (length 1, no byte enabled) is sent as a zero-length MRd. The
 first byte enables of an MRd or MWr piece are the device's first byte
@@ -232,7 +231,9 @@ Link messages
 -------------
 
 Each link cycle carries a 64-bit word W and frame bits F[3:0]. Lane i carries
-W[16i+15:16i] and F[i]. F = 0000 outside a message means idle.
+W[16i+15:16i] and F[i]. Outside a message the device sends idle words (F =
+0000) and the adapter sends filler words (F = 1000, W zero), so a word with
+F = 0000 from the adapter is always a word of a message.
 
 To the device
 ~~~~~~~~~~~~~
@@ -321,9 +322,9 @@ The adapter's receiver aligns its lanes on each lane's own part of the
 alignment word, so messages to the adapter keep two rules. Every word of a
 message after the first has frame bits 0000, so lane 3's frame bit is set
 only in an alignment word. Every alignment word follows at least 8 idle
-words. The adapter keeps the second rule too: it sends 8 idle words ahead of
-each alignment word. Lanes may be skewed by up to three link words at the
-adapter's receiver.
+words. The adapter keeps the second rule with filler words: it sends 8 of
+them ahead of each alignment word. Lanes may be skewed by up to three link
+words at the adapter's receiver.
 
 The round number, the echo and the rules of an alignment round are given in
 *Perentie-PSA specification*, section Alignment, together with the flush
@@ -335,9 +336,12 @@ with all of its space free, sends W = 0xA11C_0000_D810_8100, and a device in
 round 2 that last received round 3 and has one free posted entry sends W =
 0xA11C_0000_B000_8001. While in a round the adapter drops every message from
 the device except alignment requests and alignment words. Filler words (F =
-1000, W zero) may appear inside any message to the device, whenever the
-transmit side runs short in mid-message. Between messages the adapter sends
-idle words.
+1000, W zero) appear between the adapter's messages, inside any message to
+the device whenever the transmit side runs short in mid-message, and on the
+lanes while the adapter's clk_link side is in reset. The device skips every
+filler word and counts only words with F[3] clear as words of a message, so
+a message that the adapter cuts short, by a round or by a reset, stays
+unfinished until the next alignment word ends it and the device drops it.
 
 The payload of a device completion is the whole answer to the request,
 starting at the request's first dword. A device read may be up to 4 KB; the
@@ -462,7 +466,10 @@ nothing. The same index in bit A and bit B, with both flip bits set, flips
 that bit once.
 
 CPL_TIMEOUT and CRS_THRESHOLD are taken when a countdown starts, so a write
-changes only later requests. The tag timeout uses CPL_TIMEOUT rounded down
+changes only later requests. A write that changes CPL_TIMEOUT bits 23:2
+while tags are out holds tag allocation until each of them has been freed or
+has timed out, at most 5/4 of the old value after the last of them was given
+out. The tag timeout uses CPL_TIMEOUT rounded down
 to a multiple of 4 (C, and a value below 4 counts as 4). It counts from the
 tag being given out, a few cycles before its MRd is offered on host_tx, so
 any time in which host_tx_ready holds the MRd counts too. The tag expires
@@ -470,7 +477,7 @@ between C + 1 and 5C/4 core cycles after it is given out, so a value that is
 not a multiple of 4 can end a tag up to 2 cycles before CPL_TIMEOUT.
 Software that needs an exact bound writes a multiple of 4. After core_rst_n
 the first MRd is issued no earlier than 5C/4 cycles after the core leaves
-reset. The CRS countdown starts when the forwarded write's first word is
+reset, C being the reset value, whatever is written meanwhile. The CRS countdown starts when the forwarded write's first word is
 sent, and the countdown of an answered entry starts when the device's answer
 arrives.
 
@@ -492,8 +499,10 @@ Collisions
      - order free; the host write uses the mask from before or after the AHB write
    * - several mask entries for one shadow word
      - their bits are ORed
-   * - a configuration write retried while its original is PENDING, CRS_WANTED, CRS_SENT or CANCEL_WANTED
+   * - a configuration write retried (same requester ID, function, register, data and first byte enables) while its original is PENDING, CRS_WANTED, CRS_SENT or CANCEL_WANTED
      - the retry gets CRS at once and is not forwarded
+   * - a configuration write to the register of a live entry with other data or byte enables
+     - a new request, forwarded with an entry of its own
    * - a retry after the device answered an original that got CRS
      - a completion from the block with the device's status (status 11 as CA), not forwarded; the entry is freed
    * - a configuration write that matches an entry whose device answer is being sent
@@ -569,7 +578,7 @@ Collisions
    * - a dropped TLP and a UR answer counted in UNSUPPORTED in the same cycle
      - both counted
    * - an AHB transfer in flight when hresetn is asserted
-     - the core side finishes it, a register write included, and does not acknowledge it
+     - the core side finishes it, a register write included, and does not acknowledge it; a transfer that the master starts after the reset waits until that access has ended, and is then carried out and answered with its own data
    * - a bank write and a release read on one reassembly bank
      - the write goes first and the read waits a cycle; no effect at the ports but a filler word when the row is late
    * - a completion's tag state write and a tag issue in the same cycle

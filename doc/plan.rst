@@ -160,7 +160,8 @@ What each reset does alone:
 - ``hresetn``: the AHB slave returns to idle with hreadyout high. The core
   side sees hresetn through a synchronizer and clears its half of the
   handshake. An access that has already reached the core side is finished
-  there, a register write included, but it is not acknowledged. The AHB
+  there, a register write included, but it is not acknowledged, and a
+  transfer started after the reset is taken once it has ended. The AHB
   side is still in reset for up to three hclk edges after the pin rises,
   while a master may already start a transfer. The synchronized reset
   therefore ends only a transfer in its data phase, and a transfer whose
@@ -227,7 +228,8 @@ MRd that find the non-posted queue full, or the aligner for completions.
 
 A non-posted queue that cannot move never holds host_rx. The queue cannot
 move while it holds 8 requests and either no timer entry is free or link_up
-is low. An MRd that arrives then goes to config_shadow instead, which
+is low. A head that is being sent holds its timer entry already and leaves
+within a few cycles, so it is not counted among the 8. An MRd that arrives then goes to config_shadow instead, which
 answers it with a Cpl with Completer Abort (the byte count and lower address
 of the read) and counts it in NP_REFUSED. A configuration write that
 config_shadow would forward then is written to the shadow as usual, gets
@@ -385,9 +387,16 @@ tag that follows it is judged against the closing completion still in H3,
 so it is dropped and counted even though the tag's flag has not yet changed.
 
 Each tag has a completion timeout, which starts when the tag is given out.
-A free-running prescaler ticks every CPL_TIMEOUT bits 23:2 cycles, so
-CPL_TIMEOUT is used rounded down to a multiple of 4, and a value below 4
-ticks every cycle. A tag times out on the fifth tick after its issue. The
+A free-running prescaler ticks every P cycles, where P is CPL_TIMEOUT bits
+23:2 as in force, so CPL_TIMEOUT is used rounded down to a multiple of 4,
+and a value below 4 ticks every cycle. P comes into force only while every
+tag given out has been freed or has timed out, and no tag is given out while
+a new value waits, so every busy tag counts with the value that was in force
+when it was given out. A tag that reassembly has announced but tag_alloc
+has not yet issued is withdrawn when CPL_TIMEOUT bits 23:2 change, and
+announced again once the new value is in force. Reset loads P with the
+register's reset value, so the wait after core_rst_n follows the reset
+value, whatever is written during it. A tag times out on the fifth tick after its issue. The
 first tick can come in the cycle after the issue, so the timeout falls
 between all of CPL_TIMEOUT and 5/4 of it (4 x CPL_TIMEOUT[23:2] + 1 to
 5 x CPL_TIMEOUT[23:2] cycles). Every host completion is assumed to arrive
@@ -516,8 +525,12 @@ sent, and the CPL_TIMEOUT countdown of an ANSWERED entry starts when the
 answer arrives. Both values are taken when the countdown is loaded, so a
 register write changes only later requests.
 
-A configuration write matches an entry when the requester ID, function and
-register number are equal and the entry holds a configuration write. Each
+A configuration write is a retry of an entry's write, and matches the
+entry, when the requester ID, function, register number, data and first byte
+enables are all equal and the entry holds a configuration write. Any other
+write is a new request, is forwarded, and takes an entry of its own. An
+entry keeps its write's data in the fields that a configuration write does
+not use (byte count and lower address) and 16 flops more. Each
 configuration write at the head of the non-posted queue is matched against
 the entries before it is sent:
 
@@ -768,9 +781,11 @@ own round that follows locks.
 
 The receiver hunts after its own reset and when it finds the lanes out of
 step. They are out of step when lane 3 shows its mark in a word whose other
-lanes do not, or when a lane FIFO overflows because the core stopped
-reading. Either of these, and a lane 3 mark dropped for want of a lock, also
-starts an alignment round. The receiver does not hunt at the start of a
+lanes do not, or when a lane FIFO overflows, whether the receiver is
+locked or hunting, because the word that the overflow drops may be the
+device's answer. A word that locks in the cycle of an overflow is
+discarded. Each of these, and a lane 3 mark dropped for want of a lock,
+also starts an alignment round. The receiver does not hunt at the start of a
 round that the device's request started, because the lanes are in step when
 that request is decoded and hunting would drop the requests that follow it.
 
@@ -803,15 +818,16 @@ Messages are built on clk_core from four sources in priority: alignment
 words, forwarded host requests (posted writes first), read data from
 reassembly, and credit-return words. They pass one asynchronous FIFO of
 8 entries into clk_link, whose lane flops drive tx_data, tx_frame and the
-forwarded clocks. Each entry holds 64 data bits, 4 frame bits and a bit that
-says whether the message goes on after that word.
+forwarded clocks. Each entry holds 64 data bits and 4 frame bits.
 
-The clk_link side sends a filler word whenever the FIFO runs empty in the
-middle of a message, and an idle word when it runs empty between messages.
-This can happen at the start of a message because of the pointer
-synchronizers. Inside read data the core side also sends filler words with
-credit bits when the next row is late. Every filler word has W zero. The
-adapter sends 8 idle words ahead of each alignment word. A round that the
+The adapter never sends an idle word. The clk_link side sends a filler word
+(frame 1000) whenever the FIFO is empty, between messages or in the middle
+of one, and its lane flops reset to a filler word, so the lanes carry filler
+while that side is in reset. Inside read data the core side also sends
+filler words with credit bits when the next row is late. Every filler word
+has W zero. The adapter sends 8 filler words ahead of each alignment word.
+A word of frame 0000 is therefore always a word of a message, and a device
+cannot take the words that follow a cut for the rest of the message. A round that the
 adapter starts itself, after its own reset or a loss of lane alignment,
 opens with the flush word of *Alignment*, followed by the alignment request.
 The request is repeated every 340 core cycles (256 link cycles at
@@ -951,7 +967,17 @@ alignment word.
    request ends the repeats of an earlier request of its own, because the
    device has started a round and will answer. The one exception is the
    procedure after core_rst_n, where the requests go on until the round
-   ends.
+   ends. A repeat reaches a device that lost the request, but a device that
+   took it ignores every repeat, so an answer that is lost on its way back
+   would leave the round open for good. The adapter therefore waits for its
+   answer, the alignment word whose echo is valid and equals its round
+   number, for 1,360 core cycles (four request intervals) from its first
+   request in a round of its own, or from its alignment word in a round that
+   the device started. When the answer does not come in that time, the
+   adapter starts a new round of its own, as after a loss of lane alignment.
+   The device sends the alignment word that it owes within 512 link cycles
+   of receiving an alignment request or word with a round number new to it,
+   so only a lost word lets the timer expire.
 3. Once cancelled, it sends its alignment word (frame 1111). The word carries
    its round number, the last round number that it received (the echo, with
    a valid bit) and its free credits at that moment. Credits freed before the
@@ -1029,8 +1055,10 @@ their way. It therefore takes its number from the device:
    has been sent ends no round and sets no credits. The adapter takes its
    round number from that word's echo, as in the table below, owes a word
    with the new number, and from then on keeps the ordinary rules. Later
-   requests carry the new number.
-3. A link_rst_n or a loss of lane alignment before that word starts the
+   requests carry the new number, and the answer timer starts again and
+   waits for a word that echoes the number taken.
+3. A link_rst_n, a loss of lane alignment, or 1,360 core cycles from the
+   first request without any alignment word, before that word starts the
    procedure again from step 1.
 4. An alignment request with a new number from the device during the
    procedure starts the cancellation again, as any request does, but it does
@@ -1078,7 +1106,11 @@ Resets in quick succession
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The round numbers keep stale words apart for at most two resets, of either
-side, within one answer time of the device. Three resets in that time, for
+side, within one answer time of the device. An expiry of the adapter's
+answer timer while the device's answer is still on its way counts as a
+reset here, because it starts a round of the adapter's own. A device that
+keeps its 512-link-cycle answer time never causes one, since the timer runs
+for 1,360 core cycles. Three resets in that time, for
 example core_rst_n followed by two device resets, can let a word answer the
 wrong round, and a request can then be lost until the next round. This is a
 limit of the specification.

@@ -865,6 +865,70 @@ the function they hold 0 from the first clock edge. The four-state run reads
 the RTL and so does not see them, and sign-off's gate simulation of every run
 on the final netlist does.
 
+Release 1.3, repairs of the function
+------------------------------------
+
+Release 1.3 repairs ten faults that were seen at the ports of releases 1.2
+to 3.0 (review rows DR-53 to DR-62). Each has a directed case in the bench,
+written from the specification and seen to fail on release 1.2's sources
+before the repair, and the cases run as steps of the twelve runs. The device
+model now parses every word from the adapter as a device that keeps the
+rules would, filler words included, and fails when it takes a message whole
+that the adapter cut, or when it holds more credits than the buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 43 12
+
+   * - id
+     - requirement
+     - covered by
+     - status
+   * - FX-01
+     - After an alignment word, credit returns cover only space freed after it (DR-53)
+     - ``credit_round`` after ``test=link_reset``: staged writes and completions drained at 50% and 100% host_tx_ready across link_rst_n, 12 times; credit bounds and all credits home
+     - covered
+   * - FX-02
+     - A timer entry is freed when its answer has been sent, whatever host_tx_ready does (DR-54)
+     - ``entry_stall`` after ``test=timers``: three episodes of six answered writes behind a held host_tx, then all 16 entries take a read and link_rst_n still ends its round
+     - covered
+   * - FX-03
+     - A lost answering alignment word leads to a new round (DR-55)
+     - ``lost_answer`` after ``test=reset_sweep``: 16 forwarded MRds answered while link_rst_n makes the receiver hunt, three reset times; message model with a lost word
+     - covered
+   * - FX-04
+     - A piece cut by a short round is sent again whole (DR-56)
+     - ``cut_round`` after ``test=link_reset``: a 130-dword write cut by link_rst_n in the cycle after its last beat, with the device 0 to 2 words from the pins
+     - covered
+   * - FX-05
+     - The device never acts on a message that the adapter cut (DR-57, DR-37)
+     - the device model in every run; ``cut_read_round`` (a round of the adapter's own with 8 to 28 words of read data left) in ``test=link_reset``, ``cut_piece_core`` (core_rst_n inside a write piece) in ``test=core_reset``
+     - partly: configuration writes and MRds cut by core_rst_n have no directed case
+   * - FX-06
+     - No MRd is refused within the controller's non-posted limit (DR-58)
+     - ``np_limit`` after ``test=ordering``: 24 reads kept outstanding between 64-dword writes, device answers in 200 to 400 cycles, NP_REFUSED stays 0
+     - covered
+   * - FX-07
+     - A transfer after hresetn alone is carried out and answered with its own data (DR-59)
+     - ``ahb_reset_next`` after ``test=ahb_reset``: a shadow write held behind 150 host reads, hresetn, then a MASK_BITS write or a REQ_ID read
+     - covered
+   * - FX-08
+     - Only a retry of the same write is answered from its entry (DR-60)
+     - ``cfg_retry_data`` after ``test=timers``: a write with other data to the register of a write that got CRS is forwarded, and the true retry gets the stored status
+     - covered
+   * - FX-09
+     - CPL_TIMEOUT applies from the start of each countdown (DR-61)
+     - ``cpl_timeout_write`` in ``test=errors`` (lowered from 20,000 to 400 while a read is out); ``reset_values`` (written to 4,000 at once after core_rst_n, first MRd at 81,920 cycles)
+     - covered
+   * - FX-10
+     - The completer ID of a UR answer has the whole function number (DR-62)
+     - ``ur_function`` after ``test=config``, and the host model's check of every UR completer ID
+     - covered
+
+The repair of FX-09 makes every wait after core_rst_n 81,920 cycles, since
+no register write shortens it, so the twelve runs take about 25 s of
+simulation in all, against 9 s before.
+
 Bench cases to add
 ------------------
 

@@ -11,6 +11,8 @@ const
   RESET_BUDGET: 2;
   TRAFFIC: 2;
   REPEAT_BUDGET: 1;
+  LOSS_BUDGET: 1;
+  TIMEOUT_BUDGET: 1;
   ROUND_COUNT: 4;
   PIECE_COUNT: 2;
   WORD_COUNT: 2;
@@ -109,6 +111,8 @@ type
 
   -- alignment round of one side. seen and echo are ROUND_COUNT for none, and taking
   -- is the adapter after core_rst_n, before it has its round number from the device.
+  -- timing is the adapter's answer timer. seen_current of the device, and current
+  -- and echo_current of a message, are checker bookkeeping for stale numbers.
   LinkSide: record
     aligned: boolean;
     in_round: boolean;
@@ -119,8 +123,10 @@ type
     word_due: boolean;
     word_sent: boolean;
     echoed: boolean;
+    timing: boolean;
     round: Round;
     seen: Echo;
+    seen_current: boolean;
   end;
 
   MessageKind: enum {
@@ -142,6 +148,8 @@ type
     posted: PostedCount;
     number: Round;
     echo: Echo;
+    current: boolean;
+    echo_current: boolean;
     -- the write of a piece word, or the write that a request or read data follows
     write: Bit;
     piece: PieceId;
@@ -207,6 +215,8 @@ var
   resets_left: 0..RESET_BUDGET;
   traffic_left: 0..TRAFFIC;
   repeats_left: 0..REPEAT_BUDGET;
+  losses_left: 0..LOSS_BUDGET;
+  timeouts_left: 0..TIMEOUT_BUDGET;
   core_round: boolean;
   next_write: Bit;
   delivery: array [Bit] of Delivery;
@@ -279,8 +289,10 @@ begin
   s.word_due := false;
   s.word_sent := false;
   s.echoed := false;
+  s.timing := false;
   s.round := 0;
   s.seen := 0;
+  undefine s.seen_current;
 end;
 
 procedure link_reset(var s: LinkSide);
@@ -289,6 +301,7 @@ begin
   s.request_due := true;
   s.requesting := true;
   s.seen := ROUND_COUNT;
+  undefine s.seen_current;
 end;
 
 -- the number that the adapter takes from the echo of the first word after core_rst_n
@@ -311,6 +324,16 @@ begin
   s.word_due := true;
   s.word_sent := false;
   s.echoed := false;
+  s.timing := false;
+end;
+
+procedure note_current(var s: LinkSide; m: Message);
+begin
+  if isundefined(m.current) then
+    undefine s.seen_current;
+  else
+    s.seen_current := m.current;
+  end;
 end;
 
 -- a new round number from the far end is echoed back in a word of our own
@@ -318,10 +341,15 @@ procedure link_word(var s: LinkSide; m: Message);
 begin
   if m.number != s.seen then
     s.seen := m.number;
+    note_current(s, m);
     s.word_due := true;
   end;
   if s.in_round & m.echo = s.round then
+    if !isundefined(m.echo_current) & !m.echo_current then
+      error "a stale alignment word answered a later round";
+    end;
     s.echoed := true;
+    s.timing := false;
   end;
 end;
 
@@ -330,6 +358,7 @@ begin
   if s.in_round & s.word_sent & s.echoed then
     s.in_round := false;
     s.requesting := false;
+    s.timing := false;
   end;
 end;
 
@@ -480,6 +509,32 @@ begin
   end;
 end;
 
+-- From the first expiry of the answer timer on, the checker marks which adapter
+-- numbers the device has or has on their way, and which echoes in the device's
+-- words, come from the adapter's present round. A new round of the adapter makes
+-- all of them stale, and a stale echo must never answer a round. Before the first
+-- expiry the marks stay undefined and stale words are left to the checks of
+-- requests and credits, which keeps the model small.
+function tracking(): boolean;
+begin
+  return timeouts_left < TIMEOUT_BUDGET;
+end;
+
+procedure age();
+begin
+  for i := 0 to CHANNEL_SIZE - 1 do
+    if i < down.count & (down.message[i].kind = ALIGN_WORD | down.message[i].kind = ALIGN_REQUEST) then
+      down.message[i].current := false;
+    end;
+    if i < up.count & up.message[i].kind = ALIGN_WORD & up.message[i].echo != ROUND_COUNT then
+      up.message[i].echo_current := false;
+    end;
+  end;
+  if device.link.seen != ROUND_COUNT then
+    device.link.seen_current := false;
+  end;
+end;
+
 procedure adapter_start_round();
 begin
   adapter_cancel();
@@ -487,6 +542,9 @@ begin
     adapter.posted_queue.word := 0;
   end;
   link_start(adapter.link);
+  if tracking() then
+    age();
+  end;
 end;
 
 procedure stage(kind: StagedKind; entry: EntryId; gen: Bit);
@@ -578,6 +636,8 @@ begin
       if !adapter.link.flush_due then
         adapter.link.taking := false;
         adapter.link.round := taken_round(m.echo);
+        -- the timer starts again for the number taken
+        adapter.link.timing := !adapter.link.request_due;
         adapter.link.seen := m.number;
         adapter.link.word_due := true;
         adapter.link.word_sent := false;
@@ -768,6 +828,7 @@ begin
   case ALIGN_REQUEST:
     if m.number != device.link.seen then
       device.link.seen := m.number;
+      note_current(device.link, m);
       device.link.requesting := false;
       device.link.request_due := false;
       device_start_round();
@@ -854,6 +915,8 @@ begin
   resets_left := RESET_BUDGET;
   traffic_left := TRAFFIC;
   repeats_left := REPEAT_BUDGET;
+  losses_left := LOSS_BUDGET;
+  timeouts_left := TIMEOUT_BUDGET;
   core_round := false;
   next_write := 0;
   for w: Bit do
@@ -1246,6 +1309,9 @@ begin
   m := blank(ALIGN_WORD);
   m.number := (adapter.link.round + ROUND_COUNT - 1) % ROUND_COUNT;
   m.echo := ROUND_COUNT;
+  if tracking() then
+    m.current := true;
+  end;
   send(down, m);
   adapter.link.flush_due := false;
 end;
@@ -1257,8 +1323,12 @@ var m: Message;
 begin
   m := blank(ALIGN_REQUEST);
   m.number := adapter.link.round;
+  if tracking() then
+    m.current := true;
+  end;
   send(down, m);
   adapter.link.request_due := false;
+  adapter.link.timing := true;
 end;
 
 -- the request is repeated every 256 link cycles until the round ends
@@ -1271,6 +1341,9 @@ begin
   repeats_left := repeats_left - 1;
   m := blank(ALIGN_REQUEST);
   m.number := adapter.link.round;
+  if tracking() then
+    m.current := true;
+  end;
   send(down, m);
 end;
 
@@ -1283,6 +1356,9 @@ begin
   m := blank(ALIGN_WORD);
   m.number := adapter.link.round;
   m.echo := adapter.link.seen;
+  if tracking() then
+    m.current := true;
+  end;
   m.staging := STAGING_SIZE - adapter.staged;
   m.requests := REQUEST_QUEUE_SIZE - (adapter.request_queue.valid ? 1 : 0);
   send(down, m);
@@ -1290,6 +1366,10 @@ begin
   adapter.request_return := 0;
   adapter.link.word_due := false;
   adapter.link.word_sent := true;
+  -- in a round that the device started, the timer starts at this word
+  if adapter.link.in_round & !adapter.link.requesting & !adapter.link.echoed then
+    adapter.link.timing := true;
+  end;
   link_check(adapter.link);
   if !adapter.link.in_round then
     core_round := false;
@@ -1409,6 +1489,9 @@ begin
   m := blank(ALIGN_WORD);
   m.number := device.link.round;
   m.echo := device.link.seen;
+  if m.echo != ROUND_COUNT & !isundefined(device.link.seen_current) then
+    m.echo_current := device.link.seen_current;
+  end;
   m.posted := DEVICE_POSTED_SIZE - device.posted;
   send(up, m);
   device.posted_return := 0;
@@ -1433,6 +1516,72 @@ begin
     -- the adapter may have let go of the piece before it heard of the reset
     delivery[m.write].lost := true;
   end;
+end;
+
+-- The answer timer runs for 1,360 core cycles, far longer than the way there and
+-- back, so an alignment word that is still on its way to the adapter when it
+-- expires is late, and so is an answer still to come. One is still to come when
+-- the adapter has yet to send its own word, when the device owes a word with that
+-- echo, or when a request or word with a number new to the device is on its way
+-- there.
+function answer_late(): boolean;
+begin
+  if exists i: 0..CHANNEL_SIZE-1 do i < up.count & up.message[i].kind = ALIGN_WORD end then
+    return true;
+  elsif adapter.link.taking then
+    return device.link.word_due
+      | exists i: 0..CHANNEL_SIZE-1 do
+          i < down.count & (down.message[i].kind = ALIGN_WORD | down.message[i].kind = ALIGN_REQUEST)
+          & down.message[i].number != device.link.seen
+        end;
+  else
+    return adapter.link.word_due
+      | device.link.word_due & device.link.seen = adapter.link.round
+      | exists i: 0..CHANNEL_SIZE-1 do
+          i < down.count & (down.message[i].kind = ALIGN_WORD | down.message[i].kind = ALIGN_REQUEST)
+          & down.message[i].number = adapter.link.round
+          & down.message[i].number != device.link.seen
+        end;
+  end;
+end;
+
+-- A lane FIFO that overflows while link_rx hunts, or a lane clock that stops, can
+-- take the device's word away without a trace while the adapter is in a round.
+-- The word is lost as it arrives, and the loss takes the place of a transaction.
+-- The run keeps its timer expiry for the loss, and with TIMEOUT_BUDGET 0 the
+-- model shows the hang that the timer ends.
+rule "alignment word to the adapter lost"
+  losses_left > 0 & traffic_left > 0 & (timeouts_left > 0 | TIMEOUT_BUDGET = 0)
+  & adapter.link.in_round & up.count > 0 & up.message[0].kind = ALIGN_WORD
+==>
+begin
+  losses_left := losses_left - 1;
+  traffic_left := traffic_left - 1;
+  pop(up);
+end;
+
+-- Expiry starts a round of the adapter's own, as a loss of lane alignment does,
+-- or the procedure after core_rst_n again from step 1 if no word has come yet.
+-- The timer can also expire while the answer is late. That round starts close to
+-- the others, so it takes one of the resets that the round numbers can tell apart,
+-- and it takes the place of a transaction too.
+rule "adapter answer timer expires"
+  timeouts_left > 0 & adapter.link.in_round & adapter.link.timing
+  & (!answer_late() | resets_left > 0 & traffic_left > 0)
+==>
+begin
+  timeouts_left := timeouts_left - 1;
+  if answer_late() then
+    resets_left := resets_left - 1;
+    traffic_left := traffic_left - 1;
+  end;
+  if adapter.link.taking then
+    adapter.link.round := 0;
+  end;
+  adapter.link.flush_due := true;
+  adapter.link.request_due := true;
+  adapter.link.requesting := true;
+  adapter_start_round();
 end;
 
 -- resets

@@ -22,7 +22,7 @@ for entry in link_messages:stuck tag_pipeline:stuttering; do
   deadlock=${entry#*:}
   log=$build/$model.log
 
-  if ! rumur --threads 2 --deadlock-detection $deadlock \
+  if ! rumur --threads 2 --deadlock-detection $deadlock --pack-state off \
        --output "$build/$model.c" "$here/$model.m"; then
     echo "model: $model: rumur failed" >&2
     failed=1
