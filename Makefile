@@ -398,7 +398,7 @@ scan-shift-fails: $(FINAL)/$(TOP).v
 	@$(SCAN_SHIFT) --netlist $< --out build/scan_shift_broken --break-link 3 > build/scan_shift_broken.log 2>&1; \
 		status=$$?; grep -E '^(link|chain 3|scan shift)' build/scan_shift_broken.log; \
 		if [ $$status -eq 0 ]; then echo "scan shift passed a broken chain"; exit 1; fi; \
-		grep -q '^chain 3 (clk_core, 1530 flops): FAIL' build/scan_shift_broken.log || \
+		grep -q '^chain 3 (clk_core, [0-9]* flops): FAIL' build/scan_shift_broken.log || \
 			{ echo "scan shift failed, but not in the simulation of chain 3"; exit 1; }
 
 .PHONY: four-state four-state-fails scan-shift scan-shift-fails

@@ -51,8 +51,8 @@ def trace_chains(cells, count):
             master, pins = cells[name]
             if pin == "SI" and master.startswith("SDF"):
                 found.append((name, 0))
-            elif pin == "A" and re.match(r"(BUF|INV|HB)", master) and depth < 8:
-                inverts = 1 if master.startswith("INV") else 0
+            elif pin == "A" and re.match(r"(BUF|INV|HB|CKINV)", master) and depth < 8:
+                inverts = 1 if master.startswith(("INV", "CKINV")) else 0
                 if pins.get("Y") == f"scan_out[{index}]":
                     found.append(("scan_out", inverts))
                 else:
