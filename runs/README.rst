@@ -288,6 +288,36 @@ at the slow corner and hold at the fast corner; TNS is over all clocks.
      - 0
      - 41,312
      - 56,968 (1,458 spares)
+   * - r28 (make signoff, release 1.3)
+     - 35f8430
+     - the repaired sources laid out in release 1.1's flow and outline, whole sign-off SIGNOFF FAIL (28 passed, gate simulation failed on the device model at power-on), own checks passed but the scan trace of chain 13
+     - +3.2 (sign-off)
+     - 0
+     - +0.8 (sign-off)
+     - 64 tracks, router clean
+     - 0
+     - 51,445
+     - 59,408
+   * - r29 (make signoff, release 1.3)
+     - 92cbba0
+     - the same layout, whole sign-off SIGNOFF FAIL (28 passed, gate simulation 20 of 24, failed on the bench), every own check passed
+     - +3.2 (sign-off)
+     - 0
+     - +0.8 (sign-off)
+     - 64 tracks, router clean
+     - 0
+     - 51,445
+     - 59,408
+   * - r30 (gate simulation, release 1.3)
+     - 026fa73
+     - gate simulation of the corrected bench on r29's layout, started, not finished when recorded
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 51,445
+     - 59,408
    * - r27 (make release-3.0, clean checkout)
      - d9be8f8
      - releases 1.1 and 1.2 built, the derivative rebuilt to r26's bytes, whole sign-off SIGNOFF OPEN (29 passed, record 19 of 19, power goal open), own checks, spare report, hand-off read-back
@@ -343,4 +373,6 @@ perentie_psa_compact of ``signoff.csv`` are run r26's.
 Run r27 is ``make release-3.0`` from a clean checkout, recorded in
 ``release_3.0.rst`` with its excerpts and hand-off read-back in
 ``release_3.0/``.
-
+Release 1.3 adds r28 and r29 (the repaired sources laid out and signed off,
+in ``r28_release_1.3.rst`` with excerpts and the layout picture in
+``r28_release_1.3/``). Rows perentie_psa of ``signoff.csv`` are run r29's.

@@ -2,20 +2,20 @@ name,figure,value
 perentie_psa,bench_cfg_read_cycles,8
 perentie_psa,bench_cpl_beats_per_kcycle,1000
 perentie_psa,bench_tx_cycles_per_cpl,64
-perentie_psa,cell_area_um2,10165.5
+perentie_psa,cell_area_um2,10473.3
 perentie_psa,core_area_um2,51444.7
 perentie_psa,die_area_um2,53463.5
-perentie_psa,excepted_endpoints,3276
+perentie_psa,excepted_endpoints,3288
 perentie_psa,exceptions,19
-perentie_psa,hold_slack_ns,0.000661
+perentie_psa,hold_slack_ns,0.000766
 perentie_psa,max_delays_ns,23.4442
 perentie_psa,multicycles,-1
 perentie_psa,period_ns,0.9412
-perentie_psa,power_mw,85.3183
-perentie_psa,setup_slack_ns,0.004072
-perentie_psa,synth_cells,47300
-perentie_psa,timed_endpoints,69352
-perentie_psa,wire_length_um,737861
+perentie_psa,power_mw,81.8566
+perentie_psa,setup_slack_ns,0.003176
+perentie_psa,synth_cells,48554
+perentie_psa,timed_endpoints,70732
+perentie_psa,wire_length_um,757185
 perentie_psa_compact,bench_cfg_read_cycles,8
 perentie_psa_compact,bench_cpl_beats_per_kcycle,1000
 perentie_psa_compact,bench_tx_cycles_per_cpl,64
