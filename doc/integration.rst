@@ -728,7 +728,8 @@ bands and M8 and M9 grid. Sign-off's [frozen] table found 0 changes against
 release 1.2's final layout, so the abstract, pin order and supply feed
 above hold for it too. Its sign-off (run r29) passed every check and our
 own checks but the gate simulation, whose 4 failed items came from the
-bench and stand open on the pending list. Its figures are in the README's table of
+bench. With the bench corrected the gate simulation passed on the same
+layout (run r30), and a whole run with it is still to be made. Its figures are in the README's table of
 targets. Its link to the device differs from release 1.2's: the block sends
 filler words (frame 1000) wherever it sent idle words, which the device
 skips (see *Device side of the link*). Releases 1.1 to 3.0 carry the ten

@@ -310,7 +310,7 @@ at the slow corner and hold at the fast corner; TNS is over all clocks.
      - 59,408
    * - r30 (gate simulation, release 1.3)
      - 026fa73
-     - gate simulation of the corrected bench on r29's layout, started, not finished when recorded
+     - gate simulation of the corrected bench on r29's layout: 24 of 24 passed
      - not run
      - not run
      - not run

@@ -77,9 +77,11 @@ RTL's memory model starts at zeros. The step now loads that word over AHB
 first. The lane_stop run does its own power-on reset without the bench's
 power_on task, so its device model judged the lanes' random start values;
 it now starts the same wait. Run r30 (``signoff run --only gatesim`` on the
-same layout, with the corrected bench) was started on commit 026fa73 and
-had not finished when this record was written. Until it passes, the gate
-simulation stays on ``signoff/pending`` and release 1.3 is not signed off.
+same layout, with the corrected bench, commit 026fa73) passed 24 of 24 in
+12 minutes (``runs/r28_release_1.3/gatesim_r30.txt``). Every check of the
+sign-off has now passed on this layout, but in two runs, so the gate
+simulation stays on ``signoff/pending`` and release 1.3 is not signed off
+until one whole run gives SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
