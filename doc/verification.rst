@@ -914,7 +914,7 @@ that the adapter cut, or when it holds more credits than the buffers.
      - covered
    * - FX-08
      - Only a retry of the same write is answered from its entry (DR-60)
-     - ``cfg_retry_data`` after ``test=timers``: a write with other data to the register of a write that got CRS is forwarded, and the true retry gets the stored status
+     - ``cfg_retry_data`` after ``test=timers``: with a write that got CRS and its held answer in each of the 16 timer entries, the same write to the other function beside every entry and a write with other data are forwarded, and each true retry gets the stored status
      - covered
    * - FX-09
      - CPL_TIMEOUT applies from the start of each countdown (DR-61)
