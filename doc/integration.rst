@@ -726,11 +726,10 @@ Release 1.3 is the 1.0625 GHz grade with the ten repairs of review rows
 DR-53 to DR-62, laid out anew in release 1.2's outline, pins, pin order, M7
 bands and M8 and M9 grid. Sign-off's [frozen] table found 0 changes against
 release 1.2's final layout, so the abstract, pin order and supply feed
-above hold for it too. Its sign-off (run r29) passed every check and our
-own checks but the gate simulation, whose 4 failed items came from the
-bench. With the bench corrected the gate simulation passed on the same
-layout (run r30), and a whole run with it is still to be made. Its figures are in the README's table of
-targets. Its link to the device differs from release 1.2's: the block sends
+above hold for it too. Release 1.3 is signed off: its release run (run
+r33) gave SIGNOFF PASS with nothing open, and every own check passed. Its
+figures are in the README's table of targets. Its link to the device
+differs from release 1.2's: the block sends
 filler words (frame 1000) wherever it sent idle words, which the device
 skips (see *Device side of the link*). Releases 1.1 to 3.0 carry the ten
 faults.

@@ -318,6 +318,36 @@ at the slow corner and hold at the fast corner; TNS is over all clocks.
      - not run
      - 51,445
      - 59,408
+   * - r31 (make release-1.3, clean clone)
+     - 5f8961d
+     - release 1.2's DEF and the layout rebuilt to run r29's figures, whole sign-off with --record: 27 passed, gate simulation 24 of 24 runs, failed only on its own pending row
+     - +3.2 (sign-off)
+     - 0
+     - +0.8 (sign-off)
+     - 64 tracks, router clean
+     - 0
+     - 51,445
+     - 59,408
+   * - r32 (make release-1.3, release bars)
+     - b62a342
+     - the same layout, SIGNOFF PASS with --release (30 passed, record 19 of 19), every own check passed; mutant 103 survived within the bar
+     - +3.2 (sign-off)
+     - 0
+     - +0.8 (sign-off)
+     - 64 tracks, router clean
+     - 0
+     - 51,445
+     - 59,408
+   * - r33 (make release-1.3, release bars)
+     - 3661db9
+     - the same layout with the bench step for mutant 103, SIGNOFF PASS with --release (30 passed, record 19 of 19, mutants 30 of 30 and 20 of 20), every own check passed
+     - +3.2 (sign-off)
+     - 0
+     - +0.8 (sign-off)
+     - 64 tracks, router clean
+     - 0
+     - 51,445
+     - 59,408
    * - r27 (make release-3.0, clean checkout)
      - d9be8f8
      - releases 1.1 and 1.2 built, the derivative rebuilt to r26's bytes, whole sign-off SIGNOFF OPEN (29 passed, record 19 of 19, power goal open), own checks, spare report, hand-off read-back
@@ -375,4 +405,8 @@ Run r27 is ``make release-3.0`` from a clean checkout, recorded in
 ``release_3.0/``.
 Release 1.3 adds r28 and r29 (the repaired sources laid out and signed off,
 in ``r28_release_1.3.rst`` with excerpts and the layout picture in
-``r28_release_1.3/``). Rows perentie_psa of ``signoff.csv`` are run r29's.
+``r28_release_1.3/``), r30 (the gate simulation of the corrected bench),
+r31 (the same target from a clean clone) and the release runs r32 and r33
+(in ``r31_release_1.3_signoff.rst``, with excerpts in
+``r28_release_1.3/``). Rows perentie_psa of ``signoff.csv`` are run r29's,
+which the release runs matched.

@@ -46,11 +46,11 @@ Mutant 103, the retry match's function compare held at 1, survived r28's
 draw (19 of 20 control mutants caught, within the bar). cfg_retry_data now
 writes the same data to the other function's register, which must be
 forwarded (commit 759345f). The landing checks at commit 92cbba0 still list
-103 as a survivor, with core_reset as its last run, although the timers run
-repeated by hand from that check's own mutant build with
-``+signoff_mutant=103`` fails on the new step (``completion status 100 for
-tag 432 (kind 1 f1 r03c)``). Why sign-off did not see that run fail is not
-known, and the survivor stays listed.
+103 as a survivor. We first took a failing repeat of the timers run with
+``+signoff_mutant=103`` as a sign that sign-off had missed a failure, but
+that failure came from the unloaded shadow word described below, not from
+the mutant. The cause, that the mutant sits in entry 9 alone, and the step
+that now catches it are in ``r31_release_1.3_signoff.rst``.
 
 The hand-off views of release 1.3 were built from r28's database and read
 back with 0 faults (``make handoff handoff-readback``,
