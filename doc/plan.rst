@@ -2049,6 +2049,14 @@ M7 band over the join of banks 1 and 2. The rows that it cuts would run east
 of it under the band, where no stack reaches their rails, so they are cut
 back to the band's east edge and hold no cells.
 
+The tag state's stacks stand where the M9 strap west of the band overlaps
+the macro's supply rails, 0.376 um wide, and take five V4 cuts at 78 nm.
+Their M5 pieces would then be 336 nm wide, 14 minimum widths, and the kit
+does not allow a short M5 piece whose width is an even multiple of 24 nm
+(rule M5.W.3). The grid stage therefore draws each short M4 to M7 piece of
+the grid whose width is an even multiple half a minimum width wider on both
+sides, here 360 nm, which leaves the cuts and the current as they were.
+
 With the macro clocks gated, the other side of that band was tried as well
 (``tag_state_side east``), between a VSS and a VDD bump column. It read VDD
 1.52% and VSS 2.65%, against 1.40% and 1.88% on the west side, so the west

@@ -204,6 +204,46 @@ for {set x $first} {$x <= [lindex $centres end]} {incr x $strap_step} {
 }
 puts "pdn: $drawn straps drawn at the band edges"
 
+# Stack pieces of M4 to M7
+# The kit does not allow a piece of M4 to M7 shorter than 20 minimum widths whose
+# width is an even multiple of the minimum width (rules M4.W.3 to M7.W.3). The
+# grid builder does not know the rule, and the tag state's stacks come out 336 nm
+# wide at M5 (five cuts at 78 nm, 14 widths). Each such piece is redrawn half a
+# minimum width wider on both sides, so that its width is an odd multiple.
+set pieces {}
+foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} continue
+            set layer [$box getTechLayer]
+            if {[$layer getName] ni {M4 M5 M6 M7}} continue
+            set width [$layer getWidth]
+            set dx [expr {[$box xMax] - [$box xMin]}]
+            set dy [expr {[$box yMax] - [$box yMin]}]
+            if {[$layer getDirection] eq "VERTICAL"} {
+                lassign [list $dx $dy] across along
+            } else {
+                lassign [list $dy $dx] across along
+            }
+            if {$along > 20 * $width || $across > 20 * $width || $across % (2 * $width) != 0} continue
+            lappend pieces [list $wire $box $layer [expr {$width / 2}]]
+        }
+    }
+}
+foreach piece $pieces {
+    lassign $piece wire box layer half
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    if {[$layer getDirection] eq "VERTICAL"} {
+        lassign [list [expr {$x0 - $half}] [expr {$x1 + $half}]] x0 x1
+    } else {
+        lassign [list [expr {$y0 - $half}] [expr {$y1 + $half}]] y0 y1
+    }
+    set type [$box getWireShapeType]
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $wire $layer $x0 $y0 $x1 $y1 $type
+}
+puts "pdn: [llength $pieces] stack pieces widened to an odd multiple of the minimum width"
+
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
