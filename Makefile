@@ -178,6 +178,7 @@ STAGE_TCL := flow/reports.tcl flow/macro_rows.tcl tools/layout_hooks.tcl $(SETTI
 LAYOUT_FILES = $(shell echo 'source flow/settings.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh)
 CELL_GDS = $(shell echo 'source flow/settings.tcl; puts $$cell_gds' | tclsh)
 KLAYOUT_TECH = $(shell echo 'source flow/settings.tcl; puts $$klayout_tech' | tclsh)
+TECH_LEF = $(shell echo 'source flow/settings.tcl; puts $$tech_lef' | tclsh)
 
 .PHONY: cts global-route route eco final gds
 
@@ -246,7 +247,7 @@ MACRO_MASTERS = $(shell echo 'source flow/settings.tcl; puts $$macro_masters' | 
 CORNERS := slow fast
 FUNC_DUMPS := $(foreach corner,$(CORNERS),$(CHECKS)/timing_func_$(corner).txt)
 DUMPS := $(FUNC_DUMPS) $(foreach corner,$(CORNERS),$(CHECKS)/timing_shift_$(corner).txt)
-OWN_CHECKS := clock-report lane-skew clock-slew slvt-share outline-check scan-shift four-state
+OWN_CHECKS := clock-report lane-skew clock-slew slvt-share outline-check short-gaps scan-shift four-state
 
 .PHONY: $(OWN_CHECKS) own-checks check-scripts-fail signoff
 
@@ -276,6 +277,12 @@ outline-check: $(FINAL)/$(TOP).def
 	python3 scripts/outline_check.py --def $< --floorplan-def $(BUILD)/1_floorplan.def --lef $(LAYOUT_FILES) $(OUTLINE_ARGS) \
 		> $(CHECKS)/outline_check.txt; status=$$?; cat $(CHECKS)/outline_check.txt; exit $$status
 
+# Metal gaps at corners and short edges, which the kit's deck measures only between facing edges
+short-gaps: $(FINAL)/$(TOP).gds
+	@mkdir -p $(CHECKS)
+	python3 scripts/short_gaps.py --gds $< --top $(TOP) --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) \
+		> $(CHECKS)/short_gaps.txt; status=$$?; cat $(CHECKS)/short_gaps.txt; exit $$status
+
 # Every own check runs, and the target fails if one did.
 own-checks: $(DUMPS) $(FINAL)/$(TOP).def
 	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
@@ -292,6 +299,7 @@ check-scripts-fail:
 		"clock_slew.py $(BAD)/clock_slew/slow_leaf_slow.txt $(BAD)/clock_slew/slow_leaf_fast.txt|FAIL func slow: 75.0 ps at u_reg_1/CLK" \
 		"slvt_share.py --def $(BAD)/slvt_share/mostly_slvt.def|slvt share: FAIL" \
 		"outline_check.py --def $(BAD)/outline_check/square_core.def --lef $(LAYOUT_FILES)|FAIL outline aspect" \
+		"short_gaps.py --gds $(BAD)/short_gaps/corner_gap.gds --top corner_gap --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) --layers M5|FAIL M5: 1 gap below 24 nm at corners or short edges, smallest 17 nm" \
 		"spare_report.py --def $(BAD)/spare_report/functional_net.def --lef $(LAYOUT_FILES)|FAIL spare spare_0_0_nand2_0 pin Y (output) is on functional net eco_fix_0" \
 		"spare_report.py --def $(BAD)/spare_report/far_cell.def --lef $(LAYOUT_FILES)|FAIL reach inv: 52.46 um from u_core.far_inv" \
 		"spare_report.py --def $(BAD)/spare_report/good.def --used $(BAD)/spare_report/used.txt --lef $(LAYOUT_FILES)|FAIL used spare spare_0_0_nand2_0 is still only tied" \

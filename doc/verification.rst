@@ -601,7 +601,7 @@ Sign-off checks
    * - power
      - power of the final netlist with its parasitics on the workload run
    * - routing, drc, lvs
-     - the technology rules with no open or short, the kit's DRC deck on the GDS, and every pin and port on its net
+     - the technology rules with no open or short, the kit's DRC deck on the GDS, and every pin and port on its net. The deck runs on a draw of the die's 10 um windows (111 of 551 here), and ``--seed`` draws others
    * - corners, parasitics, slack
      - both modes at the slow and fast corners with extracted parasitics, with no negative setup, hold, recovery, removal, gating or pulse-width slack
    * - clocks, electrical
@@ -612,7 +612,9 @@ Sign-off checks
      - the bench figures and the die area within their goals, and the main figures within 2% of the recorded run
    * - lock
      - the locked copies unchanged, in CI
-   * - antenna, frozen, rebuilt, levels, faults
+   * - frozen
+     - ports, pins, pin order, outline and the M8, V8 and M9 grid against release 1.2's final DEF
+   * - antenna, rebuilt, levels, faults
      - not applicable: the kit has no antenna rules, and nothing is listed for the others
 
 Own checks
@@ -658,6 +660,9 @@ Own checks
    * - outline-check
      - die, core aspect and utilization of the final layout
      - a square core
+   * - short-gaps
+     - metal gaps of M1 to M9 on the final GDS, over the whole die, that are narrower than the layer's minimum spacing in the technology LEF by the true distance but have no two edges facing each other across them: corner to corner, and at line ends and other short edges. The kit's deck measures spacing only between facing edges
+     - a 46 nm via pad whose corner is 17 nm from a wire's end on the next M5 track, where the kit's deck finds nothing
    * - scan-shift
      - every chain of the final netlist shifted end to end
      - a cut link in chain 3
