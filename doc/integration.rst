@@ -727,8 +727,11 @@ DR-53 to DR-62, laid out anew in release 1.2's outline, pins, pin order, M7
 bands and M8 and M9 grid. Sign-off's [frozen] table found 0 changes against
 release 1.2's final layout, so the abstract, pin order and supply feed
 above hold for it too. Release 1.3 is signed off: its release run (run
-r33) gave SIGNOFF PASS with nothing open, and every own check passed. Its
-figures are in the README's table of targets. Its link to the device
+r36) gave SIGNOFF PASS with nothing open, and every own check passed. Its
+figures are in the README's table of targets. The GDS of run r36 differs
+from that of the earlier release 1.3 runs in the tag state's via stacks,
+whose M5 pieces are now 360 nm wide; the abstract, netlist, timing views and
+constraints are unchanged. Its link to the device
 differs from release 1.2's: the block sends
 filler words (frame 1000) wherever it sent idle words, which the device
 skips (see *Device side of the link*). Releases 1.1 to 3.0 carry the ten

@@ -583,7 +583,7 @@ Sign-off checks
    * - coverage
      - the runs together reach 90% of the RTL's lines and branches
    * - mutants
-     - the runs catch 26 of 30 mutants over all modules and 14 of 20 in control logic. Release 1.3's release run (run r33) caught 30 of 30 and 20 of 20. A survivor of an earlier run (rx_lost stuck at 1 in link_align's fresh restart) changes no reachable state, which a k-induction proof run once showed; that proof is not kept in the repository
+     - the runs catch 26 of 30 mutants over all modules and 14 of 20 in control logic. Release 1.3's release runs (runs r33 and r36) caught 30 of 30 and 20 of 20. A survivor of an earlier run (rx_lost stuck at 1 in link_align's fresh restart) changes no reachable state, which a k-induction proof run once showed; that proof is not kept in the repository
    * - gatesim
      - every run passes on the synthesized and the final netlist, from three random starts and from all ones
    * - size

@@ -3,6 +3,10 @@ Runs
 
 Each run that decided something has a record here. Setup is the worst slack
 at the slow corner and hold at the fast corner; TNS is over all clocks.
+DRC is sign-off's count in the windows that it drew, a fifth of the die.
+The layouts of runs r28 to r33 (release 1.3) carry the tag state's 18 M5
+pieces that break rule M5.W.3, which no draw before run r34 covered. Release
+1.2's final DEF holds them too, and the other layouts were not checked.
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +299,7 @@ at the slow corner and hold at the fast corner; TNS is over all clocks.
      - 0
      - +0.8 (sign-off)
      - 64 tracks, router clean
-     - 0
+     - 0 in the windows drawn; 18 supply pieces broke M5.W.3 (run r34)
      - 51,445
      - 59,408
    * - r29 (make signoff, release 1.3)
@@ -305,7 +309,7 @@ at the slow corner and hold at the fast corner; TNS is over all clocks.
      - 0
      - +0.8 (sign-off)
      - 64 tracks, router clean
-     - 0
+     - 0 in the windows drawn; 18 supply pieces broke M5.W.3 (run r34)
      - 51,445
      - 59,408
    * - r30 (gate simulation, release 1.3)
@@ -325,7 +329,7 @@ at the slow corner and hold at the fast corner; TNS is over all clocks.
      - 0
      - +0.8 (sign-off)
      - 64 tracks, router clean
-     - 0
+     - 0 in the windows drawn; 18 supply pieces broke M5.W.3 (run r34)
      - 51,445
      - 59,408
    * - r32 (make release-1.3, release bars)
@@ -335,7 +339,7 @@ at the slow corner and hold at the fast corner; TNS is over all clocks.
      - 0
      - +0.8 (sign-off)
      - 64 tracks, router clean
-     - 0
+     - 0 in the windows drawn; 18 supply pieces broke M5.W.3 (run r34)
      - 51,445
      - 59,408
    * - r33 (make release-1.3, release bars)
@@ -345,7 +349,37 @@ at the slow corner and hold at the fast corner; TNS is over all clocks.
      - 0
      - +0.8 (sign-off)
      - 64 tracks, router clean
+     - 0 in the windows drawn; 18 supply pieces broke M5.W.3 (run r34)
+     - 51,445
+     - 59,408
+   * - r34 (sign-off drc, --seed 7)
+     - 81a426c
+     - release 1.3's layout rebuilt from an empty build folder; drc on a draw over the tag state: FAIL, rule/M5.W.3 at its 18 stacks' M5 pieces (336 nm)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 12 markers of M5.W.3 in the windows drawn
+     - 51,445
+     - 59,408
+   * - r35 (sign-off drc, --seed 7)
+     - 3d4cb52
+     - the grid stage draws those pieces 360 nm wide, routing unchanged; drc PASS, 3 of 3; own check short-gaps passed (commit 3c050d4)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 in the windows drawn
+     - 51,445
+     - 59,408
+   * - r36 (make release-1.3, release bars)
+     - 3c050d4
+     - r35's layout, SIGNOFF PASS with --release (30 passed, record 19 of 19, mutants 30 of 30 and 20 of 20), every own check passed, hand-off read back with 0 faults
+     - +3.2 (sign-off)
      - 0
+     - +0.8 (sign-off)
+     - 64 tracks, router clean
+     - 0 in the windows drawn
      - 51,445
      - 59,408
    * - r27 (make release-3.0, clean checkout)
@@ -408,5 +442,8 @@ in ``r28_release_1.3.rst`` with excerpts and the layout picture in
 ``r28_release_1.3/``), r30 (the gate simulation of the corrected bench),
 r31 (the same target from a clean clone) and the release runs r32 and r33
 (in ``r31_release_1.3_signoff.rst``, with excerpts in
-``r28_release_1.3/``). Rows perentie_psa of ``signoff.csv`` are run r29's,
-which the release runs matched.
+``r28_release_1.3/``). Runs r34 to r36 find and fix the tag state's M5
+pieces that broke rule M5.W.3 and repeat the release run (in
+``r34_m5_width.rst``, with excerpts in ``r34_m5_width/``). Rows
+perentie_psa of ``signoff.csv`` are run r29's, which the release runs
+matched.
