@@ -382,6 +382,16 @@ pieces that break rule M5.W.3, which no draw before run r34 covered. Release
      - 0 in the windows drawn
      - 51,445
      - 59,408
+   * - r37 (sign-off drc, --seed 1 to 6)
+     - 3c050d4
+     - r35's layout, six more draws of the kit's deck: PASS in each; with r35 and r36, 278 of the 551 windows drawn
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 in the windows drawn
+     - 51,445
+     - 59,408
    * - r27 (make release-3.0, clean checkout)
      - d9be8f8
      - releases 1.1 and 1.2 built, the derivative rebuilt to r26's bytes, whole sign-off SIGNOFF OPEN (29 passed, record 19 of 19, power goal open), own checks, spare report, hand-off read-back
@@ -442,8 +452,9 @@ in ``r28_release_1.3.rst`` with excerpts and the layout picture in
 ``r28_release_1.3/``), r30 (the gate simulation of the corrected bench),
 r31 (the same target from a clean clone) and the release runs r32 and r33
 (in ``r31_release_1.3_signoff.rst``, with excerpts in
-``r28_release_1.3/``). Runs r34 to r36 find and fix the tag state's M5
-pieces that broke rule M5.W.3 and repeat the release run (in
+``r28_release_1.3/``). Runs r34 to r37 find and fix the tag state's M5
+pieces that broke rule M5.W.3, repeat the release run and draw more DRC
+windows (in
 ``r34_m5_width.rst``, with excerpts in ``r34_m5_width/``). Rows
 perentie_psa of ``signoff.csv`` are run r29's, which the release runs
 matched.

@@ -1,4 +1,4 @@
-Runs r34 to r36: M5 width at the tag state's stacks
+Runs r34 to r37: M5 width at the tag state's stacks
 ===================================================
 
 Sign-off's DRC runs the kit's deck on a draw of the die's 10 um windows, 111
@@ -139,6 +139,16 @@ them (net 3192: 0.0121833 pF against 0.0121831 pF). Excerpts are in
 ``r34_m5_width/`` (``signoff_release_r36.txt``, ``own_checks_r36.txt``,
 ``handoff_readback_r36.txt``, ``handoff_README.txt``).
 
+Run r37: more draws
+-------------------
+
+``signoff run signoff/perentie_psa.toml --only drc --seed N`` ran with
+seeds 1 to 6 on the same layout, each in its own output folder, and passed
+every time (``r34_m5_width/drc_seeds_r37.txt``). With the draws of run r36
+(no seed) and run r35 (seed 7), the deck has passed on eight draws of 111
+windows. Counted by the centres of the windows' files, the draws overlap,
+and together they hold 278 of the 551 windows.
+
 Before and after
 ----------------
 
@@ -164,9 +174,10 @@ Before and after
 Not checked
 -----------
 
-Sign-off's drc checks a fifth of the windows in each run. The fix covers
-every supply piece of the grid by rule, and the router's wires keep the
-technology LEF's widths, but the kit's deck has not run on the whole die.
+Sign-off's drc checks a fifth of the windows in each run, and the eight
+draws hold about half of them. The kit's deck has not run on the rest of
+the die. There the grid stage's rule covers every supply piece, and the
+router's wires keep the technology LEF's widths.
 Releases 1.1, 1.2, 2.0, 2.1 and 3.0 were laid out before the fix and not
 again; release 1.2's final DEF holds the same 18 pieces, and the others
 were not checked.
